@@ -1,0 +1,458 @@
+Interface
+=========
+
+Adour-TKA is seen through six interfaces: the shard ingress and the bound
+port on the west edge, and the query port, the result port, the vector read
+master and the register slave on the south edge. Every port except those of
+the register slave and ``irq`` is synchronous to ``clk``. The register slave
+and ``irq`` are synchronous to ``hclk``. A transfer on a valid/ready port
+takes place in a cycle in which both ``valid`` and ``ready`` are high at the
+rising edge of ``clk``. Once ``valid`` is high it stays high, with its data
+unchanged, until the transfer, except that a reset clears it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion; also the reset of the vector read master's fabric
+   * - ``hclk``
+     - in
+     - 1
+     - register clock, 250 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - register reset, active low, asserted at any time and released synchronously to ``hclk``
+   * - ``cand_valid``, ``cand_ready``
+     - in, out
+     - 1, 1
+     - shard ingress handshake
+   * - ``cand_data``
+     - in
+     - 256
+     - four candidate records, lane 0 in bits 63:0 and first in order
+   * - ``bnd_valid``, ``bnd_ready``
+     - out, in
+     - 1, 1
+     - bound message handshake
+   * - ``bnd_data``
+     - out
+     - 64
+     - bound message
+   * - ``qry_valid``, ``qry_ready``
+     - in, out
+     - 1, 1
+     - query load handshake
+   * - ``qry_data``
+     - in
+     - 256
+     - 32 query-vector elements, INT8, element 0 of the beat in bits 7:0
+   * - ``qry_slot``
+     - in
+     - 6
+     - query slot of the beat
+   * - ``qry_last``
+     - in
+     - 1
+     - last (fourth) beat of a query
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - result handshake
+   * - ``res_data``
+     - out
+     - 64
+     - result record
+   * - ``axi_ar*``
+     - out
+     - 
+     - AXI4 read address channel: ``arid`` 4, ``araddr`` 40, ``arlen`` 8, ``arsize`` 3, ``arburst`` 2, ``arlock`` 1, ``arcache`` 4, ``arprot`` 3, ``arvalid`` 1, and ``arready`` 1 (in)
+   * - ``axi_r*``
+     - in
+     - 
+     - AXI4 read data channel: ``rid`` 4, ``rdata`` 256, ``rresp`` 2, ``rlast`` 1, ``rvalid`` 1, and ``rready`` 1 (out)
+   * - ``ahb_*``
+     - 
+     - 
+     - AHB-Lite slave: ``hsel``, ``haddr`` 12, ``htrans`` 2, ``hwrite``, ``hsize`` 3, ``hwdata`` 32, ``hready`` in; ``hreadyout``, ``hrdata`` 32, ``hresp`` out
+   * - ``irq``
+     - out
+     - 1
+     - interrupt, high while an enabled error flag is set, from a flip-flop on ``hclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode, both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains, one bit each
+
+Data formats
+------------
+
+Candidate record
+~~~~~~~~~~~~~~~~
+
+Each of the four 64-bit records of a ``cand_data`` beat holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - vector ID
+   * - 47:32
+     - approximate distance, unsigned, smaller is better
+   * - 53:48
+     - query slot
+   * - 59:54
+     - shard
+   * - 61:60
+     - kind: 0 empty, 1 candidate, 2 shard done, 3 candidate and shard done
+   * - 63:62
+     - zero, ignored
+
+An empty record is ignored. A record of kind 3 is treated as the candidate
+followed by the shard-done of the same shard.
+
+Bound message
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - new bound of the slot: shards may drop candidates whose distance is not below it
+   * - 21:16
+     - query slot
+   * - 63:22
+     - zero
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - vector ID (zero in an empty record)
+   * - 54:32
+     - exact score, signed two's complement (zero in an empty record)
+   * - 60:55
+     - query slot
+   * - 61
+     - empty: the query has no scored survivor
+   * - 62
+     - last record of the query
+   * - 63
+     - zero
+
+Vectors
+~~~~~~~
+
+A vector has 128 signed INT8 elements. The query vector arrives as four
+beats, beat *b* holding elements 32\ *b* to 32\ *b* + 31, element
+32\ *b* + *j* in bits 8\ *j* + 7 to 8\ *j* of ``qry_data``. The full vector
+of vector ID *id* is read from byte address ``VEC_BASE + id * 128``, modulo
+2\ :sup:`40`, as four beats of 32 bytes in the same element order on
+``axi_rdata``. The exact score is the sum over all 128 elements of the
+products of query and full-vector elements, in the range -2\ :sup:`21` to
+2\ :sup:`21`, and a larger score is better.
+
+Operation
+---------
+
+Query load
+~~~~~~~~~~
+
+A query is loaded as four beats with the same ``qry_slot``, the fourth with
+``qry_last``. Beats of one query are sent back to back on the port, with no
+beat of another query between them. ``qry_ready`` comes from a flip-flop. A
+beat is taken into a one-beat holding register and leaves it when the query
+vector store grants its write and, for the first beat of a query, when the
+slot is idle and new loads are enabled (see `Configuration`_). The last
+beat leaves the holding register in the cycle in which the slot becomes
+active, so candidate records for the slot are accepted from the cycle after
+the last beat has left it. A beat with ``qry_last`` that is not the fourth
+of its query, or a fifth beat without ``qry_last``, sets the sticky error
+``ERR_LOAD``. In that case the beat counter restarts after ``qry_last`` and
+the slot is started with the elements received. The order of a query load
+and candidate records for a different slot is free.
+
+A slot is idle from reset until it is loaded, and again once the last
+result record of its query has been accepted and no bound message for it is
+pending or presented on the bound port. A load to a slot that is not idle
+waits in the holding register, and later beats wait on the port.
+
+Candidates
+~~~~~~~~~~
+
+``cand_ready`` comes from a flip-flop and is high when the candidate queue
+can take every record of the beats already accepted and one more beat. With
+the queue drained at one record every two cycles, a stream in which most
+candidates are filtered is accepted at one beat per cycle.
+
+Each record is judged against its slot in the cycle after the beat was
+accepted:
+
+* A record for a slot that is not active is dropped and counted
+  (``STAT_INACTIVE``) and sets ``ERR_INACTIVE``.
+* A candidate whose distance is not below the slot's bound is dropped and
+  counted (``STAT_FILTERED``).
+* A shard-done record of an active slot always passes.
+
+Surviving records enter the candidate queue in lane order. The bound a
+record is judged against can be up to six cycles old, so the filter can let
+through candidates that the tree then rejects. It never drops a candidate
+that the tree would accept.
+
+The insertion engine takes one record every two cycles. A candidate whose
+distance is below the current worst leaf of its slot replaces that leaf; the
+others are rejected. While a slot holds fewer than 32 candidates, the new
+candidate fills the lowest empty leaf. Between equal distances the leaf of
+the lower index is taken as the worse one, so among survivors of equal
+distance the later arrival replaces the lower leaf. The surviving set of a
+query is therefore a function of the order in which its records arrive, and
+the reference model reproduces it.
+
+A shard-done record sets the shard's bit. A second one from the same shard,
+or one from a shard at or above the slot's ``SHARDS`` value, is counted
+(``STAT_DONE_ERRORS``), sets ``ERR_DONE`` and changes nothing else. When the
+number of shards done reaches the slot's ``SHARDS`` value, the query is
+complete. Every record of that slot that the engine meets after the
+completion, including those that passed the filter before the slot was made
+inactive, is dropped and counted (``STAT_LATE``) and changes nothing.
+
+Bound messages
+~~~~~~~~~~~~~~
+
+The bound of a slot is 0xFFFF until the slot holds 32 candidates and is
+then the distance of its worst leaf. When a bound has improved by at least
+``STEP`` on the last bound sent for the slot (0xFFFF after the slot's
+init), a message for the slot is made pending. A pending message always
+carries the slot's latest bound. Pending slots are sent in round-robin
+order. A message is not made pending for a completed slot, and completion
+clears the slot's pending message, but a message already presented on the
+port stays until it is taken.
+
+Re-rank and results
+~~~~~~~~~~~~~~~~~~~
+
+Completed queries are re-ranked in order of completion. For each survivor,
+one read is issued with ``arid`` 0, ``arlen`` 3, ``arsize`` 5 (32 bytes),
+``arburst`` INCR, ``arlock`` 0, ``arcache`` 0b0010, ``arprot`` 0b000, and
+``araddr`` as given in `Vectors`_. Reads are issued in survivor order and
+up to 32 are outstanding, which holds the re-rank rate of 128/``LANES``
+cycles per survivor for a fabric latency of up to 120 cycles. Data must
+return in order and with ``rid`` 0. ``axi_rready`` is normally high; it is
+held low while the two-beat skid is full, and for single cycles in which a
+query load that has waited eight cycles takes the query-vector store. A
+read in which any beat has ``rresp[1]`` set removes that survivor, is
+counted (``STAT_READ_ERRORS``) and sets ``ERR_READ``.
+
+The best 16 scores of a query leave on the result port, consecutively and
+best first, with ties in score ordered by smaller vector ID. The last has
+the last flag. A query with no scored survivor, because it had no candidate
+or every read failed, sends exactly one record with the empty and last
+flags. Every query therefore ends with exactly one last record. Results
+leave in order of completion.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses on the AHB-Lite slave.
+Accesses are taken as 32-bit accesses whatever ``ahb_hsize`` says.
+``ahb_hresp`` is always OKAY. Addresses not listed read as zero and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - offset
+     - name
+     - access
+     - fields (reset value)
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE`` (0)
+   * - 0x004
+     - ``SHARDS``
+     - RW
+     - bits 6:0, shards per query (1); a write outside 1 to 64 is clamped into that range
+   * - 0x008
+     - ``STEP``
+     - RW
+     - bits 15:0, least improvement of a bound that is sent (0)
+   * - 0x00C
+     - ``VEC_BASE_LO``
+     - RW
+     - bits 31:7 of the vector base address (0); bits 6:0 read as zero
+   * - 0x010
+     - ``VEC_BASE_HI``
+     - RW
+     - bits 7:0, address bits 39:32 of the vector base (0)
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - bits 3:0, one enable per error flag (0)
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bits 11:8 error flags ``ERR_DONE``, ``ERR_READ``, ``ERR_INACTIVE``, ``ERR_LOAD``
+   * - 0x01C
+     - ``ERR_CLEAR``
+     - W1C
+     - bits 3:0, a one clears the matching error flag in the core; reads as zero
+   * - 0x040 + 4 *n*
+     - ``STAT`` *n*
+     - RO
+     - core status word *n*, *n* from 0 to 10 (see below)
+
+``SHARDS``, ``STEP``, ``VEC_BASE_LO`` and ``VEC_BASE_HI`` can be changed
+only while both ``CTRL.ENABLE`` and ``STATUS.ENABLE_SEEN`` are clear. A
+write to them at any other time is ignored. The core works from its own
+copy of them (see `Configuration`_).
+
+Error flags and counters live in the ``clk`` domain. The flags are sticky,
+cross to ``hclk`` as levels through two-flop synchronizers, and show in
+``STATUS`` a few cycles after they are set or cleared. ``irq`` is high
+while any flag with its enable set shows in ``STATUS``. A write to
+``ERR_CLEAR`` is carried to the core by the status transfer, and an error
+that occurs in the same ``clk`` cycle as the clear of its flag leaves the
+flag set.
+
+Status words are 32-bit counters that wrap, or slot bitmaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *n*
+     - name
+     - contents
+   * - 0
+     - ``STAT_RECORDS``
+     - candidate records received (kinds 1 and 3)
+   * - 1
+     - ``STAT_FILTERED``
+     - candidates dropped by the filter against their slot's bound
+   * - 2
+     - ``STAT_INACTIVE``
+     - records dropped because their slot was not active
+   * - 3
+     - ``STAT_LATE``
+     - records dropped by the engine because their query had completed
+   * - 4
+     - ``STAT_INSERTED``
+     - candidates that entered a tree
+   * - 5
+     - ``STAT_DONE_ERRORS``
+     - repeated or out-of-range shard-done records
+   * - 6
+     - ``STAT_BOUNDS``
+     - bound messages sent
+   * - 7
+     - ``STAT_QUERIES``
+     - queries whose last result record was accepted
+   * - 8
+     - ``STAT_READ_ERRORS``
+     - vector reads with an error response
+   * - 9, 10
+     - ``STAT_ACTIVE_LO``, ``STAT_ACTIVE_HI``
+     - active slots 31 to 0 and 63 to 32, one bit a slot
+
+A read of ``STAT`` *n* or a write to ``ERR_CLEAR`` starts a transfer to the
+``clk`` domain by request and acknowledge. Its data phase is extended with
+wait states (``ahb_hreadyout`` low) until the acknowledge returns, which
+takes about three ``hclk`` cycles. The status word is sampled in the
+``clk`` cycle in which the request arrives. Because an AHB-Lite master
+cannot start another transfer before the data phase ends, one transfer is
+in flight at a time. While the core is in reset, or when it enters reset
+during a transfer, the transfer ends at once with read data zero and a
+clear has no effect.
+
+Configuration
+-------------
+
+``ENABLE`` reaches the core through a two-flop synchronizer. After each
+rise of the synchronized enable, the core takes a copy of ``SHARDS``,
+``STEP`` and ``VEC_BASE`` once every slot is idle, and ``CONFIG_TAKEN`` is
+set. Until the copy is taken, no first beat of a new query is accepted, so
+every query runs on the configuration it was loaded with. Clearing
+``ENABLE`` clears ``CONFIG_TAKEN`` and stops new query loads. A query whose
+first beat has been accepted still completes its load. Candidates,
+re-rank and results go on while ``ENABLE`` is clear. Each slot also keeps
+the ``SHARDS`` value of its own load.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Each is synchronized into its domain with asynchronous assertion and
+synchronous release, and the ready and valid outputs of each port
+(``cand_ready``, ``qry_ready``, ``bnd_valid``, ``res_valid``,
+``axi_arvalid``, ``axi_rready``) go low as soon as ``rst_n`` is low. No
+port accepts a transfer while the logic behind it is in reset. The first
+transfer can be offered in the first cycle after the reset ends. It is
+accepted once the synchronizer has released the logic, two to three cycles
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 20 ``clk`` cycles
+     - Every slot becomes idle, the candidate queue is emptied, trees, bounds, pending bound messages, re-rank jobs, outstanding reads, results in flight, error flags, counters and the configuration copy are cleared. Outstanding AXI reads are dropped, and the fabric must be reset with the block. The registers keep their values. A status transfer in flight ends with read data zero. Once released, the core takes a new copy of the configuration if ``ENABLE`` is set, and accepts loads after that.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - The registers return to their reset values, so ``ENABLE`` is cleared and no new query is loaded. The core goes on with every loaded query on its configuration copy, and its error flags and counters are kept. A status transfer in flight is abandoned on both sides, and whether a clear in flight takes effect is free.
+   * - both
+     - both of the above
+     - Both effects. The two resets may be asserted and released in any order.
+
+The minimum lengths cover the two-flop crossing of each reset into the
+other domain (``rst_n`` for 20 ``clk`` cycles is 23.5 ns, almost six
+``hclk`` cycles) and every pipeline, which is reset synchronously while
+the synchronizer output is low.
+
+The register slave has a small front end that is reset by ``hresetn``
+directly, whose release is synchronous to ``hclk``. An access whose address
+phase falls in the first cycle after ``hresetn`` rises is captured by the
+front end, and its data phase is extended with wait states until the
+registers leave reset. It is then completed as normal. While ``hresetn`` is
+low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+
+Test
+----
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
+are 1 and ``clk`` and ``hclk`` run at 100 MHz. ``test_mode`` bypasses the
+reset synchronizers, and ``scan_en`` opens every clock gate. Sixteen scan
+chains connect ``scan_in[i]`` to ``scan_out[i]``. Each holds flip-flops of
+one clock domain only, and chain lengths are balanced. The reset
+synchronizers are not in any chain.
