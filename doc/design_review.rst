@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan and the
+requirements added cases S1 to S4. Each case below failed on the plan as
+first written. The plan was changed as stated, and every case is covered by
+a test or a run. Test names are the testbench's runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A load to a busy slot held ``qry_ready`` low from a same-cycle lookup of ``qry_slot``, a path from input to output through a 64-way lookup with 81 ps left between the two 530 ps budgets.
+     - One-beat holding register in the loader, ``qry_ready`` from a flip-flop.
+     - Timing: no path from ``qry_slot`` or ``qry_valid`` to ``qry_ready``. Test ``lifecycle``: a load to a slot still draining, then to an idle slot in the next cycle.
+   * - R2
+     - high
+     - A query with only shard-done records, or whose every read failed, sent no last result, so its slot never became idle and the next load to it blocked the query port.
+     - Every query ends with exactly one last record, an empty one when nothing was scored.
+     - Test ``errors``: done-only query, fill 1 with one failed read, fill 3 with every read failing, each followed by a reload. Slot-lifecycle model: deadlock check with fill 0.
+   * - R3
+     - high
+     - Records sent in the first cycle after the last query beat reached the filter before the slot init, were dropped, and the init later cleared their done bit, so the query never completed.
+     - The init enters the ordered queue in the cycle the filter marks the slot active, and the last beat is accepted in that cycle. Records are accepted from the next cycle.
+     - Test ``lifecycle``: records in the first cycle after the last beat. Slot-lifecycle model with records allowed in any cycle after the load.
+   * - R4
+     - medium
+     - On slot reuse the broadcaster kept the earlier query's last sent bound, so the new query's bounds were never sent, or a pending bound of the earlier query was sent for the new one.
+     - The init resets the slot's last sent bound to 0xFFFF and clears its pending flag, completion clears the flag, and a slot is idle only with no message pending or presented.
+     - Test ``lifecycle``: reuse with a looser second query, and ``bnd_ready`` held low across completion, drain and reload.
+   * - R5
+     - medium
+     - Toggling ``ENABLE``, or an AHB reset alone followed by reprogramming, recopied ``SHARDS`` and ``VEC_BASE`` while slots were live.
+     - The core copies only when every slot is idle, ``STATUS.CONFIG_TAKEN`` shows the copy, and each slot stores its ``SHARDS`` at init.
+     - Test ``config``: changes across an ``ENABLE`` toggle with live slots, and an AHB reset alone in mid-traffic followed by reprogramming.
+   * - R6
+     - medium
+     - With reset synchronizers that assert synchronously, registered ready and valid outputs kept their values for three edges after the reset pin fell, so beats were accepted and lost and ``axi_arvalid`` was high under reset.
+     - Reset synchronizers assert asynchronously and gate every handshake output.
+     - Test ``resets``: each reset in every phase of traffic, assertions that no handshake completes under reset and that ``axi_arvalid`` is low while ``rst_n`` is low, an AHB write in its address phase as ``hresetn`` falls.
+   * - R7
+     - medium
+     - Error events crossing as toggles were missed for two events two cycles apart, and a reset of one domain alone made a spurious count.
+     - Sticky error levels in ``clk``, two-flop synchronizers, write-one-to-clear over the status transfer. Counts stay in ``clk``.
+     - Test ``errors``: duplicate done records in consecutive operations at many ``hclk`` phases, one read with four error beats, an error followed by a reset of each domain alone.
+   * - R8
+     - medium
+     - ``LANES`` = 24 cannot split a 32-byte beat, and at 16 the query-vector row was unknown in the second cycle of a beat.
+     - ``LANES`` is 16 or 32 only, checked at elaboration, and at 16 the row is held in a register.
+     - Elaboration with 24 fails. Workload runs at 16 and 32 lanes give 8 and 4 cycles per survivor.
+   * - R9
+     - medium
+     - With 16 outstanding reads, a fabric latency above about 60 cycles gave 6.5 cycles per survivor at 32 lanes.
+     - Up to 32 outstanding reads, and the specification states the latency of 120 cycles up to which the rate holds.
+     - Test ``workload`` with AXI latencies of 64, 100 and 120 cycles.
+   * - R10
+     - medium
+     - The first outline of 240 x 160 um gave 52% only with halos under 1.6 um.
+     - Halos are stated and the first outline, 249 x 166 um, follows from the cell-area estimate.
+     - First synthesis area, and the floorplan check's utilization on the first placement.
+   * - R11
+     - medium
+     - The stock don't-use list bars scan flip-flops and clock-gate cells, so full scan would need a multiplexer per flip-flop.
+     - The kit set-up starts from the kit's libraries and keeps ``SDFH`` and ``ICG`` cells.
+     - First scan netlist: scan flip-flops and clock gates present, count and area recorded.
+   * - S1
+     - high
+     - The first AHB access after ``hresetn`` rises was acknowledged with OKAY while the register file was still held in reset by its synchronizer, and a write was lost. Holding ``ahb_hreadyout`` low does not help, since the address phase is missed.
+     - A small front end, reset by ``hresetn`` directly (its release is synchronous), captures the address phase and holds the data phase with wait states until the registers leave reset.
+     - Test ``resets``: a write in the first cycle after ``hresetn`` rises, read back.
+   * - S2
+     - high
+     - After ``ENABLE`` was cleared, ``SHARDS`` changed and ``ENABLE`` set again, a new query was loaded on the old copy, because only a clear enable stopped loads, and waited for shards that never came. The copy then waited for that slot forever.
+     - After each rise of the synchronized enable, no first beat of a new query is accepted until the copy has been taken.
+     - Test ``config``. Slot-lifecycle model with a ``SHARDS`` change across an enable toggle.
+   * - S3
+     - high
+     - A candidate queued behind the last shard-done of its query (later lane of the same beat, or any record accepted before the slot became inactive) was inserted after completion and could replace a survivor whose vector was then read.
+     - The engine drops and counts every record of a slot whose done count has reached its ``SHARDS``, until the next init.
+     - Test ``lifecycle``: shard-done in lane 0 and a better candidate for the same slot in lane 1. Slot-lifecycle model with the rule switched off fails.
+   * - S4
+     - medium
+     - Re-rank ID reads took whole insertion slots: at 32 lanes, four reads every 128 cycles left 60 of 64 slots, 2.13 cycles per insertion against a limit of 2.02.
+     - The two ID macros are addressed separately. An insertion uses only the macro of its leaf, and re-rank reads use the other, with a bubble only after eight cycles of waiting.
+     - Test ``workload`` and the re-rank-alongside-insertion measurement of cycles per insertion. Insertion-pipeline model.

@@ -1,0 +1,416 @@
+Adour-TKA specification
+=======================
+
+Adour-TKA is the top-k merge and re-rank aggregator of the vector-search
+NIC. Shards return partial candidate lists for up to 64 live queries, out
+of order. The block keeps the best 32 candidates of each query by
+approximate distance, sends the current cutoff of each query back to the
+shards so that they can stop early, and once every shard of a query has
+reported, fetches the full vectors of the 32 survivors over AXI4, scores
+them against the query vector and returns the best 16 by exact score.
+
+It is one flat level named ``tka`` with top module ``tka_top``,
+implemented on ASAP7 at 850 MHz, with about 50,000 standard-cell instances
+and seven SRAM macros in an L-shaped outline. The ports, formats, registers
+and resets seen from outside are specified in the document *Interface*,
+which is part of this specification.
+
+Requirements
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - requirement
+   * - ingress
+     - 256-bit valid/ready, four candidates a beat, one beat per cycle; candidates not better than their query's bound are dropped
+   * - insertion
+     - 64 query contexts, each a 32-leaf replacement tournament tree; one insertion per two cycles, same query back to back included
+   * - bound broadcast
+     - 64-bit valid/ready toward the transmit path when a bound improves by the programmed step
+   * - re-rank
+     - AXI4 read master with 256-bit data; ``LANES`` INT8 dot-product lanes, 32 planned and 16 to 32 accepted; 128/``LANES`` cycles per survivor
+   * - results
+     - best 16 by exact score on 64-bit valid/ready
+   * - registers
+     - 32-bit AHB-Lite on ``hclk``
+   * - core clock
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C with OCV; uncertainty 35 ps setup and 8 ps hold; hold also met at FF
+   * - register clock
+     - 250 MHz (4.0 ns), asynchronous to the core; 120 ps setup uncertainty
+   * - modes
+     - functional and scan shift (100 MHz); full scan and clock gating
+   * - port budgets
+     - west 470 ps each way; query and results 530 ps; AXI4 640 ps; AHB-Lite 1.6 ns
+   * - floorplan
+     - L shape with a 3:2 bounding box, the northeast quarter taken by the packet buffer; no pins on the north, east or notch edges; starting utilization 52%; signals on M1 to M7, power on M8 and M9
+   * - Vt mix
+     - SLVT at most 25% of instances, LVT unrestricted
+   * - static IR drop
+     - at most 3% per rail, with each 256x128 macro at 3 mW and each 64x256 macro at 2 mW
+   * - correlation
+     - pre-route per-layer R and C within 5% of extraction (median over routed nets); global-route slack with the guard band removed within 45 ps of extracted slack on the 200 worst setup endpoints
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - module
+     - function
+   * - ``tka_ingress``
+     - Registers each beat, looks up the four records' slots in the bound table (64 x 16 flip-flops, four read ports) and the active bits, drops what the filter rejects, and packs survivors into the candidate queue in lane order, behind a slot init of the same cycle.
+   * - ``tka_cand_queue``
+     - Ordered queue of 16 operations, up to five writes and one read a cycle.
+   * - ``tka_insert``
+     - Issues one operation every two cycles (insert, shard done, candidate and shard done, slot init), replays the tree, forwards the row to a same-slot successor, drops records of completed queries.
+   * - ``tka_vid_store``
+     - Read-modify-write of one 32-bit vector ID per insertion, and survivor ID reads for re-rank, on two independently addressed macros.
+   * - ``tka_bound_bcast``
+     - Last sent bound and a pending flag per slot, round-robin send on the bound port.
+   * - ``tka_qload``
+     - One-beat holding register, slot lifecycle (busy and idle), configuration copy, slot init.
+   * - ``tka_qvec_store``
+     - Query vectors in two macros, lane reads against load writes.
+   * - ``tka_rerank``
+     - Queue of completed slots, survivor ID reads, AXI4 read requests, tracking of up to 32 outstanding reads, two-beat skid.
+   * - ``tka_dot``
+     - ``LANES`` INT8 multipliers, adder tree and accumulator, one score per 128/``LANES`` cycles.
+   * - ``tka_sorter``
+     - Best 16 of up to 32 scores, two buffers, result port, one empty record for a query with no score.
+   * - ``tka_regs``
+     - AHB-Lite slave with its front end, configuration, status and interrupt.
+   * - ``tka_sync``, ``tka_reset_sync``, ``tka_cdc_handshake``
+     - Two-flop synchronizers, reset synchronizers, request and acknowledge transfer of status words.
+   * - ``tka_sram_64x256``, ``tka_sram_256x128``, ``tka_clock_gate``
+     - Wrappers of the macros and of the integrated clock-gate cell.
+
+``LANES`` is 16 or 32. A 32-byte AXI beat must split into whole lane
+groups, and elaboration fails on any other value. It is set from the first
+synthesis to bring the instance count nearest 50,000 (see the run record
+*First synthesis*).
+
+Memories
+--------
+
+Every macro is single ported, without a write mask, so every partial update
+is a read followed by a write. Read data is valid only in the cycle after a
+read, and a write returns the old word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 56
+
+   * - count
+     - macro
+     - rows x bits
+     - contents
+   * - 2
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - leaf distances, row = slot; ``u_dist0`` holds leaves 0 to 15 and ``u_dist1`` leaves 16 to 31, 16 bits each
+   * - 1
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - ``u_node``: 31 winner indices of 5 bits, fill count (6 bits), done count (7), stored ``SHARDS`` (7) and the shard-done bitmap (64), row = slot; 239 of 256 bits used
+   * - 2
+     - ``fakeram_256x128``
+     - 256 x 128
+     - vector IDs, address = slot x 4 + leaf[4:3]; ``u_mem0`` holds leaves with leaf[2] = 0 and ``u_mem1`` the others, four IDs a word in lane leaf[1:0]
+   * - 2
+     - ``fakeram_256x128``
+     - 256 x 128
+     - query vectors, address = slot x 4 + beat; ``u_mem0`` holds bits 127:0 of the beat and ``u_mem1`` bits 255:128
+
+The kit ships no usable simulation model for either macro, so the project
+keeps its own, with write-over semantics and read-before-write.
+
+Insertion engine
+----------------
+
+Tree
+~~~~
+
+Each slot's tree keeps the worst leaf at every node. A node's winner is the
+leaf of its two children with the larger distance, and between equal
+distances the leaf of the lower index. The root is therefore the worst leaf
+of the slot, the lowest of the worst if several are equal. An empty leaf
+holds 0xFFFF, which no candidate reaches, so while the slot is filling the
+root is the lowest empty leaf and candidates fill leaves in index order.
+A candidate is accepted when its distance is below the root's. It replaces
+the root leaf, its vector ID is written into that leaf's ID lane, the fill
+count rises while below 32, and the path from the leaf to the root is
+replayed. The slot's bound is 0xFFFF until the fill count is 32, and the
+root's distance after that.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - row address presented to the three tree macros
+   * - 1
+     - row taken from the macros or from the forward register; the candidate compared with the root; the five sibling winners on the root leaf's path looked up; levels 1 and 2 of the replay; the root leaf's ID word address presented to its ID macro
+   * - 2
+     - replay levels 3 to 5 into the forward register, new bound registered, ID word merged and presented for write
+   * - 3
+     - row written back to the three tree macros; bound and completion sent toward the broadcaster and the filter; completion to the re-rank controller
+   * - 4
+     - bound in the first register stage at the notch corner
+   * - 5
+     - bound written into the filter's table, five cycles after the row read
+
+A cycle is the period in which inputs are presented, and a macro or
+register takes them at its end. Operations start every two cycles, so tree
+reads fall on even cycles and tree writes on odd ones. The next operation
+reads in cycle 2 of the previous one, before its write, so a successor on
+the same slot takes the forward register in place of the macro data. Only
+the immediately preceding operation can be in flight, so there is one
+forwarding source. The sibling winners depend only on the row, so they are
+looked up in parallel in cycle 1, and the replay is a chain of five
+compares of (distance, index) pairs over cycles 1 and 2. The chain's last
+distance is the new bound, so no lookup follows it.
+
+A slot init writes the empty row (every leaf 0xFFFF, each node's winner the
+lowest leaf of its subtree, fill and done counts zero, the slot's
+``SHARDS`` copy, bitmap zero) and loads the forward register. A shard-done
+sets the shard's bit and raises the done count. A repeated shard or one at
+or above the stored ``SHARDS`` is counted and ignored. When the done count
+reaches the stored ``SHARDS``, the completion leaves in cycle 3 with the
+fill count. An operation on a row whose done count already equals its
+``SHARDS`` is a late record: it is dropped and counted, and changes neither
+the row, nor an ID, nor the bound. This holds for records that passed the
+filter before the completion made the slot inactive, including one queued
+behind the last shard-done in the same beat.
+
+Vector ID store
+~~~~~~~~~~~~~~~
+
+An insertion reads the ID word of the root leaf in cycle 1 and writes it
+back in cycle 2, both on the one macro that holds that leaf. The two ID
+macros are addressed separately, so the other macro is free in both
+cycles. A re-rank ID read is granted in any cycle in which the engine does
+not use its macro, and a read that has waited eight cycles makes the
+engine skip one operation slot (a bubble), which frees both macros.
+Survivor reads of a query start from cycle 3 of its completing operation,
+after that operation's ID write. A query's survivors are leaves 0 to
+fill - 1, in at most eight words.
+
+With accepted candidates always waiting, a re-rank of 32 survivors needs
+eight ID reads every 128 cycles at 32 lanes. An insertion leaves the other
+macro free for two cycles, so these reads find a free macro without a
+bubble unless insertions keep choosing one macro for eight cycles in a row.
+This is the fix for the loss of insertion slots that re-rank reads taking
+whole operation slots would cause (2.13 cycles per insertion at 32 lanes).
+
+Throughput
+~~~~~~~~~~
+
+The engine runs one operation per two cycles. The filter passes at most
+four records a cycle into a queue of 16. ``cand_ready`` falls when the
+queue cannot take the records of the beats in flight, so a stream in which
+most candidates are filtered keeps one beat per cycle, and a stream of
+accepted candidates runs at the engine's rate.
+
+Bound path
+~~~~~~~~~~
+
+A new bound leaves the engine in cycle 3 from a flip-flop, passes two
+register stages on its way around the notch corner to the west edge, and
+is written into the filter's table at the end of cycle 5. The requirement
+allows six cycles. A record judged against a bound that is a few cycles old
+can only be let through when the tree would reject it, because bounds only
+fall while a slot is active. The tree compares again, so a stale bound
+never changes the result.
+
+Broadcaster
+~~~~~~~~~~~
+
+The broadcaster holds a 16-bit value and a pending flag per slot. Without a
+pending message the value is the last bound sent. A new bound that is at
+least ``STEP`` below it is stored and made pending. A pending value is
+replaced by each newer bound. Pending slots are sent round robin through a
+registered output. Completion clears the flag, and a slot init sets the
+value to 0xFFFF and clears the flag. A message on the port is never
+withdrawn.
+
+Query load and slot lifecycle
+-----------------------------
+
+A slot is busy from the first beat of its load until its last result record
+is accepted. It is idle when it is not busy and no bound message for it is
+pending or presented. The first beat of a query leaves the holding register
+only when the slot is idle and the configuration copy has been taken since
+the enable last rose. The last beat leaves it in the same cycle as the slot
+init, which marks the slot active with bound 0xFFFF and enters the queue
+ahead of the records of the same cycle. The slot stays active until the
+staged completion reaches the filter.
+
+``qry_ready`` comes from a flip-flop, and no path runs from ``qry_slot`` or
+``qry_valid`` to it, because a same-cycle slot lookup would leave 81 ps
+between the two 530 ps budgets.
+
+Re-rank
+-------
+
+Completed slots queue in completion order. For each, the controller reads
+the survivor IDs, issues one read per survivor and tracks up to 32
+outstanding reads. Each returning beat waits in a two-entry skid while the
+matching query-vector row is read, and both meet at the dot-product array.
+At 16 lanes a beat takes two cycles and the row is held in a register for
+the second. The controller issues the next slot's reads while data of the
+current slot still returns.
+
+Thirty-two outstanding reads of four beats cover 128 cycles of data, so a
+fabric latency of up to 120 cycles from request to first beat keeps the
+array busy at 128/``LANES`` cycles per survivor. A query-vector load that
+has waited eight cycles takes the store's port by holding ``axi_rready``
+low for one cycle, so loads and re-rank each progress.
+
+The sorter keeps the best 16 of a query by score, with ties to the smaller
+vector ID, in one buffer while the other drains on the result port. Scores
+lie within plus or minus 2\ :sup:`21` (128 products of at most
+2\ :sup:`14`), so 23 bits hold them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``clk``
+     - 1.176 ns
+     - 35 / 8 ps
+     - everything but the register slave
+   * - ``hclk``
+     - 4.0 ns
+     - 120 / 8 ps
+     - register slave, its front end and ``irq``
+
+The clocks are asynchronous. Crossings are the enable synchronizer, the
+configuration copy (held data qualified by the synchronized enable), the
+status and error levels, each domain's reset as seen by the other, and the
+status word transfer (four-phase request and acknowledge with held
+payloads). Each is bounded in the constraints by a maximum delay of one
+``clk`` period, with clock latency ignored, and has no hold check.
+
+Each reset synchronizer asserts asynchronously and releases after two
+edges, from two ``DFFASRHQNx1`` flip-flops that are kept out of the scan
+chains. Every other flip-flop has a synchronous reset, since no ASAP7 scan
+flip-flop has an asynchronous one. The handshake outputs are gated by the
+synchronizer output, so they drop as the reset asserts. What each reset
+does alone and its minimum length are given in *Interface*, section
+Resets.
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses the reset
+synchronizers, and ``scan_en`` opens the clock gates. Sixteen chains are
+stitched by location after the first global placement, each within one
+clock domain and balanced in length, with the reset synchronizers outside
+them.
+
+Floorplan
+---------
+
+The die is an L of six vertices in a 3:2 bounding box, the northeast
+quarter belonging to the packet buffer. Utilization is standard-cell area,
+taps included, over the core area of the L less the macros and their halos.
+Halos are 6 um on a macro's pin edge and 2 um on the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um\ :sup:`2`)
+   * - three ``fakeram7_64x256`` with halos, (33.25 + 8) x (46.8 + 4) each
+     - 6,287
+   * - four ``fakeram_256x128`` with halos, (16.72 + 8) x (84 + 4) each
+     - 8,701
+   * - standard cells, about 11,000 scan flip-flops and 39,000 other cells (estimate)
+     - 8,100
+   * - L of a 249 x 166 um box, three quarters of 41,334
+     - 31,000
+   * - free area, 31,000 - 14,988
+     - 16,012
+
+8,100 um\ :sup:`2` of cells and about 200 um\ :sup:`2` of taps over 16,012
+um\ :sup:`2` gives 52%, so the first outline is 249 x 166 um with the notch
+at x above 124.5 um and y above 83 um. The outline is set once more at RTL
+freeze, from the measured cell area at 52%, and is then fixed.
+
+The tall ``fakeram_256x128`` macros (16.72 x 84 um) fit only the west leg,
+and the ``fakeram7_64x256`` macros (33.25 x 46.8 um) the south leg. The
+floorplan follows the data flow:
+
+* The filter, bound table and candidate queue sit on the west edge beside
+  the shard pins, with the broadcaster.
+* The three tree macros and the insertion engine fill the southeast
+  quarter. Only narrow streams leave it: one operation every two cycles in,
+  and the bound, the completion and the ID accesses out.
+* The ID macros stand in the west leg next to the notch corner, and the
+  query-vector macros in the southwest next to the AXI and query pins. The
+  dot-product array and the sorter sit between the query-vector macros and
+  the south edge.
+* The register slave sits by the AHB pins at the south edge of the
+  southeast quarter.
+
+Macro pins face the logic that uses them, and no macro touches the die edge
+on a pin side or the notch. The west edge holds 324 pins (``cand_`` and
+``bnd_``) and the south edge 788. No pin sits on the north, east or notch
+edges. Signals use M1 to M7. Power uses M1 and M2 for rails and M8 and M9
+for the mesh and the block pins, with stacked vias and sparse straps
+between, and each macro's supply pins are joined by a macro grid.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros take 4 x 3 mW + 3 x 2 mW = 18 mW by the requirement's estimate.
+At the typical corner of 0.7 V, 3% is 21 mV, and at the slow corner's
+0.63 V it is 18.9 mV. The grid is fed at the block pins on M9. The rails
+carry the cell current a short way to the M8 and M9 mesh, so the drop is
+mainly on M1 and M2 between straps, which are spaced to keep it well inside
+the budget. A chip that places this block under a grid of its own shares
+the 3% between the two levels, because their drops add.
+
+Timing
+------
+
+Port budgets are external delays counted from the mean clock arrival at the
+registers, with ``BUFx4_ASAP7_75t_R`` drivers and 10 fF loads. The longest
+paths planned are the tree replay (five compares from a row read from three
+macros, over two cycles), the ingress filter (four 64-to-1 lookups and a
+16-bit compare in one cycle), the dot-product adder tree and the sorter's
+compare and insert, which are pipelined to fit 1.176 ns. The replay sets
+the Vt mix and must close with SLVT under the 25% cap.
+
+Clock cells are LVT buffers and inverters of drive 4 and up. Hold is
+repaired with RVT buffers. No fractional-drive cell is used. The kit set-up
+starts from the kit's own libraries, so that scan flip-flops and clock-gate
+cells stay available to scan replacement and to the clock-gate wrapper
+while synthesis maps to plain flip-flops.
+
+Verification
+------------
+
+The reference model (``tka_ref_pkg``) reproduces the tree with its tie
+rules and fill order, the filter, shard bitmaps and stored ``SHARDS``, late
+records, the exact scores, the sorter and the empty record. The
+self-checking testbench drives every port from the specification and checks
+every result record against the model. Its runs are listed in the
+testbench's own document, and its workload run measures the throughput
+figures and gives the activity for power. The slot lifecycle and the
+insertion pipeline are also checked by two Murphi models (see *Protocol
+models*).
