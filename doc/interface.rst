@@ -300,7 +300,7 @@ writes.
    * - 0x004
      - ``SHARDS``
      - RW
-     - bits 6:0, shards per query (1); a write outside 1 to 64 is clamped into that range
+     - bits 6:0, shards per query (1); a written value outside 1 to 64, taken as an unsigned 32-bit number, is clamped into that range
    * - 0x008
      - ``STEP``
      - RW
@@ -385,12 +385,14 @@ Status words are 32-bit counters that wrap, or slot bitmaps:
 A read of ``STAT`` *n* or a write to ``ERR_CLEAR`` starts a transfer to the
 ``clk`` domain by request and acknowledge. Its data phase is extended with
 wait states (``ahb_hreadyout`` low) until the acknowledge returns, which
-takes about three ``hclk`` cycles. The status word is sampled in the
+takes four or five wait states. The status word is sampled in the
 ``clk`` cycle in which the request arrives. Because an AHB-Lite master
 cannot start another transfer before the data phase ends, one transfer is
-in flight at a time. While the core is in reset, or when it enters reset
-during a transfer, the transfer ends at once with read data zero and a
-clear has no effect.
+in flight at a time. A transfer started while the core is in reset ends at
+once with read data zero, and its clear has no effect. When the core
+enters reset during a transfer, the transfer ends with read data zero, or
+with the word sampled before the reset if the acknowledge had already
+crossed.
 
 Configuration
 -------------

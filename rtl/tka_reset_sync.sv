@@ -1,0 +1,30 @@
+module tka_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  // kit cells with asynchronous set and reset, kept out of scan
+  logic stage1_qn;
+  logic stage2_qn;
+
+  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
+    .CLK   (clk),
+    .D     (1'b1),
+    .RESETN(rst_n_in),
+    .SETN  (1'b1),
+    .QN    (stage1_qn)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
+    .CLK   (clk),
+    .D     (stage1_qn),
+    .RESETN(1'b1),
+    .SETN  (rst_n_in),
+    .QN    (stage2_qn)
+  );
+
+  assign rst_n_out = test_mode ? rst_n_in : stage2_qn;
+
+endmodule
