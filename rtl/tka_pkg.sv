@@ -31,7 +31,7 @@ package tka_pkg;
     logic [SHARDS_W-1:0] shards;
     logic [SHARD_W-1:0] shard;
     logic [SLOT_W-1:0] slot;
-    logic [DIST_W-1:0] dist;
+    logic [DIST_W-1:0] distance;
     logic [VID_W-1:0] vid;
   } op_t;
 

@@ -514,7 +514,7 @@ module tka_top
 
   // status words
   always_comb begin
-    case (core_index)
+    case (32'(core_index))
       STAT_RECORDS:     core_word = cnt_records;
       STAT_FILTERED:    core_word = cnt_filtered;
       STAT_INACTIVE:    core_word = cnt_inactive;
