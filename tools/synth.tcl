@@ -1,0 +1,68 @@
+# gatesyn tools/synth.tcl kit KIT.tcl sdc FILE lanes N threads N out DIR rtl {FILES}
+set options [dict create lanes 32 threads 8]
+set options [dict merge $options [dict create {*}$argv]]
+foreach key {kit sdc out rtl} {
+  if {![dict exists $options $key]} {
+    error "synth.tcl: no value for $key"
+  }
+}
+set out [dict get $options out]
+file mkdir $out
+source [dict get $options kit]
+
+set_thread_count [dict get $options threads]
+
+# libraries, slow corner, macros last
+read_liberty {*}$kit(libs,SS)
+read_liberty {*}$kit(macro_libs)
+read_lef $kit(tech_lef)
+read_lef {*}$kit(cell_lefs)
+read_lef {*}$kit(macro_lefs)
+set_dont_use $kit(synth_dont_use)
+set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
+
+# registers stay as the RTL names them, so the rtl and scan checks can follow
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top tka_top -parameter LANES=[dict get $options lanes] {*}[dict get $options rtl]
+link_design
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+# instantiated clock gates and reset synchronizers
+set kept [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ DFFASRHQN*"]
+if {[llength $kept] > 0} {
+  set_dont_touch $kept
+}
+
+synthesize -effort medium
+report_results > $out/synth_results.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_estimate -path_count 4 > $out/synth_estimate.txt
+report_checks -path_count 20 > $out/synth_paths.txt
+write_netlist -noattr $out/synth.v
+
+# threshold mix and flip-flops, by instance count
+set cells 0
+set slvt 0
+set flops 0
+set usage [open $out/synth_cells.txt r]
+while {[gets $usage line] >= 0} {
+  if {![regexp {^\s*([0-9]+)\s+[0-9.]+\s+(\S+_ASAP7_75t_(L|R|SL))$} $line -> count cell vt]} {
+    continue
+  }
+  incr cells $count
+  if {$vt eq "SL"} {
+    incr slvt $count
+  }
+  if {[regexp {^(DFF|SDF)} $cell]} {
+    incr flops $count
+  }
+}
+close $usage
+set summary [open $out/synth_summary.txt w]
+puts $summary "cells $cells"
+puts $summary "flops $flops"
+puts $summary "slvt_share [format %.4f [expr {double($slvt) / $cells}]]"
+close $summary
