@@ -1,0 +1,75 @@
+DESIGN ?= tka
+DESIGN_DIR ?= build/$(DESIGN)
+KIT_DIR ?= build/kit
+KIT_TCL := $(KIT_DIR)/kit.tcl
+LOG_DIR := $(DESIGN_DIR)/logs
+LANES ?= 32
+# outline in um, 3:2, set from the first placement and again at RTL freeze
+DIE_WIDTH ?= 265.5
+DIE_HEIGHT ?= 177
+SDC ?= constraints/tka_func.sdc
+RTL_FILES := rtl/tka_pkg.sv $(filter-out rtl/tka_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOW_ENV = env KIT=$(abspath $(KIT_TCL)) DESIGN_DIR=$(abspath $(DESIGN_DIR)) SDC=$(abspath $(SDC)) \
+  DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+FLOW_SETTINGS := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl $(KIT_TCL) $(SDC)
+
+# run a command into a log, and show the log's end when it fails
+define logged
+mkdir -p $(LOG_DIR)
+$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: kit synth floorplan scan global-place place ir-estimate check-floorplan check-floorplan-case ci-flow
+
+kit: $(KIT_TCL)
+$(KIT_TCL): flow/kit_setup.tcl
+	tclsh flow/kit_setup.tcl $(KIT_DIR)
+
+synth: $(DESIGN_DIR)/synth.v
+$(DESIGN_DIR)/synth.v: $(KIT_TCL) $(RTL_FILES) $(SDC) tools/synth.tcl
+	$(call logged,synth,$(SYNTHESIS) kit $(KIT_TCL) sdc $(SDC) lanes $(LANES) out $(DESIGN_DIR) rtl "$(RTL_FILES)")
+	cat $(DESIGN_DIR)/synth_results.txt $(DESIGN_DIR)/synth_summary.txt
+
+floorplan: $(DESIGN_DIR)/floorplan.odb
+$(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SETTINGS)
+	$(call logged,floorplan,$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl)
+
+scan: $(DESIGN_DIR)/scan.odb
+$(DESIGN_DIR)/scan.odb: $(DESIGN_DIR)/floorplan.odb flow/scan_replace.tcl $(FLOW_SETTINGS)
+	$(call logged,scan,$(FLOW_ENV) $(LAYOUT) flow/scan_replace.tcl)
+	grep "^scan_replace:" $(LOG_DIR)/scan.log
+
+global-place: $(DESIGN_DIR)/global.odb
+$(DESIGN_DIR)/global.odb: $(DESIGN_DIR)/scan.odb flow/global_place.tcl $(FLOW_SETTINGS)
+	$(call logged,global_place,$(FLOW_ENV) $(LAYOUT) flow/global_place.tcl)
+
+place: $(DESIGN_DIR)/placed.def
+$(DESIGN_DIR)/placed.def: $(DESIGN_DIR)/global.odb flow/place.tcl $(FLOW_SETTINGS)
+	$(call logged,place,$(FLOW_ENV) $(LAYOUT) flow/place.tcl)
+	cat $(DESIGN_DIR)/reports/placed_summary.txt
+
+# static drop at the typical corner on the placed design, an estimate
+ir-estimate: $(DESIGN_DIR)/placed.def flow/ir_estimate.tcl
+	$(call logged,ir_estimate,$(FLOW_ENV) CORNER=TT $(LAYOUT) flow/ir_estimate.tcl)
+	grep "^Net\|^Total power\|^Worstcase IR\|^Percentage" $(LOG_DIR)/ir_estimate.log
+
+FLOORPLAN_CHECK = env KIT=$(abspath $(KIT_TCL)) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+  openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(DESIGN_DIR)/placed.def
+	CHECK_DEF=$(DESIGN_DIR)/placed.def $(FLOORPLAN_CHECK) > $(LOG_DIR)/check_floorplan.log 2>&1 \
+	  || { grep "^FAIL\|^check_floorplan" $(LOG_DIR)/check_floorplan.log; exit 1; }
+	grep "^die\|^macro\|^utilization\|^pins\|^scan\|^check_floorplan" $(LOG_DIR)/check_floorplan.log
+
+# the check must fail on a placed design with a pin moved to the north edge
+check-floorplan-case: $(DESIGN_DIR)/placed.def
+	mkdir -p $(DESIGN_DIR)/cases
+	env KIT=$(abspath $(KIT_TCL)) CASE_IN=$(DESIGN_DIR)/placed.def CASE_OUT=$(DESIGN_DIR)/cases/pin_on_north_edge.def \
+	  openroad -threads $(THREADS) -no_init -exit tests/cases/pin_on_north_edge.tcl > $(LOG_DIR)/case_pin_on_north_edge.log 2>&1
+	if CHECK_DEF=$(DESIGN_DIR)/cases/pin_on_north_edge.def $(FLOORPLAN_CHECK) \
+	  > $(LOG_DIR)/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan passed a pin on the north edge"; exit 1; fi
+	grep "^FAIL port cand_valid" $(LOG_DIR)/check_floorplan_case.log
+
+ci-flow: check-floorplan check-floorplan-case

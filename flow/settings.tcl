@@ -1,0 +1,44 @@
+set top tka_top
+
+# the outline comes from make (DIE_WIDTH, DIE_HEIGHT)
+foreach name {DIE_WIDTH DIE_HEIGHT} {
+  if {![info exists ::env($name)]} {
+    error "settings.tcl: $name is not set"
+  }
+}
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+
+# L-shaped die, the packet buffer takes the northeast quarter
+set notch_x [expr {$die_width / 2.0}]
+set notch_y [expr {$die_height / 2.0}]
+set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+
+# the core follows the L one margin inside, on the site and row grid
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+set core_notch_x [expr {$core_x0 + floor(($notch_x - 2 * $core_margin) / $site_width) * $site_width}]
+set core_notch_y [expr {$core_y0 + floor(($notch_y - 2 * $core_margin) / $row_height) * $row_height}]
+set core_outline [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_notch_y \
+  $core_notch_x $core_notch_y $core_notch_x $core_y1 $core_x0 $core_y1]
+
+# halos: 6 um on the pin edge of a macro, 2 um on the other three
+set halo_pin 6.0
+set halo_side 2.0
+
+# Utilization on the L is cell and tap area over the core less the macros'
+# keep-outs. The placer's target density sits above it.
+set utilization_target 0.52
+set utilization_band {0.47 0.58}
+set placement_density 0.62
+
+# pin sides: these on the west edge, every other port on the south edge
+set west_ports {cand_* bnd_*}
+
+# signals on M1 to M7, supplies on M8 and M9 above them
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}

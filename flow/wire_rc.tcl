@@ -1,0 +1,9 @@
+source $kit(set_rc)
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M5, which has 19, so clock estimates take that layer.
+set_wire_rc -clock -layer M5
+
+# the platform gives M8 and M9 no resistance, which stops drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
