@@ -18,6 +18,7 @@ module tka_ingress
   output logic [DIST_W-1:0]   staged_bound,
   output logic                staged_complete,
   input  logic [4:0]          queue_free,
+  output logic                init_room,
   output logic [2:0]          queue_push_count,
   output op_t                 queue_push_ops [5],
   output logic [SLOTS-1:0]    slot_active,
@@ -166,6 +167,20 @@ module tka_ingress
       ready <= free_after >= room_needed;
     end
   end
+
+  // an init waits in the loader until the queue can take it beside the
+  // records of a beat already accepted, since nothing else holds inits back
+  logic init_room_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_room_q <= 1'b0;
+    end else begin
+      init_room_q <= free_after >= 5'(1 + (accepted ? RECORDS : 0));
+    end
+  end
+
+  assign init_room = init_room_q;
 
   // bound updates, two stages around the corner
   logic              relay_valid;

@@ -27,6 +27,7 @@ module tka_qload
   output logic [7:0]          wr_addr,
   output logic [255:0]        wr_data,
   input  logic                wr_grant,
+  input  logic                init_room,
 
   output logic                init_valid,
   output logic [SLOT_W-1:0]   init_slot,
@@ -97,10 +98,10 @@ module tka_qload
   assign beat_slot = first_beat ? hold_slot : load_slot;
   assign loads_open = enable && config_taken && idle[hold_slot];
 
-  assign wr = hold_valid && !extra_beat && (!first_beat || loads_open);
+  assign wr = hold_valid && !extra_beat && (!first_beat || loads_open) && (!hold_last || init_room);
   assign wr_addr = {beat_slot, beat[1:0]};
   assign wr_data = hold_data;
-  assign leave = hold_valid && (extra_beat || (wr && wr_grant));
+  assign leave = hold_valid && ((extra_beat && (!hold_last || init_room)) || (wr && wr_grant));
 
   assign init_valid = leave && hold_last;
   assign init_slot = beat_slot;

@@ -1,7 +1,7 @@
 module tka_top
   import tka_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -199,6 +199,7 @@ module tka_top
   logic                slot_init;
   logic [SLOT_W-1:0]   slot_init_slot;
   logic [4:0]          queue_free;
+  logic                init_room;
   logic [2:0]          queue_push_count;
   op_t                 queue_push_ops [5];
   logic                queue_head_valid;
@@ -235,6 +236,7 @@ module tka_top
     .staged_bound     (bcast_upd_bound),
     .staged_complete  (bcast_upd_complete),
     .queue_free       (queue_free),
+    .init_room        (init_room),
     .queue_push_count (queue_push_count),
     .queue_push_ops   (queue_push_ops),
     .slot_active      (slot_active),
@@ -380,6 +382,7 @@ module tka_top
     .wr_addr        (qv_wr_addr),
     .wr_data        (qv_wr_data),
     .wr_grant       (qv_wr_grant),
+    .init_room      (init_room),
     .init_valid     (slot_init),
     .init_slot      (slot_init_slot),
     .err_clear      (err_clear[ERR_LOAD]),
