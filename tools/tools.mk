@@ -9,3 +9,13 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # simulation and equivalence
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck --threads $(THREADS)
+
+# every tool that the flow and the checks call must be on the path
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck verilator openroad klayout signoff tclsh python3
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools-check: every tool found"
