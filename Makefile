@@ -1,0 +1,24 @@
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/tka.toml
+CI_DIR := build/ci
+
+.PHONY: all test ci ci-function ci-early model signoff
+
+all: layout
+
+# what CI runs on every landing
+test ci: tools-check ci-function ci-flow equiv ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+
+ci-early: $(DESIGN_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/placed.def --out $(CI_DIR)/early
+
+model:
+	$(MAKE) -C model
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG)
