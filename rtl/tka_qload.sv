@@ -20,6 +20,7 @@ module tka_qload
   output logic [39:0]         copy_vec_base,
 
   input  logic [SLOTS-1:0]    slot_quiet,
+  input  logic [SLOTS-1:0]    slot_active,
   input  logic                res_last,
   input  logic [SLOT_W-1:0]   res_last_slot,
 
@@ -56,14 +57,24 @@ module tka_qload
     end
   end
 
-  // registered ready, high only while the register is empty
+  // registered ready, high only while the register is empty. a first beat
+  // is taken only while a configuration copy is in force, and the copy is
+  // never retaken while a query is partly loaded, so every query runs on
+  // the copy that was in force when its first beat was accepted
+  logic       starts_open;
+  logic [2:0] beat_next;
+  logic       first_next;
+
+  assign starts_open = enable && config_taken;
+  assign first_next = (beat_next == 3'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
     end else begin
       hold_valid <= accept || (hold_valid && !leave);
-      ready_q <= hold_valid ? leave : !accept;
+      ready_q <= (hold_valid ? leave : !accept) && (!first_next || starts_open);
     end
   end
 
@@ -79,7 +90,7 @@ module tka_qload
     if (!rst_n) begin
       idle <= '0;
     end else begin
-      idle <= ~busy & slot_quiet;
+      idle <= ~busy & slot_quiet & ~slot_active;
     end
   end
 
@@ -89,16 +100,16 @@ module tka_qload
   logic [SLOT_W-1:0] load_slot;
   logic              first_beat;
   logic              extra_beat;
-  logic              loads_open;
+  logic              slot_open;
   logic [SLOT_W-1:0] beat_slot;
   logic              load_error;
 
   assign first_beat = (beat == 3'd0);
   assign extra_beat = (beat == 3'd4);
   assign beat_slot = first_beat ? hold_slot : load_slot;
-  assign loads_open = enable && config_taken && idle[hold_slot];
+  assign slot_open = idle[hold_slot];
 
-  assign wr = hold_valid && !extra_beat && (!first_beat || loads_open) && (!hold_last || init_room);
+  assign wr = hold_valid && !extra_beat && (!first_beat || slot_open) && (!hold_last || init_room);
   assign wr_addr = {beat_slot, beat[1:0]};
   assign wr_data = hold_data;
   assign leave = hold_valid && ((extra_beat && (!hold_last || init_room)) || (wr && wr_grant));
@@ -108,15 +119,22 @@ module tka_qload
 
   assign load_error = leave && (extra_beat || (hold_last && (beat != 3'd3)));
 
+  always_comb begin
+    beat_next = beat;
+    if (leave) begin
+      if (hold_last) begin
+        beat_next = 3'd0;
+      end else if (!extra_beat) begin
+        beat_next = beat + 3'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
-    end else if (leave) begin
-      if (hold_last) begin
-        beat <= '0;
-      end else if (!extra_beat) begin
-        beat <= beat + 3'd1;
-      end
+    end else begin
+      beat <= beat_next;
     end
   end
 
@@ -145,7 +163,7 @@ module tka_qload
   // cfg_* cross from hclk without synchronizers. they are stable while enable
   // is high and are loaded only under take, which follows the synchronized
   // enable.
-  assign take = enable && !config_taken && (&idle);
+  assign take = enable && !config_taken && (&idle) && !hold_valid && first_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -376,6 +376,7 @@ module tka_top
     .copy_step      (copy_step),
     .copy_vec_base  (copy_vec_base),
     .slot_quiet     (slot_quiet),
+    .slot_active    (slot_active),
     .res_last       (res_last),
     .res_last_slot  (res_last_slot),
     .wr             (qv_wr),
