@@ -187,21 +187,24 @@ Query load
 
 A query is loaded as four beats with the same ``qry_slot``, the fourth with
 ``qry_last``. Beats of one query are sent back to back on the port, with no
-beat of another query between them. ``qry_ready`` comes from a flip-flop. A
-beat is taken into a one-beat holding register and leaves it when the query
-vector store grants its write and, for the first beat of a query, when the
-slot is idle and new loads are enabled (see `Configuration`_). The last
-beat leaves the holding register in the cycle in which the slot becomes
-active, so candidate records for the slot are accepted from the cycle after
-the last beat has left it. A beat with ``qry_last`` that is not the fourth
+beat of another query between them. ``qry_ready`` comes from a flip-flop,
+and the port takes at most one beat every two cycles. The first beat of a
+query is accepted only while a configuration copy is in force (see
+`Configuration`_), and the query runs on that copy. A beat is taken into a
+one-beat holding register and leaves it when the query vector store grants
+its write and, for the first beat, when the slot is idle. The last beat
+leaves the holding register in the cycle in which the slot becomes active,
+so candidate records for the slot are accepted from the cycle after the
+last beat has left it. A beat with ``qry_last`` that is not the fourth
 of its query, or a fifth beat without ``qry_last``, sets the sticky error
 ``ERR_LOAD``. In that case the beat counter restarts after ``qry_last`` and
 the slot is started with the elements received. The order of a query load
 and candidate records for a different slot is free.
 
 A slot is idle from reset until it is loaded, and again once the last
-result record of its query has been accepted and no bound message for it is
-pending or presented on the bound port. A load to a slot that is not idle
+result record of its query has been accepted, the completion has made the
+slot inactive, and no bound message for it is pending or presented on the
+bound port. A load to a slot that is not idle
 waits in the holding register, and later beats wait on the port.
 
 Candidates
@@ -399,13 +402,20 @@ Configuration
 
 ``ENABLE`` reaches the core through a two-flop synchronizer. After each
 rise of the synchronized enable, the core takes a copy of ``SHARDS``,
-``STEP`` and ``VEC_BASE`` once every slot is idle, and ``CONFIG_TAKEN`` is
-set. Until the copy is taken, no first beat of a new query is accepted, so
-every query runs on the configuration it was loaded with. Clearing
-``ENABLE`` clears ``CONFIG_TAKEN`` and stops new query loads. A query whose
-first beat has been accepted still completes its load. Candidates,
-re-rank and results go on while ``ENABLE`` is clear. Each slot also keeps
-the ``SHARDS`` value of its own load.
+``STEP`` and ``VEC_BASE`` once every slot is idle and no query is partly
+loaded, and ``CONFIG_TAKEN`` is set. A copy is in force from then until the
+synchronized enable falls, which clears ``CONFIG_TAKEN``. First beats are
+accepted only while a copy is in force, so every query runs on the
+configuration in force when its first beat was accepted. A query whose
+first beat has been accepted still completes its load. Candidates, re-rank
+and results go on while ``ENABLE`` is clear. Each slot also keeps the
+``SHARDS`` value of its own load.
+
+The shards of a query are dispatched by software with the ``SHARDS`` value
+of that query. To change ``SHARDS``, software clears ``ENABLE``, stops
+offering first beats, waits for ``ENABLE_SEEN`` to clear, writes the new
+value and sets ``ENABLE`` again. A shard sends nothing for a query after
+its own shard-done record.
 
 Resets
 ------

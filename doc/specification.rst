@@ -187,8 +187,11 @@ sets the shard's bit and raises the done count. A repeated shard or one at
 or above the stored ``SHARDS`` is counted and ignored. When the done count
 reaches the stored ``SHARDS``, the completion leaves in cycle 3 with the
 fill count. An operation on a row whose done count already equals its
-``SHARDS`` is a late record: it is dropped and counted, and changes neither
-the row, nor an ID, nor the bound. This holds for records that passed the
+``SHARDS`` is a late record: it is dropped whole, the candidate of a
+candidate-and-done record included, and counted, and changes neither the
+row, nor an ID, nor the bound. A bound message is made only by an
+operation that lowers the bound. The ID word is read in cycle 1 for every
+candidate and written in cycle 2 only for an accepted one. This holds for records that passed the
 filter before the completion made the slot inactive, including one queued
 behind the last shard-done in the same beat.
 
@@ -200,7 +203,8 @@ back in cycle 2, both on the one macro that holds that leaf. The two ID
 macros are addressed separately, so the other macro is free in both
 cycles. A re-rank ID read is granted in any cycle in which the engine does
 not use its macro, and a read that has waited eight cycles makes the
-engine skip one operation slot (a bubble), which frees both macros.
+engine skip one operation slot (a bubble), which frees both macros, so no
+read waits more than ten cycles.
 Survivor reads of a query start from cycle 3 of its completing operation,
 after that operation's ID write. A query's survivors are leaves 0 to
 fill - 1, in at most eight words.
@@ -247,13 +251,24 @@ Query load and slot lifecycle
 -----------------------------
 
 A slot is busy from the first beat of its load until its last result record
-is accepted. It is idle when it is not busy and no bound message for it is
-pending or presented. The first beat of a query leaves the holding register
-only when the slot is idle and the configuration copy has been taken since
-the enable last rose. The last beat leaves it in the same cycle as the slot
-init, which marks the slot active with bound 0xFFFF and enters the queue
-ahead of the records of the same cycle. The slot stays active until the
-staged completion reaches the filter.
+is accepted. It is idle when it is not busy, not active, and no bound
+message for it is pending or presented. The first beat of a query is
+accepted at the port only while a configuration copy is in force, and the
+copy is not retaken while a query is partly loaded, so a query always runs
+on the copy under which its first beat was accepted. The first beat leaves
+the holding register when the slot is idle. The last beat leaves it in the
+same cycle as the slot init, which marks the slot active with bound 0xFFFF
+and enters the queue ahead of the records of the same cycle. An init also
+waits until the queue can take it beside the records of a beat already
+accepted. The slot stays active until the staged completion reaches the
+filter. The bound and the completion reach the filter's table and the
+broadcaster through the same register stages, so an init of the slot finds
+neither still on its way.
+
+The slot-lifecycle model showed two hangs that these rules remove: a first
+beat held across an ``ENABLE`` toggle that ran on the new ``SHARDS`` value,
+and a reload whose init was overtaken by the completion of the slot's
+previous query.
 
 ``qry_ready`` comes from a flip-flop, and no path runs from ``qry_slot`` or
 ``qry_valid`` to it, because a same-cycle slot lookup would leave 81 ps

@@ -1,0 +1,231 @@
+Netlist checks
+==============
+
+Three checks hold the netlists of the flow to the RTL and to the test
+modes. They read the synthesized netlist (``synth.v``), the placed netlist
+(``placed.v``, with scan flip-flops, stitched chains and clock gates whose
+test enable is joined to ``scan_en``) and the routed netlist (``final.v``)
+once it exists. Each is a make target that prints one ``PASS`` or ``FAIL``
+line per netlist. A target exits non-zero on a failure, on a crash, on a
+time-out and on a result that it cannot read, and a missing input counts
+as a failure. The commands of the equivalence checker and the simulator
+are kept in ``tools/netlist_checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 40 22
+
+   * - target
+     - netlists
+     - what passes
+     - bad input (``tests/cases/``)
+   * - ``equiv``
+     - placed, final
+     - proved equal to the RTL in functional mode
+     - ``equiv_one_gate.sed``
+   * - ``scan-shift``
+     - placed, final
+     - every chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]`` after its listed length and parity
+     - ``scan_chain_cut.sed``
+   * - ``x-check``
+     - synthesized, placed, final
+     - no control output is unknown from the end of the least reset length on
+     - ``x_core_reset_cut.sed``
+
+Each bad input is a sed script that makes a copy of a netlist. The targets
+``equiv-case``, ``scan-shift-case`` and ``x-check-case`` run the check on
+that copy and pass only when the check fails for the intended reason
+(exit status 1 with the check's own ``FAIL`` line), so a check that broke
+in another way does not count.
+
+Equivalence
+-----------
+
+The reference is written from the RTL at the ``LANES`` value of the flow.
+``scan_out`` is left out of the reference and turned into an internal wire
+in a copy of the netlist, because the RTL ties it low and the chains exist
+only in the layout. The proof holds ``scan_en`` and ``test_mode`` at 0, so
+it covers functional mode, with the reset synchronizers in use. Both
+clocks are named, and for that reason pulses on clocks and resets and the
+crossings between ``clk`` and ``hclk`` are not judged here (the crossing
+check of the sign-off run covers the crossings). Registers are matched by
+behaviour, not by name, and every power-up state of the netlist must act
+as some power-up state of the RTL. The inferred clock gates are accepted as the enables of their
+flip-flops. The seven SRAM macros are compared at their pins. Tap cells
+are dropped.
+
+Synthesis writes its inner stages into ``build/tka/hints``, which guide the
+proof. They are needed, because without them the proof of the placed
+netlist gave no answer in 7.5 minutes, and with them it takes seconds. The check
+therefore fails when the folder is missing. Only a proof passes. A
+counterexample fails, and so does the absence of an answer within the
+budget of 420 s (``EQUIV_BUDGET_S``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells (without taps)
+     - flip-flops
+     - clock gates
+     - result
+     - time
+   * - placed
+     - 48,008
+     - 11,829
+     - 644
+     - equivalent
+     - 19 s
+   * - final
+     - 52,620
+     - 11,829
+     - 644
+     - equivalent
+     - 19 s
+   * - placed, one AND2 made an OR2
+     - 48,008
+     - 11,829
+     - 644
+     - not equivalent (``ahb_hrdata[10]``)
+     - 146 s
+
+The changed gate of the bad input was an AND2 of two bits of the register
+slave's latched address (``u_regs.access_addr[10]`` and ``[11]``), so the
+difference showed on the read data. Times are for three threads.
+
+Scan shift
+----------
+
+The stitching step writes ``scan_chains.txt`` with one line per chain:
+index, clock, length, number of inversions and the flip-flops in shift
+order. The list is checked before the simulation. It must hold chains 0
+to 15 once each, a length equal to the number of flip-flops named, no
+flip-flop in two chains, and every scan flip-flop of the netlist in exactly
+one chain.
+
+The simulation drives shift mode (``scan_en`` and ``test_mode`` at 1, both
+resets released) with ``clk`` and ``hclk`` at 100 MHz, ``hclk`` a quarter
+period late. Each chain takes its own pseudo-random pattern, one bit at
+each falling edge of its clock. At falling edge *n* the chain's
+``scan_out`` must equal the bit given at edge *n* − length, complemented
+when the number of inversions is odd. A chain is shifted 2L + 8 times,
+where L is the longest chain, so every flip-flop carries pattern bits
+before the check ends. A chain that is shorter or longer than listed, cut
+or joined to another gives wrong bits on about half of its checked shifts,
+and one of the wrong parity on all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - chains
+     - flip-flops
+     - lengths
+     - bits checked
+     - wrong
+   * - placed
+     - 16
+     - 11,825
+     - 779 or 780 on ``clk``, 138 on ``hclk``
+     - 13,263
+     - 0
+   * - final
+     - 16
+     - 11,825
+     - as above
+     - 13,263
+     - 0
+   * - placed, first scan input tied low
+     - 16
+     - 11,825
+     - as above
+     - 13,263
+     - 397 (chain 5)
+
+Each simulation takes one to two seconds. It checks shift only, not
+capture.
+
+Unknowns after reset
+--------------------
+
+The netlist is simulated in four states and starts from unknown values in
+every flip-flop and memory. Both resets are asserted at time 0 and held for
+twice their least length (``rst_n`` 40 ``clk`` cycles, ``hresetn`` 12
+``hclk`` cycles). ``clk`` runs at 1.176 ns and ``hclk`` at 4 ns with an
+unrelated offset. The functional ports are idle: valid inputs low, ready
+inputs high, and data and sideband inputs unknown, as are the AHB address
+and control signals outside an address phase. ``scan_en`` and ``test_mode``
+are 0.
+
+The register sequence is:
+
+#. a read of ``CTRL`` whose address phase is in the first ``hclk`` cycle
+   after ``hresetn`` rises,
+#. writes of ``IRQ_ENABLE``, ``SHARDS`` and ``STEP``, and reads of
+   ``STATUS`` and ``STAT_RECORDS``,
+#. a write of ``ERR_CLEAR`` and a write of ``CTRL.ENABLE``,
+#. after 20 ``hclk`` cycles, reads of ``STATUS`` and ``STAT_ACTIVE_LO``,
+
+followed by 600 idle ``clk`` cycles. The outputs ``cand_ready``,
+``qry_ready``, ``bnd_valid``, ``res_valid``, ``axi_arvalid`` and
+``axi_rready`` are sampled at every falling edge of ``clk`` from cycle 25,
+and ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` at every falling edge of
+``hclk`` from cycle 6. Both start past the least reset length and while the
+reset is still asserted. Each must be 0 or 1 at every sample, and each
+completed read must return known data. An access that does not end within
+64 ``hclk`` cycles fails the check.
+
+``scan_out`` is reported and not judged. In functional mode it carries the
+last flip-flop of each chain, which holds data without a reset, so it is
+unknown in the placed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - samples
+     - cycles from reset (``clk``, ``hclk``)
+     - accesses
+     - result
+   * - synthesized
+     - 5,469
+     - 818, 240
+     - 5 writes, 5 reads
+     - all known
+   * - placed
+     - 5,469
+     - 818, 240
+     - 5 writes, 5 reads
+     - all known
+   * - final
+     - 5,469
+     - 818, 240
+     - 5 writes, 5 reads
+     - all known
+
+In the bad input the output of the core reset synchronizer
+(``u_core_reset.u_stage2``) is left open in a copy of the synthesized
+netlist. The six core valid and ready outputs were unknown from the first
+sample at 29 ns, ``irq`` from 72 ns and ``ahb_hreadyout`` from 100 ns, and
+the read of ``STAT_RECORDS`` never ended.
+
+The first read took one wait state, since the register slave holds it
+until its registers leave reset. Reads of status words and the write of
+``ERR_CLEAR`` took four, as the status transfer crosses to ``clk`` and
+back. After ``ENABLE`` was set, ``STATUS`` read 3 (enable seen, copy
+taken).
+
+Limits
+------
+
+* The simulations have no delays. Setup and hold of the shift path and
+  the release of the resets are left to static timing.
+* The kit has cell models for RVT only. The simulation copy of a netlist
+  names the RVT twin of every LVT and SLVT cell, which has the same
+  function in the libraries. The SRAM macros are simulated with the
+  project's models in ``tb/sram``.
+* The equivalence proof does not cover shift or capture (``scan_en`` at 1)
+  or the reset bypass (``test_mode`` at 1). Scan capture is not simulated.
+* The unknown-value check drives one register sequence and no traffic, so
+  it shows that the controls are known after reset, not in every state
+  that traffic reaches.
