@@ -36,7 +36,14 @@ if {[llength $kept] > 0} {
   set_dont_touch $kept
 }
 
-synthesize -effort medium
+# Register banks of 8 bits or more that share an enable get an inferred
+# LVT clock gate. Its SE pin is tied low here and joined to scan_en when the
+# scan flip-flops are swapped in.
+set_clock_gating -cells ICGx4_ASAP7_75t_L -min_bits 8
+
+# the equivalence proof follows the stages that this run writes
+synthesize -effort medium -stages $out/hints
+write_hints $out/hints
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt
