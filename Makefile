@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include tools/netlist_checks.mk
 
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci
@@ -9,7 +10,7 @@ CI_DIR := build/ci
 all: layout
 
 # what CI runs on every landing
-test ci: tools-check ci-function ci-flow equiv ci-early
+test ci: tools-check ci-function ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/function

@@ -3,7 +3,7 @@ DESIGN_DIR ?= build/$(DESIGN)
 KIT_DIR ?= build/kit
 KIT_TCL := $(KIT_DIR)/kit.tcl
 LOG_DIR := $(DESIGN_DIR)/logs
-LANES ?= 32
+LANES ?= 16
 # outline in um, 3:2, set from the first placement and again at RTL freeze
 DIE_WIDTH ?= 265.5
 DIE_HEIGHT ?= 177
@@ -20,7 +20,7 @@ mkdir -p $(LOG_DIR)
 $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: kit synth floorplan scan global-place place ir-estimate check-floorplan check-floorplan-case ci-flow
+.PHONY: kit synth floorplan scan global-place stitch place cts groute route finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-layout-cases ci-flow
 
 kit: $(KIT_TCL)
 $(KIT_TCL): flow/kit_setup.tcl
@@ -44,10 +44,53 @@ global-place: $(DESIGN_DIR)/global.odb
 $(DESIGN_DIR)/global.odb: $(DESIGN_DIR)/scan.odb flow/global_place.tcl $(FLOW_SETTINGS)
 	$(call logged,global_place,$(FLOW_ENV) $(LAYOUT) flow/global_place.tcl)
 
+# chains by location, after the first global placement
+stitch: $(DESIGN_DIR)/stitched.odb
+$(DESIGN_DIR)/stitched.odb: $(DESIGN_DIR)/global.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(FLOW_SETTINGS)
+	$(call logged,scan_stitch,$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl)
+	grep "^scan_stitch:" $(LOG_DIR)/scan_stitch.log
+
 place: $(DESIGN_DIR)/placed.def
-$(DESIGN_DIR)/placed.def: $(DESIGN_DIR)/global.odb flow/place.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/placed.def: $(DESIGN_DIR)/stitched.odb flow/place.tcl $(FLOW_SETTINGS)
 	$(call logged,place,$(FLOW_ENV) $(LAYOUT) flow/place.tcl)
 	cat $(DESIGN_DIR)/reports/placed_summary.txt
+
+# from the clock tree on, setup is repaired at SS and hold at FF in one session
+TWO_CORNERS = CORNERS="SS FF"
+STAGE_SCRIPTS := flow/timing_reports.tcl flow/scan_trace.tcl
+
+cts: $(DESIGN_DIR)/cts.odb
+$(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/placed.def flow/cts.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+	$(call logged,cts,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/cts.tcl)
+	cat $(DESIGN_DIR)/reports/cts_summary.txt
+
+groute: $(DESIGN_DIR)/groute.odb
+$(DESIGN_DIR)/groute.odb: $(DESIGN_DIR)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+	$(call logged,groute,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/groute.tcl)
+	grep "^Total  \|GRT-9011" $(LOG_DIR)/groute.log | head -n 2
+	cat $(DESIGN_DIR)/reports/groute_summary.txt
+
+route: $(DESIGN_DIR)/route.odb
+$(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/groute.odb flow/route.tcl $(FLOW_SETTINGS)
+	$(call logged,route,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/route.tcl)
+	grep "^route:" $(LOG_DIR)/route.log
+
+finish: $(DESIGN_DIR)/final.odb
+$(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/route.odb flow/finish.tcl flow/scan_trace.tcl flow/fill_check.tcl $(FLOW_SETTINGS)
+	$(call logged,finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
+	grep "^finish:" $(LOG_DIR)/finish.log
+
+gds: $(DESIGN_DIR)/final.gds
+$(DESIGN_DIR)/final.gds: $(DESIGN_DIR)/final.odb scripts/gds_merge.py $(KIT_TCL)
+	$(call logged,gds,python3 scripts/gds_merge.py $(KIT_TCL) $(DESIGN_DIR)/final.def $@)
+	grep "^gds_merge:" $(LOG_DIR)/gds.log
+
+picture: $(DESIGN_DIR)/layout.png
+$(DESIGN_DIR)/layout.png: $(DESIGN_DIR)/final.odb scripts/layout_picture.tcl $(KIT_TCL)
+	$(call logged,picture,env QT_QPA_PLATFORM=offscreen KIT=$(abspath $(KIT_TCL)) PICTURE_DEF=$(DESIGN_DIR)/final.def \
+	  PICTURE_PNG=$@ openroad -threads $(THREADS) -no_init -exit scripts/layout_picture.tcl)
+
+layout: gds picture
 
 # static drop at the typical corner on the placed design, an estimate
 ir-estimate: $(DESIGN_DIR)/placed.def flow/ir_estimate.tcl
@@ -71,5 +114,15 @@ check-floorplan-case: $(DESIGN_DIR)/placed.def
 	  > $(LOG_DIR)/check_floorplan_case.log 2>&1; then \
 	  echo "check_floorplan passed a pin on the north edge"; exit 1; fi
 	grep "^FAIL port cand_valid" $(LOG_DIR)/check_floorplan_case.log
+
+# the chain trace and the fill check must fail on a broken chain and an emptied site
+LAYOUT_CASES = broken_scan_chain unfilled_row
+check-layout-cases: $(DESIGN_DIR)/final.odb
+	mkdir -p $(DESIGN_DIR)/cases
+	for case in $(LAYOUT_CASES); do \
+	  if $(FLOW_ENV) $(LAYOUT) tests/cases/$$case.tcl > $(LOG_DIR)/case_$$case.log 2>&1; then \
+	    echo "$$case passed a bad layout"; exit 1; fi; \
+	  grep "^Error: $$case.tcl" $(LOG_DIR)/case_$$case.log || { tail -n 20 $(LOG_DIR)/case_$$case.log; exit 1; }; \
+	done
 
 ci-flow: check-floorplan check-floorplan-case

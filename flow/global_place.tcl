@@ -38,7 +38,9 @@ foreach net {VDD VSS} {
 
 global_placement -timing_driven -density $placement_density
 
+# a buffer at every port, which repair then leaves in place
 estimate_parasitics -placement
+buffer_ports
 repair_design -case_ports
 global_connect
 

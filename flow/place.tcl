@@ -1,6 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
-read_db $design_dir/global.odb
+read_db $design_dir/stitched.odb
 read_constraints $sdc_file
 source [file join $flow_dir wire_rc.tcl]
 set_dont_use $kit(dont_use)

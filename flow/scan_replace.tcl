@@ -44,6 +44,28 @@ foreach inst [$block getInsts] {
   $scan_flop rename $name
   incr swapped
 }
+
+# Every clock gate opens while scan_en is high, so that shift reaches the
+# flip-flops behind it. Synthesis leaves the test enable tied low.
+set gates 0
+set gated_flops 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  incr gates
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK"} {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        incr gated_flops
+      }
+    }
+  }
+}
+puts "scan_replace: $gates clock gates opened by scan_en, $gated_flops flip-flops behind them"
 global_connect
 
 # the tie net stays whole: stitching replaces it, so repair must not buffer it

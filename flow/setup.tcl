@@ -12,10 +12,23 @@ read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
   read_lef $lef
 }
-# the slow corner unless a stage names another
+# The slow corner unless a stage names another. Stages that repair hold
+# load the slow and the fast corner together (CORNERS), each with the
+# macros' typical view.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {
-  read_liberty $lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set corner [lindex $corners 0]
+} else {
+  foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {
+    read_liberty $lib
+  }
 }
 
 # A constraint that matches nothing only warns in the timer, so every
@@ -27,8 +40,37 @@ proc read_constraints {file} {
   if {$failed} {
     error "constraints $file: $message"
   }
-  set problems [regexp -all -line {^\[(WARNING|ERROR)} $text]
+  # The fast libraries lack a few arcs that the slow ones have (STA-1122).
+  # Where the port budgets make this read the first to time the design,
+  # those warnings land here and are no fault of the constraints.
+  set problems [regexp -all -line {^\[(WARNING|ERROR) (?!STA-1122)} $text]
   if {$problems > 0} {
     error "constraints $file: $problems warnings or errors while reading"
   }
+}
+
+# Repair keeps a fifth of each slew and capacitance limit in hand for the
+# gap between estimated and extracted wires. It sees no slew on a net that
+# case analysis holds constant, while sign-off still limits it, so the case
+# on scan_en is lifted while its tree is repaired and then set back as the
+# functional constraints have it.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20 -case_ports
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# hold repair with the kit's RVT hold buffers alone
+proc repair_hold {} {
+  global kit
+  set others {}
+  foreach cell [get_lib_cells {BUF* HB*}] {
+    if {[get_name $cell] ni $kit(hold_buffers)} {
+      lappend others $cell
+    }
+  }
+  set_dont_use $others
+  repair_timing -hold
+  unset_dont_use $others
+  set_dont_use $kit(dont_use)
 }

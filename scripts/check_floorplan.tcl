@@ -314,35 +314,49 @@ if {$check_chains} {
     set length 0
     set reached_output 0
     while {$net ne "NULL"} {
+      # next scan input behind this net, through buffers, inverters and
+      # lock-up latches, which may also feed functional logic
       set next "NULL"
-      foreach sink [$net getBTerms] {
-        if {[string match scan_out* [$sink getName]]} {
-          set reached_output 1
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set cell [$iterm getInst]
-        set cell_master [[$cell getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDFH* $cell_master]} {
-          if {[dict exists $visited [$cell getName]]} {
-            fail "scan flop [$cell getName] is on two chains or in a loop"
-            break
+      set found {}
+      set pending [list $net]
+      while {[llength $pending] > 0} {
+        set pending [lassign $pending wire]
+        foreach sink [$wire getBTerms] {
+          if {[string match scan_out* [$sink getName]]} {
+            set reached_output 1
           }
-          dict set visited [$cell getName] 1
-          incr length
-          set next [[$cell findITerm QN] getNet]
-        } elseif {[regexp {^(BUF|INV|HB|DLL)} $cell_master]} {
-          # buffers, inverters and lock-up latches pass the chain on
-          foreach output [$cell getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
+        }
+        foreach iterm [$wire getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set cell [$iterm getInst]
+          set cell_master [[$cell getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $cell_master]} {
+            lappend found $cell
+          } elseif {[regexp {^(BUF|INV|HB|DLL)} $cell_master]} {
+            foreach output [$cell getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+              }
             }
           }
         }
+      }
+      if {[llength $found] > 1} {
+        fail "the chain from [$bterm getName] branches after [llength $found] scan flops"
+      } elseif {[llength $found] == 1} {
+        set cell [lindex $found 0]
+        if {[dict exists $visited [$cell getName]]} {
+          fail "scan flop [$cell getName] is on two chains or in a loop"
+          break
+        }
+        dict set visited [$cell getName] 1
+        incr length
+        set next [[$cell findITerm QN] getNet]
+      }
+      if {$reached_output} {
+        break
       }
       set net $next
     }

@@ -1,0 +1,140 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir timing_reports.tcl]
+source [file join $flow_dir scan_trace.tcl]
+read_db $design_dir/placed.odb
+read_constraints $sdc_file
+source [file join $flow_dir wire_rc.tcl]
+set_dont_use $kit(dont_use)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The memories leave the clock nets while the tree is built, so that the
+# builder does not give them a tree of their own. They join the register
+# tree afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend memory_clocks $inst [clock_source [$pin getNet]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list [concat $kit(clock_buffers) $kit(clock_inverters)] -max_skew 30
+
+# Each memory gets a clock buffer of its own beside its clock pin, fed from
+# a net of its clock's tree above every clock gate. The net is chosen so
+# that the memory is clocked about 50 ps (its hold time) ahead of the
+# registers' mean, which spares most hold buffers on its inputs and gives the
+# read path that much more. Of the nets that meet this within 10 ps, the
+# nearest is taken.
+set memory_lead 50.0
+set memory_buffer_delay 45.0
+set memory_reach 40.0
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc tree_nets {block clock} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![ungated $net] || [clock_source $net] ne $clock} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set pin [get_pins [[$iterm getInst] getName]/Y]
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        lappend found $net [$iterm getInst] $arrival
+      }
+    }
+  }
+  return $found
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set candidates [dict create]
+foreach {inst clock} $memory_clocks {
+  if {![dict exists $candidates $clock]} {
+    dict set candidates $clock [tree_nets $block $clock]
+  }
+  set target [expr {[mean_clock_arrival $clock $corner] - $memory_lead - $memory_buffer_delay}]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_score 1e30
+  foreach {net driver arrival} [dict get $candidates $clock] {
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set miss [expr {abs($arrival - $target)}]
+    set score [expr {max($miss - 10.0, 0.0) * 10.0 + $distance}]
+    if {$distance <= $memory_reach && $score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_text [format "%.1f um away, which the clock reaches %.0f ps before the registers' mean" \
+        $distance [expr {$target + $memory_lead + $memory_buffer_delay - $arrival}]]
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts.tcl: no tree net of $clock within $memory_reach um of [$inst getName]"
+  }
+
+  # the buffer stands just outside the keep-out on the pin edge
+  set box [$inst getBBox]
+  set west [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2}]
+  set buffer_x [expr {$west ? $pin_x - round(($halo_pin + 1.0) * $dbu) : $pin_x + round(($halo_pin + 0.5) * $dbu)}]
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_$name]
+  $buffer setLocation $buffer_x [expr {$pin_y - $pin_y % round($row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "cts: [$inst getName] clocked through clkbuf_$name from [$best getName], $best_text"
+}
+global_connect
+detailed_placement
+
+# port budgets follow the mean clock arrival once the tree stands
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $design_dir/reports/cts_skew_built.txt
+
+# setup at the slow corner, then the limits again, since setup repair can
+# leave weak drivers, then hold at the fast corner
+repair_limits
+repair_timing -setup
+repair_limits
+repair_hold
+
+detailed_placement
+check_placement
+global_connect
+
+write_db $design_dir/cts.odb
+
+estimate_parasitics -placement
+write_timing_reports cts

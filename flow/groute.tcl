@@ -1,0 +1,32 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir timing_reports.tcl]
+read_db $design_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source [file join $flow_dir wire_rc.tcl]
+set_dont_use $kit(dont_use)
+
+set report_dir $design_dir/reports
+file mkdir $report_dir
+set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+global_route -verbose -guide_file $design_dir/groute.guide -congestion_report_file $report_dir/groute_congestion.rpt
+
+# repair on the routes, then route what the repair changed
+estimate_parasitics -global_routing
+write_timing_reports groute_before_repair
+global_route -start_incremental
+repair_limits
+repair_timing -setup
+repair_limits
+repair_hold
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
+
+write_db $design_dir/groute.odb
+
+estimate_parasitics -global_routing
+write_timing_reports groute

@@ -1,0 +1,99 @@
+CORR_DIR ?= build/corr
+FINAL_DEF ?= $(DESIGN_DIR)/final.def
+CORR_SPEF ?= $(CORR_DIR)/final.spef
+SLACK_LIMIT_PS ?= 45
+SLVT_LIMIT_PCT ?= 25
+OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
+STAGE_ENV = $(FLOW_ENV) STAGE_COUNT=200
+
+.PHONY: checks check-rc fit-layer-rc check-slack check-clocks check-vt guard-bands check-cases
+
+checks: check-rc check-slack check-clocks check-vt
+
+# Run a check into a log and show its verdict, with the lines that the
+# fourth argument matches. It fails on a non-zero exit and also where no
+# PASS or REPORT line was printed.
+define checked
+mkdir -p $(CORR_DIR)
+$(2) > $(CORR_DIR)/$(1).log 2>&1; status=$$?; \
+grep -h "^$(3):$(if $(4),\|$(4))" $(CORR_DIR)/$(1).log; \
+if [ $$status -ne 0 ]; then \
+  grep -q "^$(3): FAIL" $(CORR_DIR)/$(1).log || echo "$(3): FAIL exit $$status, see $(CORR_DIR)/$(1).log"; \
+  exit 1; \
+fi; \
+grep -q "^$(3): \(PASS\|REPORT\)" $(CORR_DIR)/$(1).log || { echo "$(3): FAIL no verdict in $(CORR_DIR)/$(1).log"; exit 1; }
+endef
+
+# the routed design extracted as sign-off extracts it
+$(CORR_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	mkdir -p $(CORR_DIR)
+	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(FINAL_DEF) CORR_SPEF=$@ $(OPENROAD) scripts/extract.tcl \
+	  > $(CORR_DIR)/extract.log 2>&1 || { tail -n 20 $(CORR_DIR)/extract.log; rm -f $@; exit 1; }
+	grep "^extract:" $(CORR_DIR)/extract.log
+
+$(CORR_DIR)/wire_lengths.tsv: $(FINAL_DEF) scripts/wire_lengths.tcl $(KIT_TCL)
+	mkdir -p $(CORR_DIR)
+	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(FINAL_DEF) CORR_OUT=$@ $(OPENROAD) scripts/wire_lengths.tcl \
+	  > $(CORR_DIR)/wire_lengths.log 2>&1 || { grep "^wire_lengths" $(CORR_DIR)/wire_lengths.log; exit 1; }
+
+# per-layer unit R and C of the estimates against extraction
+check-rc: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF)
+	$(call checked,rc_correlation,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $< $(CORR_SPEF) flow/wire_rc.tcl,rc_correlation,^M[0-9]\|^layer\|^wire)
+
+fit-layer-rc: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF)
+	tclsh scripts/fit_layer_rc.tcl $(KIT_TCL) $< $(CORR_SPEF) $(FINAL_DEF) flow/layer_rc.tcl
+
+# global-route slack without guard bands against extracted slack
+$(CORR_DIR)/groute_endpoints.tsv: $(DESIGN_DIR)/groute.odb scripts/stage_slack.tcl $(FLOW_SETTINGS)
+	$(call checked,groute_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=global_routing \
+	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+
+check-slack: $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
+	$(call checked,slack_correlation,$(CORR_ENV) CORR_ENDPOINTS=$< CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
+	  CORR_OUT=$(CORR_DIR)/slack_correlation.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
+
+# skew and insertion delay over every sink, macros included
+check-clocks: $(CORR_SPEF)
+	$(call checked,clock_SS,$(CORR_ENV) CORNER=SS CORR_OUT=$(CORR_DIR)/clock_SS.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
+	$(call checked,clock_TT,$(CORR_ENV) CORNER=TT CORR_OUT=$(CORR_DIR)/clock_TT.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
+	$(call checked,clock_FF,$(CORR_ENV) CORNER=FF CORR_OUT=$(CORR_DIR)/clock_FF.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
+
+# SLVT share of the standard cells, fill and taps left out
+check-vt: $(DESIGN_DIR)/synth.v $(FINAL_DEF)
+	$(call checked,vt_synth,tclsh scripts/vt_share.tcl $(KIT_TCL) $(DESIGN_DIR)/synth.v $(SLVT_LIMIT_PCT),vt_share)
+	$(call checked,vt_final,tclsh scripts/vt_share.tcl $(KIT_TCL) $(FINAL_DEF) $(SLVT_LIMIT_PCT),vt_share)
+
+# stage slack against extracted slack, for the guard-band table
+$(CORR_DIR)/placed_endpoints.tsv: $(DESIGN_DIR)/placed.odb scripts/stage_slack.tcl $(FLOW_SETTINGS)
+	$(call checked,placed_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=placement \
+	  STAGE_CLOCKS=ideal STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+
+$(CORR_DIR)/cts_endpoints.tsv: $(DESIGN_DIR)/cts.odb scripts/stage_slack.tcl $(FLOW_SETTINGS)
+	$(call checked,cts_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=placement \
+	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+
+guard-bands: $(CORR_DIR)/placed_endpoints.tsv $(CORR_DIR)/cts_endpoints.tsv $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
+	$(call checked,placed_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(CORR_DIR)/placed_endpoints.tsv CORR_LIMIT_PS=none \
+	  CORR_OUT=$(CORR_DIR)/placed_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
+	$(call checked,cts_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(CORR_DIR)/cts_endpoints.tsv CORR_LIMIT_PS=none \
+	  CORR_OUT=$(CORR_DIR)/cts_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
+
+# Each check must fail on its bad input, for the reason given.
+CASE_DIR = $(CORR_DIR)/cases
+define must_fail
+mkdir -p $(CASE_DIR)
+if $(2) > $(CASE_DIR)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
+grep "$(3)" $(CASE_DIR)/$(1).log || { echo "$(1): the check failed for another reason, see $(CASE_DIR)/$(1).log"; exit 1; }
+endef
+
+check-cases: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CORR_DIR)/groute_endpoints.tsv
+	$(call must_fail,rc_layer_off,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) \
+	  flow/wire_rc.tcl flow/layer_rc.tcl tests/cases/layer_rc_m4_off.tcl,^rc_correlation: FAIL.* on .*M4)
+	$(call must_fail,slack_far_off,$(CORR_ENV) CORR_ENDPOINTS=tests/cases/groute_endpoints_off.tsv CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
+	  CORR_OUT=$(CASE_DIR)/slack_far_off.tsv $(OPENROAD) scripts/slack_correlation.tcl,^slack_correlation: FAIL 3 endpoints.* 3 outside)
+	env KIT=$(abspath $(KIT_TCL)) CASE_IN=$(FINAL_DEF) CASE_OUT=$(CASE_DIR)/macro_clock_open.def \
+	  $(OPENROAD) tests/cases/macro_clock_open.tcl > $(CASE_DIR)/macro_clock_open_make.log 2>&1
+	$(call must_fail,clock_macro_open,$(FLOW_ENV) CORR_DEF=$(abspath $(CASE_DIR)/macro_clock_open.def) \
+	  CORR_SPEF=$(abspath $(CORR_SPEF)) CORNER=SS CORR_OUT=$(CASE_DIR)/clock_macro_open.tsv $(OPENROAD) scripts/clock_report.tcl,^clock_report: FAIL.*without a clock)
+	$(call must_fail,vt_over,tclsh scripts/vt_share.tcl $(KIT_TCL) tests/cases/slvt_heavy.v $(SLVT_LIMIT_PCT),^vt_share: FAIL SLVT 50.00%)

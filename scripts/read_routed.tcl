@@ -1,0 +1,31 @@
+# the routed design as sign-off times it: extracted, clocks propagated
+foreach name {CORR_DEF CORR_SPEF} {
+  if {![info exists ::env($name)]} {
+    puts "$::check: FAIL $name is not set"
+    exit 1
+  }
+  if {![file readable $::env($name)]} {
+    puts "$::check: FAIL no file $::env($name)"
+    exit 1
+  }
+}
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source [file join $flow_dir setup.tcl]
+read_def $::env(CORR_DEF)
+
+# A flat layout whose names hold a slash is extracted with another divider.
+set channel [open $::env(CORR_SPEF) r]
+set divider /
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} {
+    break
+  }
+}
+close $channel
+sta::set_path_divider $divider
+read_spef $::env(CORR_SPEF)
+sta::set_path_divider /
+
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
