@@ -3,10 +3,10 @@ DESIGN_DIR ?= build/$(DESIGN)
 KIT_DIR ?= build/kit
 KIT_TCL := $(KIT_DIR)/kit.tcl
 LOG_DIR := $(DESIGN_DIR)/logs
-LANES ?= 16
+LANES ?= 32
 # outline in um, 3:2, set from the first placement and again at RTL freeze
-DIE_WIDTH ?= 265.5
-DIE_HEIGHT ?= 177
+DIE_WIDTH ?= 256.5
+DIE_HEIGHT ?= 171
 SDC ?= constraints/tka_func.sdc
 RTL_FILES := rtl/tka_pkg.sv $(filter-out rtl/tka_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

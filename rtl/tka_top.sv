@@ -1,7 +1,7 @@
 module tka_top
   import tka_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
