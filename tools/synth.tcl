@@ -31,7 +31,7 @@ link_design
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # instantiated clock gates and reset synchronizers
-set kept [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ DFFASRHQN*"]
+set kept [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ DFFASRHQN* || ref_name =~ AO22x2* || ref_name =~ INVx2*"]
 if {[llength $kept] > 0} {
   set_dont_touch $kept
 }

@@ -19,3 +19,7 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools-check: every tool found"
+
+# bench simulators, $(call NAME,top,folder,sources)
+SIM_VERILATOR ?= verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(1) -Mdir $(2) -o $(1) $(3)
+SIM_FOURSTATE ?= poppy sim --threads 4 --timescale 1ns/1ps --cache $(2) --top $(1) $(3)
