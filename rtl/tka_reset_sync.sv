@@ -25,6 +25,22 @@ module tka_reset_sync (
     .QN    (stage2_qn)
   );
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2_qn;
+  // The bypass is built from kit cells so that synthesis cannot fold it
+  // into a multiplexer with a consensus term, through which the raw reset
+  // would still reach every register while test_mode is 0.
+  logic functional;
+
+  INVx2_ASAP7_75t_L u_functional (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(functional),
+    .B2(stage2_qn),
+    .Y (rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,8 @@
+module INVx2_ASAP7_75t_L (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = !A;
+
+endmodule
