@@ -53,16 +53,18 @@
       "tb/tka_axi_memory.sv",
       "tb/tka_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=errors",
       "+test=lifecycle",
       "+test=config",
-      "+test=reset"
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",
