@@ -1,7 +1,10 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/netlist_checks.mk
+include tb/bench.mk
+include scripts/checks.mk
 
+.DEFAULT_GOAL := all
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci
 

@@ -81,6 +81,8 @@ foreach {inst clock} $memory_clocks {
   set target [expr {[mean_clock_arrival $clock $corner] - $memory_lead - $memory_buffer_delay}]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
+  # a net beyond the reach is taken only when none lies within it, and
+  # then pays for its distance twice
   set best "NULL"
   set best_score 1e30
   foreach {net driver arrival} [dict get $candidates $clock] {
@@ -88,7 +90,10 @@ foreach {inst clock} $memory_clocks {
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set miss [expr {abs($arrival - $target)}]
     set score [expr {max($miss - 10.0, 0.0) * 10.0 + $distance}]
-    if {$distance <= $memory_reach && $score < $best_score} {
+    if {$distance > $memory_reach} {
+      set score [expr {$score + 1e6 + $distance}]
+    }
+    if {$score < $best_score} {
       set best $net
       set best_score $score
       set best_text [format "%.1f um away, which the clock reaches %.0f ps before the registers' mean" \
@@ -96,7 +101,7 @@ foreach {inst clock} $memory_clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "cts.tcl: no tree net of $clock within $memory_reach um of [$inst getName]"
+    error "cts.tcl: no tree net of $clock for [$inst getName]"
   }
 
   # the buffer stands just outside the keep-out on the pin edge

@@ -12,7 +12,7 @@ RTL_FILES := rtl/tka_pkg.sv $(filter-out rtl/tka_pkg.sv,$(sort $(wildcard rtl/*.
 
 FLOW_ENV = env KIT=$(abspath $(KIT_TCL)) DESIGN_DIR=$(abspath $(DESIGN_DIR)) SDC=$(abspath $(SDC)) \
   DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
-FLOW_SETTINGS := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl $(KIT_TCL) $(SDC)
+FLOW_SETTINGS := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl tools/estimates.tcl $(KIT_TCL) $(SDC)
 
 # run a command into a log, and show the log's end when it fails
 define logged

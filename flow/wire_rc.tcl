@@ -9,7 +9,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Estimates follow the extraction rules, so that repair sees the slews that
-# sign-off extracts. The rules must come after the values above, which
-# would replace them. With the layer values alone a scan_en leaf read 104 ps
-# where extraction gave 319.
-set_extraction_rules_file $kit(rcx_rules)
+# sign-off extracts. The layout tool's own command for this is kept in
+# tools/. It must come after the values above, which would replace the
+# rules. With the layer values alone a scan_en leaf read 104 ps where
+# extraction gave 319.
+source [file join [file dirname [file normalize [info script]]] .. tools estimates.tcl]

@@ -7,7 +7,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
 STAGE_ENV = $(FLOW_ENV) STAGE_COUNT=200
 
-.PHONY: checks check-rc fit-layer-rc check-slack check-clocks check-vt guard-bands check-cases
+.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases
 
 checks: check-rc check-slack check-clocks check-vt
 
@@ -37,17 +37,17 @@ $(CORR_DIR)/wire_lengths.tsv: $(FINAL_DEF) scripts/wire_lengths.tcl $(KIT_TCL)
 	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(FINAL_DEF) CORR_OUT=$@ $(OPENROAD) scripts/wire_lengths.tcl \
 	  > $(CORR_DIR)/wire_lengths.log 2>&1 || { grep "^wire_lengths" $(CORR_DIR)/wire_lengths.log; exit 1; }
 
-# per-layer unit R and C of the estimates against extraction
-check-rc: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF)
-	$(call checked,rc_correlation,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $< $(CORR_SPEF) flow/wire_rc.tcl,rc_correlation,^M[0-9]\|^layer\|^wire)
-
-fit-layer-rc: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF)
-	tclsh scripts/fit_layer_rc.tcl $(KIT_TCL) $< $(CORR_SPEF) $(FINAL_DEF) flow/layer_rc.tcl
+# the flow's global-route estimates against extraction, net by net
+check-rc: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CORR_DIR)/groute_estimate.spef
+	$(call checked,rc_correlation,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $< $(CORR_SPEF) \
+	  $(CORR_DIR)/groute_estimate.spef,rc_correlation,^M[0-9]\|^layer)
 
 # global-route slack without guard bands against extracted slack
-$(CORR_DIR)/groute_endpoints.tsv: $(DESIGN_DIR)/groute.odb scripts/stage_slack.tcl $(FLOW_SETTINGS)
+$(CORR_DIR)/groute_endpoints.tsv $(CORR_DIR)/groute_estimate.spef &: $(DESIGN_DIR)/groute.odb scripts/stage_slack.tcl \
+  $(FLOW_SETTINGS) tools/estimates.tcl
 	$(call checked,groute_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=global_routing \
-	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $(CORR_DIR)/groute_endpoints.tsv) \
+	  STAGE_SPEF=$(abspath $(CORR_DIR)/groute_estimate.spef) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
 
 check-slack: $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
 	$(call checked,slack_correlation,$(CORR_ENV) CORR_ENDPOINTS=$< CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
@@ -65,11 +65,11 @@ check-vt: $(DESIGN_DIR)/synth.v $(FINAL_DEF)
 	$(call checked,vt_final,tclsh scripts/vt_share.tcl $(KIT_TCL) $(FINAL_DEF) $(SLVT_LIMIT_PCT),vt_share)
 
 # stage slack against extracted slack, for the guard-band table
-$(CORR_DIR)/placed_endpoints.tsv: $(DESIGN_DIR)/placed.odb scripts/stage_slack.tcl $(FLOW_SETTINGS)
+$(CORR_DIR)/placed_endpoints.tsv: $(DESIGN_DIR)/placed.odb scripts/stage_slack.tcl $(FLOW_SETTINGS) tools/estimates.tcl
 	$(call checked,placed_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=placement \
 	  STAGE_CLOCKS=ideal STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
 
-$(CORR_DIR)/cts_endpoints.tsv: $(DESIGN_DIR)/cts.odb scripts/stage_slack.tcl $(FLOW_SETTINGS)
+$(CORR_DIR)/cts_endpoints.tsv: $(DESIGN_DIR)/cts.odb scripts/stage_slack.tcl $(FLOW_SETTINGS) tools/estimates.tcl
 	$(call checked,cts_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=placement \
 	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
 
@@ -88,8 +88,11 @@ grep "$(3)" $(CASE_DIR)/$(1).log || { echo "$(1): the check failed for another r
 endef
 
 check-cases: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CORR_DIR)/groute_endpoints.tsv
+	mkdir -p $(CASE_DIR)
+	tclsh tests/cases/estimate_m4_off.tcl $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CASE_DIR)/estimate_m4_off.spef \
+	  > $(CASE_DIR)/estimate_m4_off_make.log 2>&1
 	$(call must_fail,rc_layer_off,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) \
-	  flow/wire_rc.tcl flow/layer_rc.tcl tests/cases/layer_rc_m4_off.tcl,^rc_correlation: FAIL.* on .*M4)
+	  $(CASE_DIR)/estimate_m4_off.spef,^rc_correlation: FAIL .* on M4$$)
 	$(call must_fail,slack_far_off,$(CORR_ENV) CORR_ENDPOINTS=tests/cases/groute_endpoints_off.tsv CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
 	  CORR_OUT=$(CASE_DIR)/slack_far_off.tsv $(OPENROAD) scripts/slack_correlation.tcl,^slack_correlation: FAIL 3 endpoints.* 3 outside)
 	env KIT=$(abspath $(KIT_TCL)) CASE_IN=$(FINAL_DEF) CASE_OUT=$(CASE_DIR)/macro_clock_open.def \

@@ -20,8 +20,8 @@ read_def $::env(CORR_DEF)
 # platform's estimate values.
 set check extract
 source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
-lassign [liberty_units [lindex $kit(libs,SS) 0]] ohm_unit ff_unit
-set via_ohms [kit_via_ohms $::env(KIT) $kit(set_rc) $ohm_unit $ff_unit]
+set ohm_unit [lindex [liberty_units [lindex $kit(libs,SS) 0]] 0]
+set via_ohms [kit_via_ohms $::env(KIT) $kit(set_rc) $ohm_unit]
 if {[dict size $via_ohms] == 0} {
   fail "no via resistance in $kit(set_rc)"
 }

@@ -1,4 +1,4 @@
-# procedures for rc_correlation.tcl and fit_layer_rc.tcl
+# procedures for rc_correlation.tcl and extract.tcl
 
 proc fail {message} {
   puts "$::check: FAIL $message"
@@ -42,107 +42,29 @@ proc liberty_units {path} {
   return [list $ohms $femtofarads]
 }
 
-# The flow's values are read by running its RC script with recorders in
-# place of the estimator's commands, so that whatever it sources counts.
-proc flow_layer_rc {kit_file scripts ohm_unit ff_unit} {
+# The platform's via resistances are read by running its RC script with a
+# recorder in place of the estimator's command.
+proc kit_via_ohms {kit_file set_rc ohm_unit} {
+  set ::via_unit $ohm_unit
   set reader [interp create]
   $reader eval [list source $kit_file]
-  $reader alias set_layer_rc record_layer_rc
-  $reader alias set_wire_rc record_wire_rc
-  $reader alias unknown record_other
-  set ::recorded [dict create]
-  set ::other_commands {}
-  foreach script $scripts {
-    if {[catch {$reader eval [list source $script]} message]} {
-      fail "reading $script: $message"
-    }
+  $reader alias set_layer_rc record_via_rc
+  $reader alias unknown ignore_command
+  set ::recorded_vias [dict create]
+  if {[catch {$reader eval [list source $set_rc]} message]} {
+    fail "reading $set_rc: $message"
   }
   interp delete $reader
-  set values [dict create]
-  dict for {name entry} $::recorded {
-    if {[lindex $entry 0] eq "layer"} {
-      set layer [lindex $entry 1]
-      if {![dict exists $::recorded $layer]} {
-        fail "set_wire_rc -layer $layer names a layer without values"
-      }
-      set entry [dict get $::recorded $layer]
-    }
-    lassign $entry resistance capacitance
-    dict set values $name [list [expr {$resistance * $ohm_unit}] [expr {$capacitance * $ff_unit}]]
-  }
-  return $values
+  return $::recorded_vias
 }
 
-proc record_layer_rc {args} {
-  set options [dict create -resistance "" -capacitance ""]
-  foreach {key value} $args {
-    dict set options $key $value
-  }
-  if {[dict exists $options -corner]} {
-    fail "set_layer_rc -corner is not followed by this check"
-  }
-  if {[dict exists $options -layer]} {
-    set name [dict get $options -layer]
-  } elseif {[dict exists $options -via]} {
-    set name [dict get $options -via]
-  } else {
-    fail "set_layer_rc without -layer or -via"
-  }
-  set entry [expr {[dict exists $::recorded $name] ? [dict get $::recorded $name] : {0 0}}]
-  if {[dict get $options -resistance] ne ""} {
-    lset entry 0 [dict get $options -resistance]
-  }
-  if {[dict get $options -capacitance] ne ""} {
-    lset entry 1 [dict get $options -capacitance]
-  }
-  dict set ::recorded $name $entry
-}
-
-# other commands, listed only
-proc record_other {command args} {
-  if {$command ni $::other_commands} {
-    lappend ::other_commands $command
+proc record_via_rc {args} {
+  if {[dict exists $args -via] && [dict exists $args -resistance]} {
+    dict set ::recorded_vias [dict get $args -via] [expr {[dict get $args -resistance] * $::via_unit}]
   }
 }
 
-# set_wire_rc under the keys signal and clock
-proc record_wire_rc {args} {
-  set kinds {}
-  set layer ""
-  set resistance 0
-  set capacitance 0
-  for {set i 0} {$i < [llength $args]} {incr i} {
-    switch -- [lindex $args $i] {
-      -signal { lappend kinds signal }
-      -clock { lappend kinds clock }
-      -layer { set layer [lindex $args [incr i]] }
-      -resistance { set resistance [lindex $args [incr i]] }
-      -capacitance { set capacitance [lindex $args [incr i]] }
-      default { fail "set_wire_rc [lindex $args $i] is not followed by this check" }
-    }
-  }
-  if {$kinds eq ""} {
-    set kinds {signal clock}
-  }
-  foreach kind $kinds {
-    if {$layer ne ""} {
-      dict set ::recorded $kind [list layer $layer]
-    } else {
-      dict set ::recorded $kind [list $resistance $capacitance]
-    }
-  }
-}
-
-# via resistance of the kit
-proc kit_via_ohms {kit_file set_rc ohm_unit ff_unit} {
-  set via_ohms [dict create]
-  dict for {name entry} [flow_layer_rc $kit_file [list $set_rc] $ohm_unit $ff_unit] {
-    if {[string match V* $name]} {
-      dict set via_ohms $name [lindex $entry 0]
-    }
-  }
-  return $via_ohms
-}
+proc ignore_command {args} {}
 
 # layer columns, bottom up
 proc layer_columns {header} {
@@ -253,9 +175,9 @@ proc read_wire_lengths {path} {
 }
 
 # Judged nets are plain signal nets of 2 to 64 pins with 5 um of wire or
-# more, 70% of it on one layer. Short and mixed nets carry too much pin
-# and via capacitance to give a unit value.
-proc judged_nets {header rows totals layers cuts} {
+# more, each under the layer that carries most of its length. Shorter nets
+# are mostly pin access and vias.
+proc judged_nets {header rows layers} {
   set nets {}
   foreach row $rows {
     set entry [dict create]
@@ -269,10 +191,6 @@ proc judged_nets {header rows totals layers cuts} {
     if {$pins < 2 || $pins > 64} {
       continue
     }
-    set name [dict get $entry net]
-    if {![dict exists $totals $name]} {
-      continue
-    }
     set total 0.0
     set longest ""
     foreach layer $layers {
@@ -282,73 +200,10 @@ proc judged_nets {header rows totals layers cuts} {
         set longest $layer
       }
     }
-    if {$total < 5.0 || [dict get $entry $longest] < 0.7 * $total} {
+    if {$total < 5.0} {
       continue
     }
-    set lengths [dict create]
-    foreach layer $layers {
-      dict set lengths $layer [dict get $entry $layer]
-    }
-    set vias [dict create]
-    foreach cut $cuts {
-      dict set vias $cut [dict get $entry $cut]
-    }
-    lappend nets [dict create net $name layer $longest lengths $lengths vias $vias \
-      extracted [dict get $totals $name]]
+    lappend nets [list [dict get $entry net] $longest $total]
   }
   return $nets
-}
-
-# unit values on each net's main layer
-proc unit_samples {nets values via_ohms} {
-  set samples [dict create]
-  foreach net $nets {
-    set layer [dict get $net layer]
-    lassign [dict get $net extracted] capacitance resistance
-    dict for {cut count} [dict get $net vias] {
-      if {$count > 0} {
-        if {![dict exists $via_ohms $cut]} {
-          fail "no resistance for via layer $cut"
-        }
-        set resistance [expr {$resistance - $count * [dict get $via_ohms $cut]}]
-      }
-    }
-    dict for {other length} [dict get $net lengths] {
-      if {$other ne $layer && $length > 0} {
-        lassign [dict get $values $other] ohms femtofarads
-        set resistance [expr {$resistance - $length * $ohms}]
-        set capacitance [expr {$capacitance - $length * $femtofarads}]
-      }
-    }
-    set length [dict get $net lengths $layer]
-    dict lappend samples $layer [list [expr {$resistance / $length}] [expr {$capacitance / $length}]]
-  }
-  set result [dict create]
-  dict for {layer pairs} $samples {
-    set resistances {}
-    set capacitances {}
-    foreach pair $pairs {
-      lappend resistances [lindex $pair 0]
-      lappend capacitances [lindex $pair 1]
-    }
-    dict set result $layer [list $resistances $capacitances]
-  }
-  return $result
-}
-
-# per-layer medians, until they settle
-proc fit_layers {nets start via_ohms layers} {
-  set values $start
-  for {set round 0} {$round < 8} {incr round} {
-    set samples [unit_samples $nets $values $via_ohms]
-    set next $values
-    foreach layer $layers {
-      if {[dict exists $samples $layer]} {
-        lassign [dict get $samples $layer] resistances capacitances
-        dict set next $layer [list [median $resistances] [median $capacitances]]
-      }
-    }
-    set values $next
-  }
-  return [list $values $samples]
 }

@@ -1,6 +1,7 @@
 # run by the layout tool with the flow's environment and STAGE_DB,
 # STAGE_ESTIMATE (placement or global_routing), STAGE_CLOCKS (ideal or
-# propagated), STAGE_COUNT and STAGE_OUT
+# propagated), STAGE_COUNT and STAGE_OUT, and STAGE_SPEF for a copy of
+# the estimated parasitics
 foreach name {STAGE_DB STAGE_ESTIMATE STAGE_CLOCKS STAGE_COUNT STAGE_OUT} {
   if {![info exists ::env($name)]} {
     puts "stage_slack: FAIL $name is not set"
@@ -25,7 +26,11 @@ if {$::env(STAGE_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 source [file join $flow_dir wire_rc.tcl]
-estimate_parasitics -$::env(STAGE_ESTIMATE)
+if {[info exists ::env(STAGE_SPEF)]} {
+  estimate_parasitics -$::env(STAGE_ESTIMATE) -spef_file $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -$::env(STAGE_ESTIMATE)
+}
 
 # worst setup endpoints over all path groups, recovery left out
 set ends [find_timing_paths -path_delay max -group_path_count $::env(STAGE_COUNT) \

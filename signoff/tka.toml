@@ -85,3 +85,29 @@ reason = "the status word is held from before the acknowledge rises, and is take
 
 [power]
 workload = "test=workload"
+
+# ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "axi_arid", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "res_data[63]"]
+reason = "the slave always answers OKAY, and every vector read has the same ID, length, size, burst, lock, cache and protection values; result bit 63 is zero by the record format"
+
+[[allow]]
+what = "constant_output"
+names = ["bnd_data[22]", "bnd_data[23]", "bnd_data[24]", "bnd_data[25]", "bnd_data[26]", "bnd_data[27]", "bnd_data[28]", "bnd_data[29]", "bnd_data[30]", "bnd_data[31]", "bnd_data[32]", "bnd_data[33]", "bnd_data[34]", "bnd_data[35]", "bnd_data[36]", "bnd_data[37]", "bnd_data[38]", "bnd_data[39]", "bnd_data[40]", "bnd_data[41]", "bnd_data[42]", "bnd_data[43]", "bnd_data[44]", "bnd_data[45]", "bnd_data[46]", "bnd_data[47]", "bnd_data[48]", "bnd_data[49]", "bnd_data[50]", "bnd_data[51]", "bnd_data[52]", "bnd_data[53]", "bnd_data[54]", "bnd_data[55]", "bnd_data[56]", "bnd_data[57]", "bnd_data[58]", "bnd_data[59]", "bnd_data[60]", "bnd_data[61]", "bnd_data[62]", "bnd_data[63]"]
+reason = "bound message bits 63:22 are zero by the message format"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "registers are whole words at word addresses, every access is taken as 32 bits, and SEQ and NONSEQ are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "axi_rlast", "axi_rresp[0]"]
+reason = "reads are issued with one ID and fixed length, so data returns in order and the controller counts the four beats itself; only rresp[1] marks an error"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[62]", "cand_data[63]", "cand_data[126]", "cand_data[127]", "cand_data[190]", "cand_data[191]", "cand_data[254]", "cand_data[255]"]
+reason = "bits 63:62 of each candidate record are zero by the record format and ignored"

@@ -1,0 +1,23 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+first_synthesis,2026-12-22,6969cbb,synth,0.005,,,,,8279,59409,"LANES 32; slack by the layout estimate; area and cells without macros; five units uncommitted"
+synthesis_lanes16,2026-12-22,6969cbb,synth,0.000,,,,,7817,56055,"LANES 16 for comparison; same basis as first_synthesis"
+first_placement,2026-12-22,0ea00e7,place,-0.135,-10.302,-0.027,,,9810,65248,"249 x 166 outline, 65.9% of the L; no setup repair; units uncommitted"
+placement_outline,2026-12-22,0ea00e7,place,-0.105,-0.709,0.015,,,9762,64464,"265.5 x 177 outline, 51.4% of the L; no setup repair; units uncommitted"
+placement_repair,2026-12-22,0ea00e7,place,0.052,0.000,0.015,,,9702,63432,"setup repair after detailed placement; M5 straps 10.8 um, drop 2.07% (estimate)"
+placement_grid,2026-12-22,6969cbb,place,0.031,0.000,0.015,,,9718,63741,"M5 straps 5.4 um, drop 1.35% (estimate); 51.2% of the L; SLVT 5.0%; ideal clocks at SS"
+first_route_leaf_clock,2026-12-22,ef18d72+wt,cts,0.019,0.000,0.006,,,8937.9,56128,memories hung on the nearest ungated leaf net; 8616 hold buffers at the tree
+first_route_own_buffer,2026-12-22,ef18d72+wt,cts,0.021,0.000,0.005,,,8425.1,50649,each memory on its own clock buffer fed from a net chosen by arrival; 3172 hold buffers
+first_route_signoff1,2026-12-22,ef18d72+wt,signoff,0.039,,0.004,0,0,,,quick sign-off failed electrical: 290 ports without buffer and 16 pins over slew (0.3616 ns at SS)
+first_route_signoff2,2026-12-22,ef18d72+wt,signoff,0.054,,0.007,0,0,,,port buffers added; scan_en leaf at 0.3191 ns against 0.32 at SS
+first_route_signoff3,2026-12-22,32317c6+wt,signoff,0.035,,0.008,0,0,,,estimates on extraction rules; 30 scan_en pins over slew (0.3639 ns) since repair sees no slew under case analysis
+first_route,2026-12-22,32317c6+wt,synth,,,,,,6674.6,42722,644 inferred clock gates on 9268 of 11829 register bits
+first_route,2026-12-22,32317c6+wt,place,0.047,0.000,0.015,,,8121.7,47160,16 scan chains stitched; 43.3% of the L
+first_route,2026-12-22,32317c6+wt,cts,0.030,0.000,0.004,,,8348.7,49616,hold at FF; 2215 hold buffers
+first_route,2026-12-22,32317c6+wt,groute,0.028,0.000,0.007,0,,8437.3,50734,15.6% of M2 to M7 used
+first_route,2026-12-22,32317c6+wt,route,0.056,,0.005,0,0,8437.3,50734,sign-off slack electrical and clocks on extracted wires: all items pass (port skew 13.3 ps)
+outline_252x168,2026-12-22,32317c6+wt,groute,0.019,0.000,0.006,0,,8608.3,52141,trial outline 252 x 168 um: 52.3% of the L and floorplan check passes
+lanes32_outline,2026-12-23,f347608,synth,,,,,,,46250,LANES 32 with clock gates: nearest 50000; 16 lanes gave 42722
+lanes32_outline,2026-12-23,f347608,place,0.014,0.000,0.009,,,8681.8,51441,256.5 x 171 um outline: 52.0% of the L
+lanes32_outline,2026-12-23,f347608,cts,0.014,0.000,0.005,,,8994.7,54816,hold at FF
+lanes32_outline,2026-12-23,f347608,groute,0.007,0.000,0.006,0,,9090.8,56051,19.2% of M2 to M7 used; tightest gcell 117%
+lanes32_outline,2026-12-23,f347608,route,,,,0,0,9090.8,56051,0 router markers; full sign-off started
