@@ -16,7 +16,7 @@ all: layout
 test ci: tools-check ci-function ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
 
 ci-early: $(DESIGN_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/placed.def --out $(CI_DIR)/early

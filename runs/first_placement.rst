@@ -22,7 +22,7 @@ and missed setup by 135 ps on 280 endpoints::
 
 The plan sized the outline for 8,100 um2 of cells at 52%. The placed design
 held 9,930 um2 with the taps, because synthesis gave more flip-flops and more
-logic than estimated (``runs/first_synthesis.rst``) and scan replacement and
+logic than estimated (see the run record First synthesis) and scan replacement and
 placement repair added about 1,600 um2 on top. The keep-outs of the seven
 macros take 14,988 um2 whatever the outline.
 

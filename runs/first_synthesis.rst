@@ -44,7 +44,7 @@ The cell area before scan replacement is already above the plan's 8,100 um2,
 which counted scan flip-flops. There are 12,304 flip-flops against about
 11,000, and each SDFHx1 takes 0.3645 um2 against 0.2916 um2 for DFFHQNx1.
 Scan replacement alone therefore adds about 900 um2. The first placement
-(``runs/first_placement.rst``) sizes the outline from the placed area.
+(the run record First placement) sizes the outline from the placed area.
 
 Open points
 -----------

@@ -13,9 +13,9 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and signal wires; fill, supplies and the grid stay hidden
+# cells, macros and the clock nets; fill, signal wires, supplies and the grid stay hidden
 set hidden {}
-foreach control {{Instances/Physical/Fill cell} Instances/Physical/Welltap Nets/Power Nets/Ground Layers/M8 Layers/M9 Misc/Instances/Names} {
+foreach control {{Instances/Physical/Fill cell} Instances/Physical/Welltap Nets/Power Nets/Ground Nets/Signal Layers/M8 Layers/M9 Misc/Instances/Names} {
   lappend hidden -display_option [list $control false]
 }
 save_image -width 800 {*}$hidden [file normalize $::env(PICTURE_PNG)]
