@@ -16,7 +16,7 @@ all: layout
 test ci: tools-check ci-function ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-early: $(DESIGN_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/placed.def --out $(CI_DIR)/early
@@ -24,5 +24,7 @@ ci-early: $(DESIGN_DIR)/placed.def
 model:
 	$(MAKE) -C model
 
+# the sign-off command, then the project's own checks on the same layout
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) -k checks equiv scan-shift x-check

@@ -366,6 +366,20 @@ um\ :sup:`2` gives 52%, so the first outline is 249 x 166 um with the notch
 at x above 124.5 um and y above 83 um. The outline is set once more at RTL
 freeze, from the measured cell area at 52%, and is then fixed.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen on 2026-12-23 at commit 4ef09e4. Synthesis with clock
+gates gave more cells than the estimate, and the first placements held more
+area, so the outline was set again from the measured design. At 32 lanes
+the placed design holds 8,681.8 um\ :sup:`2` of standard cells and 127.7
+um\ :sup:`2` of taps. At 52% this needs a free area of 16,941 um\ :sup:`2`,
+and the L of a 256.5 x 171 um box gives 16,955 um\ :sup:`2` after the
+keep-outs of the macros (52.0%). The outline is therefore 256.5 x 171 um,
+with the notch at x above 128.25 um and y above 85.5 um, and is fixed from
+here on. An RTL change after the freeze needs a reason from a report, a
+review or a failing test.
+
 The tall ``fakeram_256x128`` macros (16.72 x 84 um) fit only the west leg,
 and the ``fakeram7_64x256`` macros (33.25 x 46.8 um) the south leg. The
 floorplan follows the data flow:
