@@ -435,3 +435,36 @@ The synthesis guard band has no measured basis. On this layout no SRAM
 is an endpoint of the 200 worst at global route or a startpoint of their
 worst paths there, but the macro clock arrivals rest on the SRAMs'
 typical-only view and are estimates.
+
+Signed-off layout
+-----------------
+
+The reset bypass change (commit 579e714) gave a new layout, the one that
+passed sign-off at commit 4ef09e4. ``make checks`` on it gave:
+
+=================================  ===========================================
+Check                              Result
+=================================  ===========================================
+per-layer R and C                  FAIL, worst M2 capacitance 1.130 (13.0%);
+                                   M3 1.082, M4 1.048, M5 R 0.939, M6 pass,
+                                   M7 R 1.054; 18,427 nets judged
+global-route slack, 200 worst      FAIL, median -12.9 ps, worst -60.9 ps
+                                   (``u_insert.stage2_level2_dist[12]``),
+                                   22 outside 45 ps
+clocks, SS                         ``clk`` 12,171 sinks, insertion 196.6 to
+                                   254.9 ps, skew 58.3 ps over all sinks and
+                                   30.9 ps among registers (macros are
+                                   estimates); ``hclk`` skew 1.5 ps
+SLVT share                         5.91% of 53,178 routed cells, 4.13% of
+                                   45,437 synthesized
+=================================  ===========================================
+
+Three ways of bringing the pre-route estimates to extraction have been
+tried: the platform's per-layer values (54% off in resistance on M2), a
+per-layer table fitted to a routed layout (it passed only on the layout it
+was fitted to, and missed by 21% and 27% on the neighbouring runs), and
+the estimator's own corrections for crowding and for taut routes, which
+left the estimate unchanged under the extraction rules. The remaining
+error is in the global routes themselves, which run about 1.2 times the
+routed length and put half of the nets on another main layer, so both
+targets stay open with these figures.

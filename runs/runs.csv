@@ -21,3 +21,6 @@ lanes32_outline,2026-12-23,f347608,place,0.014,0.000,0.009,,,8681.8,51441,256.5 
 lanes32_outline,2026-12-23,f347608,cts,0.014,0.000,0.005,,,8994.7,54816,hold at FF
 lanes32_outline,2026-12-23,f347608,groute,0.007,0.000,0.006,0,,9090.8,56051,19.2% of M2 to M7 used; tightest gcell 117%
 lanes32_outline,2026-12-23,f347608,route,,,,0,0,9090.8,56051,0 router markers; full sign-off started
+first_signoff_1,2026-12-23,f347608,signoff,0.016,,0.005,0,0,9090.8,46250,SIGNOFF FAIL: bench run name; constant outputs and unread inputs not allowed; 1027 rst_n crossings through an OA222 consensus term
+first_signoff_2,2026-12-23,5e8b5a8,signoff,0.025,,0.008,0,0,8827.2,45437,SIGNOFF OPEN: 28 checks pass; record open
+first_signoff_record,2026-12-23,4ef09e4,signoff,0.025,,0.008,0,0,8827.2,45437,SIGNOFF PASS with --record; same layout as first_signoff_2
