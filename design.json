@@ -63,6 +63,7 @@
       "+test=errors",
       "+test=lifecycle",
       "+test=config",
+      "+test=ties",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]

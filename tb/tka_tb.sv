@@ -2075,6 +2075,85 @@ module tka_tb;
     check_stats("late records");
   endtask
 
+  // equal distances at every level of the tree
+  task automatic test_ties();
+    int evictions [16] = '{1, 2, 3, 4, 5, 7, 8, 9, 12, 15, 16, 17, 20, 24, 30, 31};
+    bit [15:0] level [SLOTS];
+    bit [63:0] records [$];
+    tka_query query;
+
+    start_up(make_settings(3, 0, {next_random(), 8'h00}));
+
+    // slots 0 to 15, interleaved: every leaf filled with one distance, then
+    // 1 to 31 leaves replaced, so that the worst leaf steps across every
+    // subtree boundary with ties on both sides
+    for (int slot = 0; slot < 16; slot++) begin
+      query = start_query(slot);
+      load_query(query);
+      level[slot] = 16'(random_range(2, 16'hFFF0));
+      level[slot][4] = slot[0];
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      wait_loaded(slot);
+    end
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        records.push_back(make_record(KIND_CAND, slot, random_below(3), level[slot], next_random()));
+      end
+    end
+    for (int i = 0; i < LEAVES; i++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        if (i < evictions[slot]) begin
+          records.push_back(make_record(KIND_CAND, slot, 2, level[slot] - 16'd1, next_random()));
+        end
+        if (i == 10) begin
+          records.push_back(done(slot, 0));
+        end
+        if (i == 20) begin
+          records.push_back(done(slot, 1));
+        end
+      end
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      records.push_back(done(slot, 2));
+    end
+    send_records(records);
+    wait_sent();
+    wait_results();
+
+    // slots 16 to 31, one at a time so that each record follows one of its
+    // own slot: leaves of three close distances, then candidates equal to
+    // them or one below, which replace the leaves from the top value down
+    for (int slot = 16; slot < 32; slot++) begin
+      bit [15:0] value [4];
+      query = start_query(slot);
+      load_query(query);
+      wait_loaded(slot);
+      value[1] = 16'(random_range(2, 16'hFF00));
+      value[1][4] = slot[0];
+      value[0] = value[1] - 16'd1;
+      value[2] = value[1] + ((slot % 4 < 2) ? 16'd16 : 16'(random_range(1, 40)));
+      value[3] = value[2] + 16'(random_range(1, 40));
+      records.delete();
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        records.push_back(candidate(slot, value[random_range(1, 3)], next_random()));
+      end
+      for (int i = 0; i < 64; i++) begin
+        records.push_back(candidate(slot, value[random_below(3)], next_random()));
+      end
+      for (int shard = 0; shard < 3; shard++) begin
+        records.push_back(done(slot, shard));
+      end
+      send_records(records);
+      wait_sent();
+      wait_results();
+    end
+
+    wait_quiet();
+    check_stats("ties");
+    check_flags("ties");
+  endtask
+
   // register fields
   task automatic register_fields();
     reg_write(ADDR_SHARDS, 0);
@@ -2595,6 +2674,7 @@ module tka_tb;
       "errors": test_errors();
       "lifecycle": test_lifecycle();
       "config": test_config();
+      "ties": test_ties();
       "resets": test_resets();
       default: fail($sformatf("no test named %s", test_name));
     endcase
