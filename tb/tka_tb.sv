@@ -432,6 +432,12 @@ module tka_tb;
   qry_beat_t qry_queue [$];
   bit        qry_fresh;
 
+  // payload while qry_valid is low, from the cycle count so that the
+  // random traffic keeps its sequence
+  function automatic bit [63:0] idle_noise();
+    return (cycle + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       qry_valid <= random_in_reset ? 1'(next_random()) : 1'b0;
@@ -453,6 +459,9 @@ module tka_tb;
           qry_bad <= next_beat.bad;
         end else begin
           qry_valid <= 0;
+          qry_data <= {4{idle_noise()}};
+          qry_slot <= 6'(idle_noise() >> 20);
+          qry_last <= idle_noise() >> 40;
         end
       end
       qry_fresh = 0;
