@@ -106,3 +106,10 @@ max = 32
 figure = "rerank_cycles_times_lanes"
 value = "bench_rerank_cycles_per_survivor * bench_lanes"
 max = 136
+
+# outline at RTL freeze: bounding box of the L, 256.5 x 171 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 43861.0
+max = 43862.0
