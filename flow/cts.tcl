@@ -10,31 +10,28 @@ set_dont_use $kit(dont_use)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The memories leave the clock nets while the tree is built, so that the
-# builder does not give them a tree of their own. They join the register
-# tree afterwards.
+# tree settings and macro clocks
+source [file join $block_dir clock.tcl]
+
+# The macros leave the clock nets while the tree is built, so that the
+# builder does not give them a tree of their own.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
+  set pin [$inst findITerm $macro_clock_pin]
   lappend memory_clocks $inst [clock_source [$pin getNet]]
   $pin disconnect
 }
 
-clock_tree_synthesis -buf_list [concat $kit(clock_buffers) $kit(clock_inverters)] -max_skew 30
+clock_tree_synthesis -buf_list [concat $kit(clock_buffers) $kit(clock_inverters)] -max_skew $clock_max_skew
 
-# Each memory gets a clock buffer of its own beside its clock pin, fed from
-# a net of its clock's tree above every clock gate. The net is chosen so
-# that the memory is clocked about 50 ps (its hold time) ahead of the
-# registers' mean, which spares most hold buffers on its inputs and gives the
-# read path that much more. Of the nets that meet this within 10 ps, the
-# nearest is taken.
-set memory_lead 50.0
-set memory_buffer_delay 45.0
-set memory_reach 40.0
-set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# each macro on a buffer of its own, fed from the net that gives its lead
+set memory_lead $macro_clock_lead
+set memory_buffer_delay $macro_clock_buffer_delay
+set memory_reach $macro_clock_reach
+set memory_buffer [[ord::get_db] findMaster $macro_clock_buffer]
 proc ungated {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} {
@@ -79,7 +76,7 @@ foreach {inst clock} $memory_clocks {
     dict set candidates $clock [tree_nets $block $clock]
   }
   set target [expr {[mean_clock_arrival $clock $corner] - $memory_lead - $memory_buffer_delay}]
-  set pin [$inst findITerm clk]
+  set pin [$inst findITerm $macro_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
   # a net beyond the reach is taken only when none lies within it, and
   # then pays for its distance twice

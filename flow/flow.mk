@@ -1,18 +1,15 @@
-DESIGN ?= tka
-DESIGN_DIR ?= build/$(DESIGN)
+BLOCK ?= tka
+BLOCK_DIR := blocks/$(BLOCK)
+include $(BLOCK_DIR)/block.mk
+
+DESIGN_DIR ?= build/$(BLOCK)
 KIT_DIR ?= build/kit
 KIT_TCL := $(KIT_DIR)/kit.tcl
 LOG_DIR := $(DESIGN_DIR)/logs
-LANES ?= 32
-# outline in um, 3:2, set from the first placement and again at RTL freeze
-DIE_WIDTH ?= 256.5
-DIE_HEIGHT ?= 171
-SDC ?= constraints/tka_func.sdc
-RTL_FILES := rtl/tka_pkg.sv $(filter-out rtl/tka_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-FLOW_ENV = env KIT=$(abspath $(KIT_TCL)) DESIGN_DIR=$(abspath $(DESIGN_DIR)) SDC=$(abspath $(SDC)) \
-  DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
-FLOW_SETTINGS := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl tools/estimates.tcl $(KIT_TCL) $(SDC)
+FLOW_ENV = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) DESIGN_DIR=$(abspath $(DESIGN_DIR)) \
+  SDC=$(abspath $(SDC))
+FLOW_SETTINGS := $(BLOCK_DIR)/setup.tcl flow/setup.tcl flow/wire_rc.tcl tools/estimates.tcl $(KIT_TCL) $(SDC)
 
 # run a command into a log, and show the log's end when it fails
 define logged
@@ -32,7 +29,7 @@ $(DESIGN_DIR)/synth.v: $(KIT_TCL) $(RTL_FILES) $(SDC) tools/synth.tcl
 	cat $(DESIGN_DIR)/synth_results.txt $(DESIGN_DIR)/synth_summary.txt
 
 floorplan: $(DESIGN_DIR)/floorplan.odb
-$(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/synth.v flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(FLOW_SETTINGS)
 	$(call logged,floorplan,$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl)
 
 scan: $(DESIGN_DIR)/scan.odb
@@ -60,7 +57,7 @@ TWO_CORNERS = CORNERS="SS FF"
 STAGE_SCRIPTS := flow/timing_reports.tcl flow/scan_trace.tcl
 
 cts: $(DESIGN_DIR)/cts.odb
-$(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/placed.def flow/cts.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+$(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/placed.def flow/cts.tcl $(BLOCK_DIR)/clock.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
 	$(call logged,cts,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/cts.tcl)
 	cat $(DESIGN_DIR)/reports/cts_summary.txt
 
@@ -97,7 +94,7 @@ ir-estimate: $(DESIGN_DIR)/placed.def flow/ir_estimate.tcl
 	$(call logged,ir_estimate,$(FLOW_ENV) CORNER=TT $(LAYOUT) flow/ir_estimate.tcl)
 	grep "^Net\|^Total power\|^Worstcase IR\|^Percentage" $(LOG_DIR)/ir_estimate.log
 
-FLOORPLAN_CHECK = env KIT=$(abspath $(KIT_TCL)) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+FLOORPLAN_CHECK = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) \
   openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(DESIGN_DIR)/placed.def

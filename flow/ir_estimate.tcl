@@ -5,8 +5,7 @@ read_constraints $sdc_file
 source [file join $flow_dir wire_rc.tcl]
 estimate_parasitics -placement
 
-# macro power as the specification estimates it, in watts
-set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
+# macro power from the block's setup, in watts
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

@@ -6,9 +6,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # scan enable from its port, scan input tied low until the chains are stitched
-set enable_net [[$block findBTerm scan_en] getNet]
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
 if {$enable_net eq "NULL"} {
-  error "scan_replace.tcl: port scan_en drives no net"
+  error "scan_replace.tcl: port $scan_enable_port drives no net"
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set tie [odb::dbInst_create $block $tie_master scan_tie_low]
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Every clock gate opens while scan_en is high, so that shift reaches the
+# Every clock gate opens while the scan enable is high, so that shift reaches the
 # flip-flops behind it. Synthesis leaves the test enable tied low.
 set gates 0
 set gated_flops 0
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan_replace: $gates clock gates opened by scan_en, $gated_flops flip-flops behind them"
+puts "scan_replace: $gates clock gates opened by $scan_enable_port, $gated_flops flip-flops behind them"
 global_connect
 
 # the tie net stays whole: stitching replaces it, so repair must not buffer it

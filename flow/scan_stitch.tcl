@@ -9,15 +9,14 @@ set_dont_use $kit(dont_use)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The constraints time chains 0 to 14 on clk and chain 15 on hclk, whose
-# registers are few, so only the clk chains can be balanced.
-set chain_plan {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} hclk {15}}
-
 # bands of ten rows, walked west to east and back
 set band_height [expr {10 * $row_height}]
 
 set domains [scan_domains $block]
-set by_domain [dict create clk {} hclk {}]
+set by_domain [dict create]
+foreach domain [dict keys $scan_chain_plan] {
+  dict set by_domain $domain {}
+}
 dict for {name domain} $domains {
   if {![dict exists $by_domain $domain]} {
     error "scan_stitch.tcl: no chain takes $name, clocked from '$domain'"
@@ -33,7 +32,7 @@ dict for {name domain} $domains {
 
 # a synchronizer's first stage never ends a chain
 proc is_first_stage {name} {
-  string match *stage1_q* $name
+  string match $::synchronizer_first_stage $name
 }
 
 dict for {domain entries} $by_domain {
@@ -41,7 +40,7 @@ dict for {domain entries} $by_domain {
 }
 
 set chains {}
-dict for {domain indices} $chain_plan {
+dict for {domain indices} $scan_chain_plan {
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $by_domain $domain]]] {
     lappend ordered [lindex $entry 2]

@@ -1,10 +1,11 @@
-foreach name {KIT DESIGN_DIR SDC} {
+foreach name {KIT BLOCK_DIR DESIGN_DIR SDC} {
   if {![info exists ::env($name)]} {
     error "setup.tcl: $name is not set"
   }
 }
 source $::env(KIT)
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set block_dir $::env(BLOCK_DIR)
+source [file join $block_dir setup.tcl]
 set design_dir $::env(DESIGN_DIR)
 set sdc_file $::env(SDC)
 
@@ -52,12 +53,13 @@ proc read_constraints {file} {
 # Repair keeps a fifth of each slew and capacitance limit in hand for the
 # gap between estimated and extracted wires. It sees no slew on a net that
 # case analysis holds constant, while sign-off still limits it, so the case
-# on scan_en is lifted while its tree is repaired and then set back as the
+# on the scan enable is lifted while its tree is repaired and then set back as the
 # functional constraints have it.
 proc repair_limits {} {
-  unset_case_analysis [get_ports scan_en]
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin 20 -cap_margin 20 -case_ports
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $scan_enable_port]
 }
 
 # hold repair with the kit's RVT hold buffers alone

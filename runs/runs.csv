@@ -24,3 +24,4 @@ lanes32_outline,2026-12-23,f347608,route,,,,0,0,9090.8,56051,0 router markers; f
 first_signoff_1,2026-12-23,f347608,signoff,0.016,,0.005,0,0,9090.8,46250,SIGNOFF FAIL: bench run name; constant outputs and unread inputs not allowed; 1027 rst_n crossings through an OA222 consensus term
 first_signoff_2,2026-12-23,5e8b5a8,signoff,0.025,,0.008,0,0,8827.2,45437,SIGNOFF OPEN: 28 checks pass; record open
 first_signoff_record,2026-12-23,4ef09e4,signoff,0.025,,0.008,0,0,8827.2,45437,SIGNOFF PASS with --record; same layout as first_signoff_2
+library_split,2026-12-23,6d403ff+wt,route,0.016,0.000,0.009,0,0,8827.2,53178,flow split into stage scripts and block files: DEF identical to the run before apart from its date

@@ -1,15 +1,15 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl
-# env: KIT (kit set-up), CHECK_DEF (placed DEF), CHECK_CHAINS=1 once the
+# env: KIT (kit set-up), BLOCK_DIR (block files), CHECK_DEF (placed DEF), CHECK_CHAINS=1 once the
 # scan chains are stitched
 
-foreach name {KIT CHECK_DEF} {
+foreach name {KIT BLOCK_DIR CHECK_DEF} {
   if {![info exists ::env($name)]} {
     puts "check_floorplan: $name is not set"
     exit 2
   }
 }
 source $::env(KIT)
-source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join $::env(BLOCK_DIR) setup.tcl]
 set check_chains [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) eq "1"}]
 
 read_lef $kit(tech_lef)

@@ -20,7 +20,7 @@ proc find_macro {master_name pattern} {
     }
   }
   if {[llength $found] != 1} {
-    error "macros.tcl: [llength $found] instances of $master_name match $pattern"
+    error "floorplan.tcl: [llength $found] instances of $master_name match $pattern"
   }
   return [lindex $found 0]
 }
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$macro_count != 7} {
-  error "macros.tcl: the netlist holds $macro_count macros, the floorplan places 7"
+  error "floorplan.tcl: the netlist holds $macro_count macros, the floorplan places 7"
 }
 
 # Both memory types have every pin on the left edge in R0. R0 therefore
@@ -108,7 +108,7 @@ foreach {inst keepout} $keepouts {
   foreach {other unused} $keepouts {
     set box [$other getBBox]
     if {$other ne $inst && [$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} {
-      error "macros.tcl: [$other getName] lies in the keep-out of [$inst getName]"
+      error "floorplan.tcl: [$other getName] lies in the keep-out of [$inst getName]"
     }
   }
 }
@@ -139,4 +139,97 @@ foreach {inst keepout} $keepouts {
       odb::dbRow_create $block ${name}_e $site $east_start $row_y $orient HORIZONTAL $east_sites $site_dbu
     }
   }
+}
+
+# no pins on the north, east or notch edges
+
+proc port_names {args} {
+  set names {}
+  foreach pattern $args {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "floorplan.tcl: no port matches $args"
+  }
+  return $names
+}
+
+proc edge_span {low high} {
+  format "%.2f-%.2f" $low $high
+}
+
+# west: shard candidates on the open upper part of the west edge, above the
+# query-vector macros, and bound updates just below them
+set west_top [expr {$die_height - 2.0}]
+set west_split [expr {$qvec_y + $store_height + $halo_side + 2.0}]
+set west_low [expr {$west_split - 24.0}]
+set_io_pin_constraint -region left:[edge_span $west_split $west_top] -pin_names [port_names cand_*]
+set_io_pin_constraint -region left:[edge_span $west_low $west_split] -pin_names [port_names bnd_*]
+
+# south, west to east: query load under the query-vector macros, results
+# by the sorter, AXI toward the re-rank controller under the ID store,
+# clock, reset and test in the middle, AHB by the register file
+set query_end [expr {$qvec1_x + $store_width}]
+set result_end [expr {$query_end + 14.0}]
+set axi_end [expr {$node_x - $halo_pin}]
+set misc_end [expr {$dist0_x + $tree_width}]
+set ahb_end [expr {$die_width - 2.0}]
+set_io_pin_constraint -region bottom:[edge_span 2.0 $query_end] -pin_names [port_names qry_*]
+set_io_pin_constraint -region bottom:[edge_span $query_end $result_end] -pin_names [port_names res_*]
+set_io_pin_constraint -region bottom:[edge_span $result_end $axi_end] -pin_names [port_names axi_*]
+set_io_pin_constraint -region bottom:[edge_span $axi_end $misc_end] \
+  -pin_names [port_names clk rst_n scan_en test_mode scan_in* scan_out*]
+set_io_pin_constraint -region bottom:[edge_span $misc_end $ahb_end] \
+  -pin_names [port_names hclk hresetn ahb_* irq]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 \
+  -exclude top:* -exclude right:*
+
+# The tap cell also ends every row piece, so the short rows beside the
+# macros get taps and every cell stays within 30 um of one.
+tapcell -distance 25 -tapcell_master $kit(tap_cell) -endcap_master $kit(tap_cell)
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails on M1 and M2, sparse straps on M5 to M7 that carry the
+# rails' current up by stacked vias, and the mesh on M8 and M9, which also
+# holds the block pins. Pitches are sized for 3% drop per rail.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays break the cut spacing rules above M6, so the cut
+# pitch is given for M6 to M7 and for M8 to M9.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid: M5 straps across each macro's M4 supply pins, joined to the
+# core grid's M6 straps above. It reaches 1 um past the macro, inside the
+# 2 um keep-out, because a wider grid stops the core's M5 straps short of
+# the first rail beside the macro, and that rail loses its vias up.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
 }

@@ -1,13 +1,8 @@
 set top tka_top
 
-# the outline comes from make (DIE_WIDTH, DIE_HEIGHT)
-foreach name {DIE_WIDTH DIE_HEIGHT} {
-  if {![info exists ::env($name)]} {
-    error "settings.tcl: $name is not set"
-  }
-}
-set die_width $::env(DIE_WIDTH)
-set die_height $::env(DIE_HEIGHT)
+# outline, fixed at RTL freeze: 256.5 x 171 um, 3:2
+set die_width 256.5
+set die_height 171
 
 # L-shaped die, the packet buffer takes the northeast quarter
 set notch_x [expr {$die_width / 2.0}]
@@ -42,3 +37,12 @@ set west_ports {cand_* bnd_*}
 
 # signals on M1 to M7, supplies on M8 and M9 above them
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# scan: chains 0 to 14 on clk and chain 15 on hclk, whose registers are
+# few, so only the clk chains can be balanced
+set scan_enable_port scan_en
+set scan_chain_plan {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} hclk {15}}
+set synchronizer_first_stage *stage1_q*
+
+# macro power for the drop estimate, in watts, as the specification takes it
+set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]

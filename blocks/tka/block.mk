@@ -1,0 +1,5 @@
+# top module, RTL and functional constraints of the block
+TOP := tka_top
+LANES ?= 32
+RTL_FILES := rtl/tka_pkg.sv $(filter-out rtl/tka_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC ?= constraints/tka_func.sdc
