@@ -128,7 +128,7 @@ report_clock_skew > $design_dir/reports/cts_skew_built.txt
 # setup at the slow corner, then the limits again, since setup repair can
 # leave weak drivers, then hold at the fast corner
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $guard_band_cts
 repair_limits
 repair_hold
 

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir scan_trace.tcl]
 source [file join $flow_dir fill_check.tcl]
-read_db $design_dir/route.odb
+read_db $design_dir/eco.odb
 set block [ord::get_db_block]
 
 # Plain fillers close any gap left in the rows, each of the threshold of

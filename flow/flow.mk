@@ -17,7 +17,7 @@ mkdir -p $(LOG_DIR)
 $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: kit synth floorplan scan global-place stitch place cts groute route finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-layout-cases ci-flow
+.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-layout-cases ci-flow
 
 kit: $(KIT_TCL)
 $(KIT_TCL): flow/kit_setup.tcl
@@ -68,12 +68,25 @@ $(DESIGN_DIR)/groute.odb: $(DESIGN_DIR)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS)
 	cat $(DESIGN_DIR)/reports/groute_summary.txt
 
 route: $(DESIGN_DIR)/route.odb
-$(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/groute.odb flow/route.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/groute.odb flow/route.tcl tools/router.tcl $(FLOW_SETTINGS)
 	$(call logged,route,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/route.tcl)
 	grep "^route:" $(LOG_DIR)/route.log
 
+# the routed layout extracted as sign-off extracts it, for the ECO stage
+$(DESIGN_DIR)/route.spef: $(DESIGN_DIR)/route.odb scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	$(call logged,route_extract,env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(DESIGN_DIR)/route.def CORR_SPEF=$@ \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/extract.tcl)
+
+# repair on extracted wires, routed again where it changed anything
+eco: $(DESIGN_DIR)/eco.odb
+$(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef flow/eco.tcl $(BLOCK_DIR)/eco.tcl \
+  tools/router.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+	$(call logged,eco,$(FLOW_ENV) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/route.spef) $(LAYOUT) flow/eco.tcl)
+	grep "^eco:" $(LOG_DIR)/eco.log
+	cat $(DESIGN_DIR)/reports/eco_changes.txt
+
 finish: $(DESIGN_DIR)/final.odb
-$(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/route.odb flow/finish.tcl flow/scan_trace.tcl flow/fill_check.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/eco.odb flow/finish.tcl flow/scan_trace.tcl flow/fill_check.tcl $(FLOW_SETTINGS)
 	$(call logged,finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 	grep "^finish:" $(LOG_DIR)/finish.log
 

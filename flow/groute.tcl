@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 write_timing_reports groute_before_repair
 global_route -start_incremental
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $guard_band_groute
 repair_limits
 repair_hold
 detailed_placement

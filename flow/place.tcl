@@ -8,9 +8,10 @@ set_dont_use $kit(dont_use)
 detailed_placement
 improve_placement
 
-# setup repair on placement estimates, ahead of the clock tree
+# setup repair on placement estimates, ahead of the clock tree, with the
+# placement guard band
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $guard_band_placement
 detailed_placement
 check_placement
 global_connect

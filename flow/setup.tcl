@@ -76,3 +76,15 @@ proc repair_hold {} {
   unset_dont_use $others
   set_dont_use $kit(dont_use)
 }
+
+# decap and filler cells of every threshold, for the gaps before routing
+proc gap_cells {} {
+  set cells {}
+  foreach vt {L R SL} {
+    foreach size {10 6 4 2 1} {
+      lappend cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  return $cells
+}

@@ -1,0 +1,126 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir timing_reports.tcl]
+source [file join $flow_dir .. tools router.tcl]
+read_db $design_dir/route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source [file join $flow_dir wire_rc.tcl]
+set_dont_use $kit(dont_use)
+
+set block [ord::get_db_block]
+set report_dir $design_dir/reports
+file mkdir $report_dir
+
+# cells as routed, by name and master
+proc cell_masters {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+      dict set cells [$inst getName] [$master getName]
+    }
+  }
+  return $cells
+}
+set before [cell_masters $block]
+
+# The routed layout comes with sign-off's extraction (ECO_SPEF). After a
+# repair the layout tool extracts again with the same rules and the
+# platform's via resistance, which sign-off's extraction also takes.
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set check eco
+source [file join $flow_dir .. scripts layer_rc.tcl]
+set ohm_unit [lindex [liberty_units [lindex $kit(libs,SS) 0]] 0]
+dict for {via ohms} [kit_via_ohms $::env(KIT) $kit(set_rc) $ohm_unit] {
+  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}
+proc extract {} {
+  global kit corners design_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit(rcx_rules)
+  write_spef $design_dir/eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $design_dir/eco.spef
+  }
+}
+
+# misses on extracted wires: setup at the slow corner, hold at the fast
+proc misses {} {
+  global corners
+  set slow [lindex $corners 0]
+  set fast [lindex $corners end]
+  dict create \
+    setup_ps [format %.1f [worst_slack -max -corner $slow]] \
+    hold_ps [format %.1f [worst_slack -min -corner $fast]] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+proc missed {figures} {
+  global eco_setup_margin eco_hold_margin
+  expr {[dict get $figures setup_ps] < $eco_setup_margin || [dict get $figures hold_ps] < $eco_hold_margin
+    || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [dict get $figures fanout] > 0}
+}
+
+# the block's margins and edits
+source [file join $block_dir eco.tcl]
+
+set found [misses]
+puts "eco: routed layout $found"
+write_timing_reports eco_before
+
+# Repair, then route again what it changed. The decap cells give way to
+# new cells and take the gaps again before routing.
+if {[missed $found]} {
+  remove_fillers
+  global_route -start_incremental
+  repair_limits
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_limits
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  filler_placement -prefix DECAP_ [gap_cells]
+  check_placement
+  global_connect
+  global_route -end_incremental
+  set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+  detailed_route {*}$detailed_route_options -output_drc $report_dir/eco_drc.rpt -verbose 1
+  extract
+  set found [misses]
+  puts "eco: repaired layout, extracted by the layout tool, $found"
+}
+
+# what the repair changed, cell by cell
+set after [cell_masters $block]
+set out [open $report_dir/eco_changes.txt w]
+set changes 0
+dict for {name master} $after {
+  if {![dict exists $before $name]} {
+    puts $out "added $name $master"
+    incr changes
+  } elseif {[dict get $before $name] ne $master} {
+    puts $out "resized $name [dict get $before $name] $master"
+    incr changes
+  }
+}
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    puts $out "removed $name $master"
+    incr changes
+  }
+}
+if {$changes == 0} {
+  puts $out "no change"
+}
+close $out
+puts "eco: $changes cells added, removed or resized"
+if {[missed $found]} {
+  puts "eco: misses remain after the repair"
+}
+
+write_db $design_dir/eco.odb
+write_timing_reports eco
