@@ -1,5 +1,5 @@
-# gatesyn tools/synth.tcl kit KIT.tcl sdc FILE lanes N threads N out DIR rtl {FILES}
-set options [dict create lanes 32 threads 8]
+# gatesyn tools/synth.tcl kit KIT.tcl sdc FILE lanes N threads N setup_margin PS out DIR rtl {FILES}
+set options [dict create lanes 32 threads 8 setup_margin 0]
 set options [dict merge $options [dict create {*}$argv]]
 foreach key {kit sdc out rtl} {
   if {![dict exists $options $key]} {
@@ -30,6 +30,13 @@ read_rtl -top tka_top -parameter LANES=[dict get $options lanes] {*}[dict get $o
 link_design
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# the synthesis guard band, in ps, on every register and output path
+set setup_margin [dict get $options setup_margin]
+if {$setup_margin > 0} {
+  set_path_margin -setup -to [all_registers -data_pins] $setup_margin
+  set_path_margin -setup -to [all_outputs] $setup_margin
+}
+
 # instantiated clock gates and reset synchronizers
 set kept [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ DFFASRHQN* || ref_name =~ AO22x2* || ref_name =~ INVx2*"]
 if {[llength $kept] > 0} {
@@ -48,6 +55,30 @@ report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt
+
+# 200 worst setup endpoints for the guard-band table, recovery left out
+report_checks -path_count 240 -format end > $out/synth_ends.txt
+set async [dict create]
+foreach pin [all_registers -async_pins] {
+  dict set async [get_full_name $pin] 1
+}
+set ends [open $out/synth_ends.txt r]
+set listed [open $out/synth_endpoints.tsv w]
+puts $listed "endpoint\tslack_ps"
+set count 0
+while {[gets $ends line] >= 0 && $count < 200} {
+  if {[regexp {^Endpoint (.+), slack ([-0-9.]+)} $line -> endpoint slack] && ![dict exists $async $endpoint]} {
+    puts $listed "$endpoint\t$slack"
+    incr count
+  }
+}
+close $ends
+close $listed
+file delete $out/synth_ends.txt
+if {$count < 200} {
+  error "synth.tcl: only $count setup endpoints timed"
+}
+
 write_netlist -noattr $out/synth.v
 
 # threshold mix and flip-flops, by instance count
