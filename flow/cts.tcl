@@ -137,6 +137,7 @@ check_placement
 global_connect
 
 write_db $design_dir/cts.odb
+write_def $design_dir/cts.def
 
 estimate_parasitics -placement
 write_timing_reports cts

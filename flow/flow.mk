@@ -9,7 +9,7 @@ LOG_DIR := $(DESIGN_DIR)/logs
 
 FLOW_ENV = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) DESIGN_DIR=$(abspath $(DESIGN_DIR)) \
   SDC=$(abspath $(SDC))
-FLOW_SETTINGS := $(BLOCK_DIR)/setup.tcl flow/setup.tcl flow/wire_rc.tcl tools/estimates.tcl $(KIT_TCL) $(SDC)
+FLOW_SETTINGS := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/layer_rc.tcl flow/setup.tcl flow/wire_rc.tcl $(KIT_TCL) $(SDC)
 
 # run a command into a log, and show the log's end when it fails
 define logged
@@ -24,8 +24,9 @@ $(KIT_TCL): flow/kit_setup.tcl
 	tclsh flow/kit_setup.tcl $(KIT_DIR)
 
 synth: $(DESIGN_DIR)/synth.v
-$(DESIGN_DIR)/synth.v: $(KIT_TCL) $(RTL_FILES) $(SDC) tools/synth.tcl
-	$(call logged,synth,$(SYNTHESIS) kit $(KIT_TCL) sdc $(SDC) lanes $(LANES) out $(DESIGN_DIR) rtl "$(RTL_FILES)")
+$(DESIGN_DIR)/synth.v: $(KIT_TCL) $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_DIR)/block.mk
+	$(call logged,synth,$(SYNTHESIS) kit $(KIT_TCL) sdc $(SDC) lanes $(LANES) setup_margin $(GUARD_BAND_SYNTHESIS) \
+	  out $(DESIGN_DIR) rtl "$(RTL_FILES)")
 	cat $(DESIGN_DIR)/synth_results.txt $(DESIGN_DIR)/synth_summary.txt
 
 floorplan: $(DESIGN_DIR)/floorplan.odb

@@ -1,10 +1,14 @@
 CORR_DIR ?= build/corr
 FINAL_DEF ?= $(DESIGN_DIR)/final.def
 CORR_SPEF ?= $(CORR_DIR)/final.spef
+# the routed layout before the ECO stage, whose netlist is that of the global route
+ROUTED_DEF ?= $(DESIGN_DIR)/route.def
+ROUTED_SPEF ?= $(CORR_DIR)/route.spef
 SLACK_LIMIT_PS ?= 45
 SLVT_LIMIT_PCT ?= 25
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
+ROUTED_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(ROUTED_DEF)) CORR_SPEF=$(abspath $(ROUTED_SPEF))
 STAGE_ENV = $(FLOW_ENV) STAGE_COUNT=200
 
 .PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases
@@ -25,32 +29,52 @@ fi; \
 grep -q "^$(3): \(PASS\|REPORT\)" $(CORR_DIR)/$(1).log || { echo "$(3): FAIL no verdict in $(CORR_DIR)/$(1).log"; exit 1; }
 endef
 
-# the routed design extracted as sign-off extracts it
-$(CORR_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
-	mkdir -p $(CORR_DIR)
-	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(FINAL_DEF) CORR_SPEF=$@ $(OPENROAD) scripts/extract.tcl \
-	  > $(CORR_DIR)/extract.log 2>&1 || { tail -n 20 $(CORR_DIR)/extract.log; rm -f $@; exit 1; }
-	grep "^extract:" $(CORR_DIR)/extract.log
+# the routed design extracted as sign-off extracts it, before and after the ECO stage
+define extraction
+mkdir -p $(CORR_DIR)
+env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(1) CORR_SPEF=$(2) $(OPENROAD) scripts/extract.tcl \
+  > $(2).log 2>&1 || { tail -n 20 $(2).log; rm -f $(2); exit 1; }
+grep "^extract:" $(2).log
+endef
 
-$(CORR_DIR)/wire_lengths.tsv: $(FINAL_DEF) scripts/wire_lengths.tcl $(KIT_TCL)
+$(CORR_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	$(call extraction,$(FINAL_DEF),$@)
+
+$(ROUTED_SPEF): $(ROUTED_DEF) scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	$(call extraction,$(ROUTED_DEF),$@)
+
+$(CORR_DIR)/wire_lengths.tsv: $(ROUTED_DEF) scripts/wire_lengths.tcl $(KIT_TCL)
 	mkdir -p $(CORR_DIR)
-	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(FINAL_DEF) CORR_OUT=$@ $(OPENROAD) scripts/wire_lengths.tcl \
+	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(ROUTED_DEF) CORR_OUT=$@ $(OPENROAD) scripts/wire_lengths.tcl \
 	  > $(CORR_DIR)/wire_lengths.log 2>&1 || { grep "^wire_lengths" $(CORR_DIR)/wire_lengths.log; exit 1; }
 
-# the flow's global-route estimates against extraction, net by net
-check-rc: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CORR_DIR)/groute_estimate.spef
-	$(call checked,rc_correlation,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $< $(CORR_SPEF) \
-	  $(CORR_DIR)/groute_estimate.spef,rc_correlation,^M[0-9]\|^layer)
+# The unit values that the flow's RC script sets, applied to the routed
+# wire, against extraction. The global-route estimate is only reported.
+check-rc: $(CORR_DIR)/wire_lengths.tsv $(ROUTED_SPEF) $(CORR_DIR)/groute_estimate.spef
+	$(call checked,rc_groute,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $< $(ROUTED_SPEF) \
+	  -estimate $(CORR_DIR)/groute_estimate.spef,rc_correlation,^M[0-9]\|^layer)
+	$(call checked,rc_units,$(FLOW_ENV) CORR_UNITS=$(abspath $(CORR_DIR)/rc_units.tsv) $(LAYOUT) scripts/rc_units.tcl,rc_units)
+	$(call checked,rc_correlation,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $< $(ROUTED_SPEF) \
+	  -units $(CORR_DIR)/rc_units.tsv,rc_correlation,^M[0-9]\|^layer)
+
+# A stage's own estimates, written by the layout tool, are timed by the
+# timer that times the routed layout, over the 200 worst setup endpoints.
+define stage_endpoints
+$(call checked,$(1)_parasitics,$(FLOW_ENV) STAGE_DB=$(abspath $(DESIGN_DIR)/$(1).odb) STAGE_ESTIMATE=$(2) \
+  STAGE_DEF=$(abspath $(CORR_DIR)/$(1)_estimate.def) STAGE_SPEF=$(abspath $(CORR_DIR)/$(1)_estimate.spef) \
+  $(LAYOUT) scripts/stage_parasitics.tcl,stage_parasitics)
+$(call checked,$(1)_endpoints,$(FLOW_ENV) CORR_DEF=$(abspath $(CORR_DIR)/$(1)_estimate.def) \
+  CORR_SPEF=$(abspath $(CORR_DIR)/$(1)_estimate.spef) CORR_CLOCKS=$(3) STAGE_NAME=$(1).odb STAGE_COUNT=200 \
+  STAGE_OUT=$(abspath $(CORR_DIR)/$(1)_endpoints.tsv) $(OPENROAD) scripts/stage_slack.tcl,stage_slack)
+endef
+STAGE_SCRIPTS_CHECK := scripts/stage_parasitics.tcl scripts/stage_slack.tcl scripts/read_routed.tcl $(FLOW_SETTINGS)
 
 # global-route slack without guard bands against extracted slack
-$(CORR_DIR)/groute_endpoints.tsv $(CORR_DIR)/groute_estimate.spef &: $(DESIGN_DIR)/groute.odb scripts/stage_slack.tcl \
-  $(FLOW_SETTINGS) tools/estimates.tcl
-	$(call checked,groute_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=global_routing \
-	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $(CORR_DIR)/groute_endpoints.tsv) \
-	  STAGE_SPEF=$(abspath $(CORR_DIR)/groute_estimate.spef) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+$(CORR_DIR)/groute_endpoints.tsv $(CORR_DIR)/groute_estimate.spef &: $(DESIGN_DIR)/groute.odb $(STAGE_SCRIPTS_CHECK)
+	$(call stage_endpoints,groute,global_routing,propagated)
 
-check-slack: $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
-	$(call checked,slack_correlation,$(CORR_ENV) CORR_ENDPOINTS=$< CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
+check-slack: $(CORR_DIR)/groute_endpoints.tsv $(ROUTED_SPEF)
+	$(call checked,slack_correlation,$(ROUTED_ENV) CORR_ENDPOINTS=$< CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
 	  CORR_OUT=$(CORR_DIR)/slack_correlation.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
 
 # skew and insertion delay over every sink, macros included
@@ -65,15 +89,19 @@ check-vt: $(DESIGN_DIR)/synth.v $(FINAL_DEF)
 	$(call checked,vt_final,tclsh scripts/vt_share.tcl $(KIT_TCL) $(FINAL_DEF) $(SLVT_LIMIT_PCT),vt_share)
 
 # stage slack against extracted slack, for the guard-band table
-$(CORR_DIR)/placed_endpoints.tsv: $(DESIGN_DIR)/placed.odb scripts/stage_slack.tcl $(FLOW_SETTINGS) tools/estimates.tcl
-	$(call checked,placed_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=placement \
-	  STAGE_CLOCKS=ideal STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+$(CORR_DIR)/placed_endpoints.tsv: $(DESIGN_DIR)/placed.odb $(STAGE_SCRIPTS_CHECK)
+	$(call stage_endpoints,placed,placement,ideal)
 
-$(CORR_DIR)/cts_endpoints.tsv: $(DESIGN_DIR)/cts.odb scripts/stage_slack.tcl $(FLOW_SETTINGS) tools/estimates.tcl
-	$(call checked,cts_endpoints,$(STAGE_ENV) STAGE_DB=$(abspath $<) STAGE_ESTIMATE=placement \
-	  STAGE_CLOCKS=propagated STAGE_OUT=$(abspath $@) $(LAYOUT) scripts/stage_slack.tcl,stage_slack)
+$(CORR_DIR)/cts_endpoints.tsv: $(DESIGN_DIR)/cts.odb $(STAGE_SCRIPTS_CHECK)
+	$(call stage_endpoints,cts,placement,propagated)
 
-guard-bands: $(CORR_DIR)/placed_endpoints.tsv $(CORR_DIR)/cts_endpoints.tsv $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
+# synthesis writes its list beside the netlist
+SYNTH_ENDPOINTS ?= $(DESIGN_DIR)/synth_endpoints.tsv
+
+guard-bands: $(DESIGN_DIR)/synth.v $(CORR_DIR)/placed_endpoints.tsv $(CORR_DIR)/cts_endpoints.tsv \
+  $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
+	$(call checked,synth_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(abspath $(SYNTH_ENDPOINTS)) CORR_LIMIT_PS=none \
+	  CORR_OUT=$(CORR_DIR)/synth_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
 	$(call checked,placed_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(CORR_DIR)/placed_endpoints.tsv CORR_LIMIT_PS=none \
 	  CORR_OUT=$(CORR_DIR)/placed_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
 	$(call checked,cts_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(CORR_DIR)/cts_endpoints.tsv CORR_LIMIT_PS=none \
@@ -87,13 +115,14 @@ if $(2) > $(CASE_DIR)/$(1).log 2>&1; then echo "$(1): the check passed a bad inp
 grep "$(3)" $(CASE_DIR)/$(1).log || { echo "$(1): the check failed for another reason, see $(CASE_DIR)/$(1).log"; exit 1; }
 endef
 
-check-cases: $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CORR_DIR)/groute_endpoints.tsv
+check-cases: $(CORR_DIR)/wire_lengths.tsv $(ROUTED_SPEF) $(CORR_SPEF) $(CORR_DIR)/groute_endpoints.tsv
 	mkdir -p $(CASE_DIR)
-	tclsh tests/cases/estimate_m4_off.tcl $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) $(CASE_DIR)/estimate_m4_off.spef \
-	  > $(CASE_DIR)/estimate_m4_off_make.log 2>&1
-	$(call must_fail,rc_layer_off,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $(CORR_DIR)/wire_lengths.tsv $(CORR_SPEF) \
-	  $(CASE_DIR)/estimate_m4_off.spef,^rc_correlation: FAIL .* on M4$$)
-	$(call must_fail,slack_far_off,$(CORR_ENV) CORR_ENDPOINTS=tests/cases/groute_endpoints_off.tsv CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
+	$(FLOW_ENV) CORR_UNITS=$(abspath $(CASE_DIR)/layer_rc_m4_off.tsv) CORR_RC_SCRIPT=$(abspath tests/cases/layer_rc_m4_off.tcl) \
+	  $(LAYOUT) scripts/rc_units.tcl > $(CASE_DIR)/layer_rc_m4_off_units.log 2>&1 \
+	  || { grep "^rc_units\|^Error" $(CASE_DIR)/layer_rc_m4_off_units.log; exit 1; }
+	$(call must_fail,rc_layer_off,tclsh scripts/rc_correlation.tcl $(KIT_TCL) $(CORR_DIR)/wire_lengths.tsv $(ROUTED_SPEF) \
+	  -units $(CASE_DIR)/layer_rc_m4_off.tsv,^rc_correlation: FAIL unit values.* on .*M4)
+	$(call must_fail,slack_far_off,$(ROUTED_ENV) CORR_ENDPOINTS=tests/cases/groute_endpoints_off.tsv CORR_LIMIT_PS=$(SLACK_LIMIT_PS) \
 	  CORR_OUT=$(CASE_DIR)/slack_far_off.tsv $(OPENROAD) scripts/slack_correlation.tcl,^slack_correlation: FAIL 3 endpoints.* 3 outside)
 	env KIT=$(abspath $(KIT_TCL)) CASE_IN=$(FINAL_DEF) CASE_OUT=$(CASE_DIR)/macro_clock_open.def \
 	  $(OPENROAD) tests/cases/macro_clock_open.tcl > $(CASE_DIR)/macro_clock_open_make.log 2>&1

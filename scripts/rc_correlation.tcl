@@ -1,11 +1,12 @@
-# tclsh scripts/rc_correlation.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF ESTIMATED_SPEF
+# tclsh scripts/rc_correlation.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF -units UNITS
+# tclsh scripts/rc_correlation.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF -estimate ESTIMATED_SPEF
 set check rc_correlation
 source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 
-if {[llength $argv] != 4} {
-  fail "usage: rc_correlation.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF ESTIMATED_SPEF"
+if {[llength $argv] != 5 || [lindex $argv 3] ni {-units -estimate}} {
+  fail "usage: rc_correlation.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF -units UNITS | -estimate ESTIMATED_SPEF"
 }
-lassign $argv kit_file lengths_file extracted_file estimated_file
+lassign $argv kit_file lengths_file extracted_file mode estimate_file
 if {![file readable $kit_file]} {
   fail "no kit set-up $kit_file"
 }
@@ -15,7 +16,54 @@ lassign [read_wire_lengths $lengths_file] header rows
 lassign [layer_columns $header] routing cuts
 lassign [signal_layers $routing $kit(signal_layers)] wired layers
 set extracted [read_spef_totals $extracted_file]
-set estimated [read_spef_totals $estimated_file]
+
+# The unit values give each net's estimate from its routed wire on each
+# layer and its vias on each cut layer.
+if {$mode eq "-units"} {
+  if {![file readable $estimate_file]} {
+    fail "no unit values $estimate_file"
+  }
+  set channel [open $estimate_file r]
+  if {[gets $channel] ne "layer\tkind\tohms\tfemtofarads"} {
+    fail "$estimate_file is not a table of unit values"
+  }
+  set units [dict create]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] layer kind ohms femtofarads
+    dict set units $layer [list $ohms $femtofarads]
+  }
+  close $channel
+  set used {}
+  set unvalued {}
+  foreach column [concat $wired $cuts] {
+    set index [lsearch $header $column]
+    if {[dict exists $units $column]} {
+      lappend used $index {*}[dict get $units $column]
+    } elseif {$column in $wired} {
+      fail "no unit values for $column in $estimate_file"
+    } else {
+      lappend unvalued $index $column
+    }
+  }
+  set estimated [dict create]
+  foreach row $rows {
+    set resistance 0.0
+    set capacitance 0.0
+    foreach {index ohms femtofarads} $used {
+      set length [lindex $row $index]
+      set resistance [expr {$resistance + $ohms * $length}]
+      set capacitance [expr {$capacitance + $femtofarads * $length}]
+    }
+    foreach {index column} $unvalued {
+      if {[lindex $row $index] > 0} {
+        fail "[lindex $row 0] has vias on $column, which has no resistance in $estimate_file"
+      }
+    }
+    dict set estimated [lindex $row 0] [list $capacitance $resistance]
+  }
+} else {
+  set estimated [read_spef_totals $estimate_file]
+}
 
 # estimate over extraction, net by net
 set ratios [dict create]
@@ -82,8 +130,16 @@ foreach layer $layers {
 }
 
 puts "rc_correlation: $judged nets judged of [llength $rows] routed, $unmatched without both values"
+set figure [format "worst layer %.1f%% off extraction" [expr {100 * $worst}]]
+
+# the global-route estimate is a diagnostic and is only reported
+if {$mode eq "-estimate"} {
+  set outside [expr {[llength $failed] ? ", outside 5% on [join $failed {, }]" : ""}]
+  puts "rc_correlation: REPORT global-route estimate, $figure$outside"
+  exit 0
+}
 if {[llength $failed] > 0} {
-  puts [format "rc_correlation: FAIL worst layer %.1f%% off extraction (limit 5%%) on %s" [expr {100 * $worst}] [join $failed ", "]]
+  puts "rc_correlation: FAIL unit values, $figure (limit 5%) on [join $failed {, }]"
   exit 1
 }
-puts [format "rc_correlation: PASS worst layer %.1f%% off extraction (limit 5%%)" [expr {100 * $worst}]]
+puts "rc_correlation: PASS unit values, $figure (limit 5%)"

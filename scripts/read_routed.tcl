@@ -1,4 +1,5 @@
-# the routed design as sign-off times it: extracted, clocks propagated
+# the routed design as sign-off times it: extracted, clocks propagated,
+# or a stage on its estimates (CORR_CLOCKS ideal before the tree)
 foreach name {CORR_DEF CORR_SPEF} {
   if {![info exists ::env($name)]} {
     puts "$::check: FAIL $name is not set"
@@ -26,6 +27,12 @@ sta::set_path_divider $divider
 read_spef $::env(CORR_SPEF)
 sta::set_path_divider /
 
-set ::clock_tree_built 1
+# a stage before the clock tree is timed with ideal clocks
+set propagated [expr {![info exists ::env(CORR_CLOCKS)] || $::env(CORR_CLOCKS) eq "propagated"}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 read_constraints $sdc_file
-set_propagated_clock [all_clocks]
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
