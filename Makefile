@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/netlist_checks.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -24,7 +25,8 @@ ci-early: $(DESIGN_DIR)/placed.def
 model:
 	$(MAKE) -C model
 
-# the sign-off command, then the project's own checks on the same layout
+# the sign-off command, then the project's own checks and the hand-off
+# views of the same layout
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) -k checks equiv scan-shift x-check
+	$(MAKE) -k checks equiv scan-shift x-check handoff check-handoff

@@ -1,0 +1,123 @@
+HANDOFF_DIR := $(DESIGN_DIR)/handoff
+HANDOFF_WORK := $(DESIGN_DIR)/handoff_work
+HANDOFF_NAME := $(BLOCK)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEW = $(HANDOFF_DIR)/$(HANDOFF_NAME)$(1)
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEW,_$(corner).spef))
+HANDOFF_VIEWS := $(call HANDOFF_VIEW,.gds) $(call HANDOFF_VIEW,.lef) $(call HANDOFF_VIEW,.v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEW,_$(corner).lib)) $(HANDOFF_SPEFS) \
+  $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_VIEW,_$(mode).sdc))
+HANDOFF_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+.PHONY: handoff check-handoff check-handoff-case
+
+handoff: $(HANDOFF_VIEWS)
+
+# layout and netlist as routed
+$(call HANDOFF_VIEW,.gds): $(DESIGN_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(call HANDOFF_VIEW,.v): $(DESIGN_DIR)/final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(DESIGN_DIR)/final.v $@
+
+$(call HANDOFF_VIEW,.lef): $(DESIGN_DIR)/final.odb flow/handoff_lef.tcl $(FLOW_SETTINGS)
+	mkdir -p $(HANDOFF_DIR)
+	$(call logged,handoff_lef,$(FLOW_ENV) HANDOFF_LEF=$(abspath $@) $(LAYOUT) flow/handoff_lef.tcl)
+	grep "^handoff_lef:" $(LOG_DIR)/handoff_lef.log
+
+# The kit's extraction rules hold a single process model, so the three
+# corner files are copies of one extraction. The corners differ only in
+# the libraries that time them.
+$(HANDOFF_WORK)/$(HANDOFF_NAME).spef: $(DESIGN_DIR)/final.odb scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	mkdir -p $(HANDOFF_WORK)
+	$(call logged,handoff_extract,env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(abspath $(DESIGN_DIR)/final.def) \
+	  CORR_SPEF=$(abspath $@) $(HANDOFF_OPENROAD) scripts/extract.tcl)
+	grep "^extract:" $(LOG_DIR)/handoff_extract.log
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_NAME).spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Each corner's model has a session of its own, because with other
+# corners loaded it takes the slowest corner's clock-to-output. A model
+# also counts the inputs' driving cell into every arc, so the models are
+# written from the functional constraints without it.
+$(HANDOFF_WORK)/model_func.sdc: $(SDC)
+	mkdir -p $(HANDOFF_WORK)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef $(HANDOFF_WORK)/model_func.sdc \
+  $(DESIGN_DIR)/final.odb flow/handoff_model.tcl $(FLOW_SETTINGS)
+	$(call logged,handoff_model_$*,$(FLOW_ENV) SDC=$(abspath $(HANDOFF_WORK)/model_func.sdc) CORNER=$* \
+	  HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) $(LAYOUT) flow/handoff_model.tcl)
+	grep "^handoff_model:" $(LOG_DIR)/handoff_model_$*.log
+
+# constraints by mode, as the timer writes them on the routed layout
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: constraints/$(HANDOFF_NAME)_%.sdc $(HANDOFF_SPEFS) $(DESIGN_DIR)/final.odb \
+  flow/handoff_sdc.tcl $(FLOW_SETTINGS)
+	$(call logged,handoff_sdc_$*,$(FLOW_ENV) SDC=$(abspath $<) CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_SPEFS="$(abspath $(HANDOFF_SPEFS))" HANDOFF_SDC=$(abspath $@) $(LAYOUT) flow/handoff_sdc.tcl)
+	grep "^handoff_sdc:" $(LOG_DIR)/handoff_sdc_$*.log
+
+# Run a read-back into a log and show its lines. It fails on a non-zero
+# exit and also where no PASS line was printed.
+define handoff_read
+mkdir -p $(LOG_DIR)
+$(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
+grep -h "^check_handoff[a-z_]*:" $(LOG_DIR)/$(1).log; \
+if [ $$status -ne 0 ]; then echo "$(1): exit $$status, see $(LOG_DIR)/$(1).log"; exit 1; fi; \
+grep -q "^check_handoff[a-z_]*: PASS" $(LOG_DIR)/$(1).log || { echo "$(1): no verdict in $(LOG_DIR)/$(1).log"; exit 1; }
+endef
+
+# read-backs: $(call HANDOFF_ABSTRACT,views) and $(call HANDOFF_TIMING,netlist,parasitics,constraints)
+HANDOFF_ABSTRACT = $(FLOW_ENV) HANDOFF_DIR=$(abspath $(1)) HANDOFF_NAME=$(HANDOFF_NAME) \
+  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" $(LAYOUT) scripts/check_handoff.tcl
+HANDOFF_TIMING = $(FLOW_ENV) HANDOFF_NETLIST=$(abspath $(1)) HANDOFF_SPEFS="$(abspath $(2))" HANDOFF_SDC=$(abspath $(3)) \
+  $(HANDOFF_OPENROAD) scripts/check_handoff_timing.tcl
+HANDOFF_CHECKS := scripts/check_handoff.tcl scripts/check_handoff_timing.tcl scripts/check_handoff_gds.py
+
+# The parasitics are read once, in the functional mode's session.
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	$(call handoff_read,check_handoff,$(call HANDOFF_ABSTRACT,$(HANDOFF_DIR)))
+	$(call handoff_read,check_handoff_gds,python3 scripts/check_handoff_gds.py $(call HANDOFF_VIEW,.gds) $(call HANDOFF_VIEW,.lef))
+	$(call handoff_read,check_handoff_func,$(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),$(HANDOFF_SPEFS),$(call HANDOFF_VIEW,_func.sdc)))
+	$(call handoff_read,check_handoff_shift,$(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,$(call HANDOFF_VIEW,_shift.sdc)))
+
+# Each case copies the views with one of them made bad by a script of
+# tests/cases, and the read-back must fail on it for the reason given.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+define handoff_case
+rm -rf $(HANDOFF_CASES)/$(1)
+mkdir -p $(HANDOFF_CASES)/$(1) $(LOG_DIR)
+ln -s $(abspath $(filter-out %/$(2),$(HANDOFF_VIEWS))) $(HANDOFF_CASES)/$(1)
+tclsh tests/cases/handoff_$(3).tcl $(HANDOFF_DIR)/$(2) $(HANDOFF_CASES)/$(1)/$(2)
+endef
+
+# $(call handoff_must_fail,case,expected line,read-back)
+define handoff_must_fail
+if $(3) > $(LOG_DIR)/case_$(1).log 2>&1; then echo "$(1): the read-back passed a bad view"; exit 1; fi
+grep "$(2)" $(LOG_DIR)/case_$(1).log || { echo "$(1): the read-back failed for another reason, see $(LOG_DIR)/case_$(1).log"; exit 1; }
+endef
+
+check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(wildcard tests/cases/handoff_*)
+	$(call handoff_case,box_outline,$(HANDOFF_NAME).lef,box_outline)
+	$(call handoff_must_fail,box_outline,^check_handoff: FAIL $(HANDOFF_NAME).lef has an outline that is a plain rectangle$$,\
+	  $(call HANDOFF_ABSTRACT,$(HANDOFF_CASES)/box_outline))
+	$(call handoff_case,pin_on_notch,$(HANDOFF_NAME).lef,pin_on_notch)
+	$(call handoff_must_fail,pin_on_notch,^check_handoff: FAIL pin .* sits on the notch edge$$,\
+	  $(call HANDOFF_ABSTRACT,$(HANDOFF_CASES)/pin_on_notch))
+	$(call handoff_case,truncated_model,$(HANDOFF_NAME)_SS.lib,truncated)
+	$(call handoff_must_fail,truncated_model,^check_handoff: FAIL $(HANDOFF_NAME)_SS.lib is unreadable,\
+	  $(call HANDOFF_ABSTRACT,$(HANDOFF_CASES)/truncated_model))
+	$(call handoff_case,truncated_gds,$(HANDOFF_NAME).gds,truncated)
+	$(call handoff_must_fail,truncated_gds,^check_handoff_gds: FAIL $(HANDOFF_NAME).gds is unreadable,\
+	  python3 scripts/check_handoff_gds.py $(HANDOFF_CASES)/truncated_gds/$(HANDOFF_NAME).gds $(call HANDOFF_VIEW,.lef))
+	$(call handoff_case,unannotated,$(HANDOFF_NAME)_SS.spef,unannotated)
+	$(call handoff_must_fail,unannotated,^check_handoff_timing: FAIL $(HANDOFF_NAME)_SS.spef leaves loaded drivers unannotated: 1 ,\
+	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),$(HANDOFF_CASES)/unannotated/$(HANDOFF_NAME)_SS.spef,$(call HANDOFF_VIEW,_func.sdc)))
+	$(call handoff_must_fail,sourced_sdc,^check_handoff_timing: FAIL handoff_sourced.sdc sources another file,\
+	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,tests/cases/handoff_sourced.sdc))
