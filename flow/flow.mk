@@ -17,7 +17,7 @@ mkdir -p $(LOG_DIR)
 $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-layout-cases ci-flow
+.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases ci-flow
 
 kit: $(KIT_TCL)
 $(KIT_TCL): flow/kit_setup.tcl
@@ -136,4 +136,12 @@ check-layout-cases: $(DESIGN_DIR)/final.odb
 	  grep "^Error: $$case.tcl" $(LOG_DIR)/case_$$case.log || { tail -n 20 $(LOG_DIR)/case_$$case.log; exit 1; }; \
 	done
 
-ci-flow: check-floorplan check-floorplan-case
+# the kit set-up must refuse a platform that bars more than it allows
+check-kit-case:
+	mkdir -p $(KIT_DIR)/case
+	tclsh tests/cases/kit_platform_bars_more.tcl $(KIT_DIR)/case
+	if env FLOW_HOME=$(abspath $(KIT_DIR)/case) tclsh flow/kit_setup.tcl $(KIT_DIR)/case/kit > $(KIT_DIR)/case.log 2>&1; then \
+	  echo "kit_setup passed a bad platform"; exit 1; fi
+	grep "^kit_setup: the set-up allows what the platform bars: BUFx4_ASAP7_75t_L.*clock layers M4 to M7" $(KIT_DIR)/case.log
+
+ci-flow: check-floorplan check-floorplan-case check-kit-case

@@ -166,6 +166,82 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   }
 }
 
+# routing layers of the output
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# The set-up must allow no cell or layer that the platform's stock settings
+# bar. Their SDF* and ICG* patterns are skipped, because scan replacement
+# and the clock gates need those cells.
+set platform_config [file join $platform config.mk]
+if {![file readable $platform_config]} {
+  fail "no platform settings in $platform_config"
+}
+set stock [dict create]
+set config_in [open $platform_config r]
+while {[gets $config_in line] >= 0} {
+  if {![regexp {^\s*export\s+(DONT_USE_CELLS|MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*(\+=|\?=|=)([^#]*)} \
+      $line -> name operator value]} {
+    continue
+  }
+  set value [string trim $value]
+  if {$operator eq "+="} {
+    dict lappend stock $name {*}$value
+  } elseif {$operator eq "=" || ![dict exists $stock $name]} {
+    dict set stock $name $value
+  }
+}
+close $config_in
+foreach name {DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![dict exists $stock $name]} {
+    fail "$platform_config sets no $name"
+  }
+}
+
+# cells of the libraries
+set allowed_but_barred {}
+foreach pattern [dict get $stock DONT_USE_CELLS] {
+  if {$pattern in {SDF* ICG*}} {
+    continue
+  }
+  foreach cell $all_cells {
+    if {[string match $pattern $cell] && $cell ni $dont_use} {
+      lappend allowed_but_barred $cell
+    }
+  }
+}
+
+# routing layers, bottom up as the technology LEF lists them
+set tech_in [open $tech_lef r]
+set routing_layers {}
+foreach {-> layer} [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+ROUTING\s*;} [read $tech_in]] {
+  lappend routing_layers $layer
+}
+close $tech_in
+proc layer_level {layer} {
+  set level [lsearch -exact $::routing_layers $layer]
+  if {$level < 0} {
+    fail "$layer is no routing layer of the technology LEF"
+  }
+  return $level
+}
+set stock_top [layer_level [dict get $stock MAX_ROUTING_LAYER]]
+foreach {kind layers stock_bottom} [list signal $signal_layers [dict get $stock MIN_ROUTING_LAYER] \
+    clock $clock_layers [dict get $stock MIN_CLK_ROUTING_LAYER]] {
+  lassign $layers bottom top
+  if {[layer_level $bottom] < [layer_level $stock_bottom] || [layer_level $top] > $stock_top} {
+    lappend allowed_but_barred "$kind layers $bottom to $top"
+  }
+}
+foreach layer $supply_layers {
+  layer_level $layer
+}
+
+if {[llength $allowed_but_barred] > 0} {
+  fail "the set-up allows what the platform bars: [join $allowed_but_barred {, }]"
+}
+
 file mkdir $output_dir
 set out [open [file join $output_dir tracks.tcl] w]
 puts $out [join $tracks \n]
@@ -184,9 +260,9 @@ puts $out "set kit(corners) [list $corners]"
 puts $out "set kit(site) asap7sc7p5t"
 puts $out "set kit(tap_cell) TAPCELL_ASAP7_75t_R"
 puts $out "set kit(tie_cells) {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H}"
-puts $out "set kit(signal_layers) {M2 M7}"
-puts $out "set kit(clock_layers) {M4 M7}"
-puts $out "set kit(supply_layers) {M8 M9}"
+puts $out "set kit(signal_layers) [list $signal_layers]"
+puts $out "set kit(clock_layers) [list $clock_layers]"
+puts $out "set kit(supply_layers) [list $supply_layers]"
 puts $out "set kit(tracks) [list [file normalize [file join $output_dir tracks.tcl]]]"
 puts $out "set kit(set_rc) [list [file join $platform setRC.tcl]]"
 puts $out "set kit(rcx_rules) [list [file join $platform rcx_patterns.rules]]"

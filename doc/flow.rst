@@ -1,0 +1,199 @@
+Flow
+====
+
+The flow is a small Tcl library driven by make. The stage scripts in
+``flow/`` take a block from the kit set-up through synthesis, floorplan,
+placement, clock tree and routing to GDS, and name no block. Each block
+keeps its own files in ``blocks/NAME/``: its setup (outline, names, pin
+sides and stage settings), its floorplan with macros, pins and power grid,
+its clock tree settings and a make include with its top module, RTL and
+constraints. The commands of the synthesis, layout and simulation tools are
+kept in ``tools/``.
+
+Kit set-up
+----------
+
+The kit set-up (``flow/kit_setup.tcl``) runs in plain Tcl before synthesis
+(``make kit``) and writes ``build/kit/kit.tcl``, which every later stage and
+check sources, and ``build/kit/tracks.tcl``. It finds its inputs in the
+installed ASAP7 platform under ``$FLOW_HOME/platforms/asap7`` at build time,
+so nothing of the kit is copied into the project. It stops without writing
+anything when a file is missing or found more than once, when fewer than 500
+cells are read, when a cell list comes out empty, when a ``DFFHQN``
+flip-flop lacks its ``SDFH`` scan twin, when ``DFFASRHQNx1_ASAP7_75t_L``,
+``ICGx4_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_R`` is missing, when
+``TAPCELL_ASAP7_75t_R`` is not a well tap, or when a layer from M1 to M7
+has no tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - input
+     - files of the platform
+     - taken for
+   * - standard-cell timing
+     - NLDM Liberty of the AO, INVBUF, OA, SEQ and SIMPLE groups in LVT, RVT
+       and SLVT, at SS, TT and FF (15 files a corner)
+     - every corner's libraries, and the cell names of the SS files (606
+       cells), from which every cell list below is drawn
+   * - memories
+     - Liberty and LEF of ``fakeram7_64x256`` and ``fakeram_256x128``, one
+       typical view each
+     - the seven macros
+   * - technology
+     - ``asap7_tech_1x_201209.lef``
+     - layers, vias and rules
+   * - cell layout
+     - the 1x LEFs of the L, R and SL cells
+     - cell views, the tap cell
+   * - tracks
+     - ``openRoad/make_tracks.tcl``
+     - the lines for M1 to M7
+   * - parasitics
+     - ``setRC.tcl``, ``rcx_patterns.rules``
+     - named for the estimates and for extraction
+   * - stock settings
+     - ``config.mk``
+     - the check below, nothing else
+
+The cell libraries of the SRAM threshold, the multi-bit flip-flop libraries
+marked FAKE and the CCS models are not read.
+
+What the set-up allows
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - item
+     - allowed
+     - cells
+   * - signal routing
+     - M2 to M7, with M1 left to the cell pins and the rails
+     -
+   * - clock routing
+     - M4 to M7
+     -
+   * - supply layers
+     - M8 and M9 for the block's mesh and supply pins
+     -
+   * - tracks
+     - the platform's own offsets and pitches for M1 to M7, and no tracks on
+       M8, M9 or Pad, so no signal wire can be placed there
+     -
+   * - don't use, every stage
+     - no fractional drive: every cell whose drive has a ``p`` in it
+       (``xp33``, ``xp5``, ``x1p5``, ``x5p33``, ``x2p67DC`` and the like)
+     - 207 barred
+   * - don't use, synthesis
+     - the 207, and also ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin,
+       and every ``SDF`` cell, so that synthesis maps to ``DFFHQN`` and scan
+       replacement swaps in the ``SDFH`` twins after the floorplan
+     - 237 barred, 9 twin pairs
+   * - clock tree
+     - LVT buffers and inverters of drive 4 and up: ``BUFx4``, ``x4f``,
+       ``x5``, ``x6f``, ``x8``, ``x10``, ``x12``, ``x12f``, ``x16f``,
+       ``x24`` and ``INVx4``, ``x5``, ``x6``, ``x8``, ``x11``, ``x13``
+     - 10 and 6
+   * - hold repair
+     - RVT buffers ``BUFx2`` to ``BUFx24``. Every other buffer is set
+       don't use while hold is repaired.
+     - 12
+   * - tie and tap cells
+     - ``TIELOx1``, ``TIEHIx1`` and ``TAPCELL`` in RVT
+     - 3
+
+It only tightens
+~~~~~~~~~~~~~~~~
+
+The kit itself bars nothing: no cell of its Liberty files carries a
+``dont_use`` attribute. The limits come from the platform's stock settings
+(``config.mk``), which the stock flow applies, and from the technology
+LEF. The table compares them with what the set-up writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - platform
+     - set-up
+   * - signal layers
+     - ``MIN_ROUTING_LAYER`` M2, ``MAX_ROUTING_LAYER`` M7
+     - M2 to M7, the same
+   * - clock layers
+     - ``MIN_CLK_ROUTING_LAYER`` M4, up to M7
+     - M4 to M7, the same
+   * - tracks
+     - M1 to M9 and Pad
+     - M1 to M7 with the same lines, the rest dropped
+   * - layers of the technology LEF
+     - routing layers M1 to M9 and Pad, vertical on odd M layers, horizontal
+       on even ones and on Pad
+     - every layer named is one of them, and the grid draws M8 horizontal
+       and M9 vertical, as the LEF orients them
+   * - fractional drives
+     - ``*x1p*_ASAP7*`` and ``*xp*_ASAP7*``, which match 189 cells of the
+       three libraries
+     - all 189 barred, and 18 more that the patterns miss:
+       ``CKINVDCx5p33``, ``x6p67``, ``x9p33`` and ``ICGx2p67DC``,
+       ``x5p33DC``, ``x6p67DC``, each in three thresholds
+   * - ``SDF*``
+     - barred (24 cells)
+     - barred in synthesis, used by scan replacement
+   * - ``ICG*``
+     - barred (30 cells)
+     - the 9 fractional ones barred, the 21 of whole drive allowed
+   * - clock cells
+     - no list
+     - 16 LVT cells of drive 4 and up
+   * - hold buffers
+     - no list applied (``HOLD_BUF_CELL`` names ``BUFx2`` of the primary
+       threshold, and no stock script reads it)
+     - 12 RVT buffers, none of them barred
+
+The stock settings also bar ``SDF*`` and ``ICG*``. That is a choice of the
+stock flow and not a prohibition of the kit. The kit's Liberty and LEF files
+describe these cells like any other, and the platform's own comment gives
+easing congestion as the reason for the whole list. The project keeps them
+on purpose, because full scan would otherwise need a multiplexer in front
+of every flip-flop and clock gating would have no cell (*Design review*,
+case R11). The wrapper's clock gate and the inferred gates are
+``ICGx4_ASAP7_75t_L``.
+
+Fill cells are placed by name after routing and are not in the Liberty
+files, so no don't-use list applies to them. The stock settings fill with
+``FILLERxp5`` as well, although ``*xp*_ASAP7*`` matches its name.
+
+Check against the platform
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before it writes anything, the set-up reads ``DONT_USE_CELLS`` and the three
+routing-layer settings from the platform's ``config.mk``, and the order of
+the routing layers from the technology LEF. It fails when a cell of the
+libraries that a stock pattern matches is not in the don't-use list
+(``SDF*`` and ``ICG*`` excepted, for the reason above), when the signal or
+clock layers reach below or above the stock range, or when a layer that it
+names is not a routing layer of the LEF. It also fails when ``config.mk``
+is missing or sets none of the four values.
+
+With the installed platform the check passes, and the set-up writes the
+same ``kit.tcl`` and ``tracks.tcl`` as before the check was added (compared
+line by line, with only the output folder in the tracks path differing).
+
+The bad input ``tests/cases/kit_platform_bars_more.tcl`` builds a platform
+folder whose libraries, LEFs and tracks are the installed ones and whose
+stock settings also bar ``BUFx4_*`` and end routing at M6. It is run as
+follows, from the top of the checkout::
+
+   tclsh tests/cases/kit_platform_bars_more.tcl build/kit_case
+   env FLOW_HOME=$PWD/build/kit_case tclsh flow/kit_setup.tcl build/kit_case/kit
+
+The set-up then exits with status 1, writes no file and prints::
+
+   kit_setup: the set-up allows what the platform bars: BUFx4_ASAP7_75t_L, BUFx4_ASAP7_75t_R, BUFx4_ASAP7_75t_SL, signal layers M2 to M7, clock layers M4 to M7
+
+The figures of this section come from the set-up run on the installed
+platform at commit bec818e with the check added.
