@@ -6,12 +6,13 @@ ROUTED_DEF ?= $(DESIGN_DIR)/route.def
 ROUTED_SPEF ?= $(CORR_DIR)/route.spef
 SLACK_LIMIT_PS ?= 45
 SLVT_LIMIT_PCT ?= 25
+PYTHON_EXE ?= python3
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
 ROUTED_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(ROUTED_DEF)) CORR_SPEF=$(abspath $(ROUTED_SPEF))
 STAGE_ENV = $(FLOW_ENV) STAGE_COUNT=200
 
-.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases
+.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases congestion-map
 
 checks: check-rc check-slack check-clocks check-vt
 
@@ -129,3 +130,11 @@ check-cases: $(CORR_DIR)/wire_lengths.tsv $(ROUTED_SPEF) $(CORR_SPEF) $(CORR_DIR
 	$(call must_fail,clock_macro_open,$(FLOW_ENV) CORR_DEF=$(abspath $(CASE_DIR)/macro_clock_open.def) \
 	  CORR_SPEF=$(abspath $(CORR_SPEF)) CORNER=SS CORR_OUT=$(CASE_DIR)/clock_macro_open.tsv $(OPENROAD) scripts/clock_report.tcl,^clock_report: FAIL.*without a clock)
 	$(call must_fail,vt_over,tclsh scripts/vt_share.tcl $(KIT_TCL) tests/cases/slvt_heavy.v $(SLVT_LIMIT_PCT),^vt_share: FAIL SLVT 50.00%)
+
+# first-route overflow of the clock-tree stage against the replay cone, the
+# macro pin edges and the notch corner, with its picture
+congestion-map: $(DESIGN_DIR)/cts.odb scripts/congestion_map.tcl scripts/congestion_picture.py
+	$(call checked,congestion_map,env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) \
+	  MAP_DEF=$(abspath $(DESIGN_DIR)/cts.def) MAP_OUT=$(abspath $(CORR_DIR)/congestion) \
+	  $(OPENROAD) scripts/congestion_map.tcl,congestion_map)
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CORR_DIR)/congestion $(CORR_DIR)/congestion.png
