@@ -3,12 +3,120 @@ Flow
 
 The flow is a small Tcl library driven by make. The stage scripts in
 ``flow/`` take a block from the kit set-up through synthesis, floorplan,
-placement, clock tree and routing to GDS, and name no block. Each block
-keeps its own files in ``blocks/NAME/``: its setup (outline, names, pin
-sides and stage settings), its floorplan with macros, pins and power grid,
-its clock tree settings and a make include with its top module, RTL and
-constraints. The commands of the synthesis, layout and simulation tools are
-kept in ``tools/``.
+placement, clock tree, routing and a repair on extracted wires to GDS, and
+name no block. Each block keeps its own files in ``blocks/NAME/``, and
+``make BLOCK=NAME`` selects it (``tka`` by default). The commands of the
+synthesis, layout and simulation tools are kept in ``tools/``, and
+``tools/README.rst`` tells which tool runs each step.
+
+Stages
+------
+
+Each stage reads the database of the stage before it and writes its own
+into ``build/NAME/``, so a change reruns only the stages after it. Every
+stage sources ``flow/setup.tcl``, which reads the kit set-up, the block's
+setup file, the LEFs and the libraries of the corners that the stage
+names, and ``flow/wire_rc.tcl``, which reads the block's per-layer wire
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - make target
+     - script
+     - work
+   * - ``kit``
+     - ``flow/kit_setup.tcl``
+     - libraries, cell lists and tracks from the installed kit
+   * - ``synth``
+     - ``tools/synth.tcl``
+     - netlist, clock gates, endpoint slack list
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - the L-shaped die and core, tracks, then the block's floorplan file
+   * - ``scan``
+     - ``flow/scan_replace.tcl``
+     - scan flip-flops in place of the plain ones, clock gates opened by
+       the scan enable
+   * - ``global-place``
+     - ``flow/global_place.tcl``
+     - checks that every endpoint is timed and every supply pin connected,
+       timing-driven global placement, port buffers
+   * - ``stitch``
+     - ``flow/scan_stitch.tcl``
+     - scan chains by location, per the block's chain plan
+   * - ``place``
+     - ``flow/place.tcl``
+     - detailed placement, setup repair with the placement guard band
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - clock trees per the block's clock file, setup repair at SS with the
+       clock-tree guard band and hold repair at FF
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - global routes, repair on their estimates with the global-route
+       guard band
+   * - ``route``
+     - ``flow/route.tcl``
+     - decap cells, detailed routing on the guides' layers, a check that no
+       cell changed since global routing
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - timing at SS and FF on the routed layout's extraction, repair of
+       any setup, hold, slew, capacitance or fanout miss, incremental
+       routing of what changed, and a list of the changes
+   * - ``finish``
+     - ``flow/finish.tcl``
+     - fill, final DEF, database and netlist, scan chain trace
+   * - ``gds``, ``picture``
+     - ``scripts/gds_merge.py``, ``scripts/layout_picture.tcl``
+     - merged GDS and the layout picture
+   * - ``handoff``
+     - ``flow/handoff_*.tcl``
+     - the views for chip integration (see the document *Hand-off views*)
+
+The ECO stage runs on every layout. It reads the routed layout's
+extraction, made by ``scripts/extract.tcl`` as sign-off makes it, and
+writes ``eco.odb`` and ``reports/eco_changes.txt``. When nothing misses,
+the list says so and the database is the routed one. Functional or
+metal-only edits of a frozen design go into the block's ECO file, which
+the stage sources ahead of the repair.
+
+Block files
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - ``block.mk``
+     - top module, RTL files, functional constraints, ``LANES`` and the
+       synthesis guard band
+   * - ``setup.tcl``
+     - outline and core of the L, site and row grid, halos, utilization
+       target and placement density, pin sides, signal layers, scan
+       enable and chain plan, macro power for the drop estimate, and the
+       guard bands of placement, clock tree and global route
+   * - ``floorplan.tcl``
+     - macro placement from the data flow, keep-outs and row cuts, pin
+       regions by interface, taps and the power grid
+   * - ``clock.tcl``
+     - skew bound of the tree and the macros' clock buffers and lead
+   * - ``eco.tcl``
+     - repair margins of the ECO stage and any edits
+   * - ``layer_rc.tcl``
+     - per-layer resistance and capacitance fitted to extraction, generated
+       by ``scripts/fit_layer_rc.tcl`` (document *Timing correlation*)
+
+The library knows the block only through these files and a few
+conventions: the scan ports are ``scan_in[i]`` and ``scan_out[i]``, the
+constraints of mode ``M`` are ``constraints/NAME_M.sdc``, and the macros'
+clock pin is named in ``clock.tcl``. The split from a single flow folder
+rebuilt the same layout, DEF for DEF, as the run record *Library split*
+shows.
 
 Kit set-up
 ----------

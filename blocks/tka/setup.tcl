@@ -50,8 +50,8 @@ set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
 # Setup guard bands by stage, in ps, taken as the margin of each stage's
 # setup repair (synthesis takes its own from block.mk). Each is the 90%
 # point of the stage's slack less the routed slack over the 200 worst
-# endpoints, rounded up to 5 ps and never below 0. On the basis layout
-# every stage saw less slack than the routed layout, so each is 0.
-set guard_band_placement 0
+# endpoints, on a layout built without it, rounded up to 5 ps and never
+# below 0.
+set guard_band_placement 30
 set guard_band_cts 0
-set guard_band_groute 0
+set guard_band_groute 5
