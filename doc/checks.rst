@@ -229,3 +229,98 @@ Limits
 * The unknown-value check drives one register sequence and no traffic, so
   it shows that the controls are known after reset, not in every state
   that traffic reaches.
+
+Mutants
+-------
+
+The function check of the sign-off run draws 30 mutants over all modules
+and 20 more in control logic, and runs every testbench run on each. On the
+RTL of commit 6d403ff it caught 27 of the 30 and all 20 (``signoff run
+signoff/tka.toml --only lock,design,bench,mutants,coverage``). The three
+survivors change no output of ``tka_top`` for any input from reset, for
+the reasons below, so no testbench run can catch them. Each reason rests
+on a condition inside the design, which an assertion in ``tb/invariants/``
+states and which is proved or simulated as the second table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 65
+
+   * - mutant
+     - change
+     - why no output changes
+   * - 17
+     - ``u_insert.stage2_done_count[0]`` inverted at the register output, where the register's own hold path also reads it
+     - The register loads at the end of cycle 1 of an operation and is read only in cycle 3, by the write of the node macro and by the forward to the next operation on the same slot. One hold lies between, and it inverts the bit back. In cycle 2 and while the engine is idle the inverted bit reaches the macro's write data, but the macro does not write then.
+   * - 23
+     - ``u_insert.stage2_node[113]`` stuck at 1, which is bit 3 of the winning leaf of node 23
+     - Node 23 is the parent of leaves 14 and 15 (0b01110 and 0b01111), so the bit is 1 in every value that the node can hold. The initialization writes leaf 14, a replay writes 14 or 15, and every other write copies the row that was read. A row is read only for a slot that has been initialized, because records reach the engine only for active slots and the initialization enters the candidate queue ahead of them.
+   * - 29
+     - ``u_dot.running[22]``, the top bit of the 23-bit running sum, inverted
+     - Inverting the top bit adds 2\ :sup:`22` modulo 2\ :sup:`23`. A kept score is the sum of exactly four beats at 32 lanes (eight at 16), so the additions cancel. A query without survivors sends a token of one beat (two at 16 lanes), whose score the mutant can get wrong, but its entry is not kept and the sorter never reads that score.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 55 38
+
+   * - mutant
+     - check
+     - result
+   * - 17
+     - equivalence of the mutated RTL, synthesized, with the RTL of ``tka_top``, macros compared at their pins
+     - not equivalent at ``u_insert.u_node.u_macro.wd_in[161]``, the done count in the write data of a cycle without a write (70 s)
+   * - 17
+     - the same with the three 64x256 macros simulated as memories
+     - no answer in 600 s
+   * - 17
+     - ``tools/equiv_mutant.sh`` on ``tka_insert``, macros as memories
+     - no answer in 300 s
+   * - 17
+     - the same job by hand with a budget of 600 s, once from every power-up state and once after a reset of ``rst_n``
+     - no answer in either
+   * - 17
+     - ``held_row_used_one_cycle_after_load`` on ``tka_insert`` for every input, ``make bench-proof``
+     - proved, in under a second
+   * - 23
+     - ``node23_holds_leaf_14_or_15`` on ``tka_insert`` for every input, given ``node23_read_as_written``, ``make bench-proof``
+     - proved, in under a second
+   * - 23
+     - ``node23_read_as_written`` in every testbench run, ``make bench-invariants``
+     - held in all 11 runs
+   * - 29
+     - ``kept_score_sums_every_beat`` in every testbench run, ``make bench-invariants``
+     - held in all 11 runs
+   * - 29
+     - ``kept_score_sums_every_beat`` on ``tka_top`` with every instance but ``u_rerank`` and ``u_dot`` cut out, by hand, twice with different cuts
+     - no answer in 900 s either time
+
+The equivalence checker compares registers by behaviour. Mutant 17 holds a
+bit that equals the RTL's in cycle 1, its complement in cycle 3 and either
+value while idle, and the checker found no relation of that kind. The proof
+of ``bench-proof`` runs SymbiYosys with ABC's PDR on ``tka_insert`` alone,
+with its three macros cut out so that their read data is free. It covers
+mutant 17 fully. For mutant 23 it covers the engine, and the claim that a
+row is read only after the engine wrote it is simulated, not proved.
+Mutant 29 rests on the argument and on the simulated assertion. Its proof
+was stopped without an answer and is not run by any target.
+
+``tools/equiv_mutant.sh`` proves a mutated copy of one module against the
+RTL. Given the bound broadcaster of ``tests/cases/bound_after_completion.sed``
+it reports the difference (exit 1) in about ten seconds. ``make bench-proof-cases`` shows
+that the proof fails on ``invariant_back_to_back.sed`` and
+``invariant_empty_nodes.sed``, each on the assertion it breaks, and
+``make bench-cases`` shows the same for the simulated assertions and
+``invariant_first_beat.sed``.
+
+A fourth mutant was written by hand, since the draw does not hold it: the
+bound broadcaster of ``bound_after_completion.sed`` can load a message for
+a slot in the cycle in which the slot completes, and that message is first
+presented one cycle after the completion. The rule of *Interface*, section
+*Bound messages*, forbids it. The lifecycle run fails on it with
+``bound message 0200 for slot 40 first presented 1 cycles after its
+completion``, and the other ten runs pass it. ``make bench-cases`` repeats
+this.
+
+The mutant check of the sign-off run still reports 17, 23 and 29 as
+survivors, since its own proof stops after about a minute. The bars are
+met with them (26 of 30 are required).

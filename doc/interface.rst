@@ -250,13 +250,51 @@ Bound messages
 ~~~~~~~~~~~~~~
 
 The bound of a slot is 0xFFFF until the slot holds 32 candidates and is
-then the distance of its worst leaf. When a bound has improved by at least
-``STEP`` on the last bound sent for the slot (0xFFFF after the slot's
-init), a message for the slot is made pending. A pending message always
-carries the slot's latest bound. Pending slots are sent in round-robin
-order. A message is not made pending for a completed slot, and completion
-clears the slot's pending message, but a message already presented on the
-port stays until it is taken.
+then the distance of its worst leaf, so it only falls while the query runs.
+When the bound has fallen by at least ``STEP`` below the last bound sent
+for the slot (0xFFFF after the slot's load), a message for the slot is made
+pending. A pending message carries the slot's latest bound when it is
+presented. Pending slots are sent in round-robin order. The completion of
+the query clears the pending message of its slot, but a message that is
+already presented stays on the port until it is taken.
+
+The completion takes effect at the bound port five cycles after the
+insertion engine takes the last shard-done record of the query. Cycles are
+counted from the one in which the beat that carries the record is accepted
+(cycle 0). If the engine takes the record in cycle *T*, the completion
+takes effect in cycle *T* + 5. The engine takes the records that enter the
+candidate queue, and the initialization of every loaded slot, in the order
+in which they entered:
+
+* The records of a beat accepted in cycle 0 enter the queue in cycle 1, in
+  lane order, and are taken from cycle 2 on.
+* A slot's initialization enters the queue in the cycle in which the last
+  beat of its load leaves the holding register, ahead of the records that
+  enter in the same cycle.
+* After taking an operation in cycle *t*, the engine takes the next one in
+  cycle *t* + 2 or from cycle *t* + 4 on.
+* A survivor ID read of the re-rank that has been refused for eight cycles
+  stops the engine until the read is granted. This costs the engine at
+  most two cycles, at most once in eleven cycles, and happens only while a
+  completed query has vector reads that are not yet issued.
+
+With nothing queued or in the engine ahead of the record, *T* is 2 and the
+completion takes effect in cycle 7. Each operation ahead of it delays the
+completion by at least two cycles. Because the filter may judge a record
+against a bound that is six cycles old, a port user knows only that a
+record of an active slot may enter the queue. Counting every record that
+is not empty, and every initialization that may still enter, therefore
+gives an upper bound of *T*.
+
+A message is first presented in the first cycle in which ``bnd_valid`` is
+high with it. Every message that the port presents for a slot meets all of
+these rules:
+
+* Its bound is one that the slot's current query has had.
+* Its bound is below the last bound sent for the slot by at least ``STEP``
+  and by at least 1, the last bound being 0xFFFF after the slot's load.
+* It is first presented no later than the cycle in which the completion of
+  the query takes effect.
 
 Re-rank and results
 ~~~~~~~~~~~~~~~~~~~

@@ -30,7 +30,7 @@ done < $(BENCH_DIR)/runs.txt; \
 exit $$failed
 endef
 
-.PHONY: bench bench-fourstate bench-lanes16 bench-lanes24 bench-broken
+.PHONY: bench bench-fourstate bench-lanes16 bench-lanes24 bench-broken bench-invariants bench-cases bench-proof bench-proof-cases
 
 $(BENCH_DIR)/runs.txt: $(BENCH_DESIGN)
 	@mkdir -p $(@D)
@@ -74,15 +74,85 @@ bench-lanes24:
 	grep -q tka_dot_lanes_must_be_16_or_32 $(LANES24_DIR)/build.log || { echo "FAIL  LANES = 24 stopped for another reason (see $(LANES24_DIR)/build.log)"; exit 1; }
 	@echo "pass  LANES = 24 does not elaborate"
 
+# a copy of the RTL with one file changed by sed, built with the bench,
+# $(call bench_copy,folder,file,sed arguments,more sources)
+define bench_copy
+mkdir -p $(1)
+sed $(3) rtl/$(2) > $(1)/$(2)
+! cmp -s rtl/$(2) $(1)/$(2)
+$(call SIM_VERILATOR,$(BENCH_TOP),$(1),$(filter-out rtl/$(2),$(BENCH_RTL)) $(1)/$(2) $(BENCH_MODELS) $(4) $(BENCH_SOURCES)) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
 # the sorter's tie rule inverted in a copy: the bench must fail on it
 BROKEN_DIR := $(BENCH_DIR)/broken
 
 bench-broken: $(BENCH_DIR)/runs.txt
-	@mkdir -p $(BROKEN_DIR)
-	sed -E 's/(_vid) < (fill_vid)/\1 > \2/' rtl/tka_sorter.sv > $(BROKEN_DIR)/tka_sorter.sv
-	! cmp -s rtl/tka_sorter.sv $(BROKEN_DIR)/tka_sorter.sv
-	$(call SIM_VERILATOR,$(BENCH_TOP),$(BROKEN_DIR),$(filter-out rtl/tka_sorter.sv,$(BENCH_RTL)) $(BROKEN_DIR)/tka_sorter.sv $(BENCH_MODELS) $(BENCH_SOURCES)) > $(BROKEN_DIR)/build.log 2>&1 || { tail -n 20 $(BROKEN_DIR)/build.log; exit 1; }
+	$(call bench_copy,$(BROKEN_DIR),tka_sorter.sv,-E 's/(_vid) < (fill_vid)/\1 > \2/')
 	@if ( $(call bench_verdict,$(BROKEN_DIR),$(BROKEN_DIR)/$(BENCH_TOP)) ); then \
 	  echo "FAIL  the bench passed a design with the tie rule inverted"; exit 1; \
 	fi
 	@echo "pass  the bench failed the broken copy"
+
+# every run again with the assertions on internal signals that keep three
+# drawn mutants from reaching a port
+INVARIANT_DIR := $(BENCH_DIR)/invariants
+INVARIANT_SOURCES := --assert $(wildcard tb/invariants/*.sv)
+
+bench-invariants: $(BENCH_DIR)/runs.txt
+	@mkdir -p $(INVARIANT_DIR)
+	$(call SIM_VERILATOR,$(BENCH_TOP),$(INVARIANT_DIR),$(BENCH_RTL) $(BENCH_MODELS) $(INVARIANT_SOURCES) $(BENCH_SOURCES)) > $(INVARIANT_DIR)/build.log 2>&1 || { tail -n 20 $(INVARIANT_DIR)/build.log; exit 1; }
+	@$(call bench_verdict,$(INVARIANT_DIR),$(INVARIANT_DIR)/$(BENCH_TOP))
+
+# bad inputs in tests/cases/, each of which must fail the runs for its own reason
+BENCH_CASES := bound_after_completion invariant_back_to_back invariant_empty_nodes invariant_first_beat
+
+bound_after_completion_FILE := tka_bound_bcast.sv
+bound_after_completion_REASON := first presented .* after its completion
+invariant_back_to_back_FILE := tka_insert.sv
+invariant_back_to_back_REASON := held_row_used_one_cycle_after_load
+invariant_back_to_back_MORE := $(INVARIANT_SOURCES)
+invariant_empty_nodes_FILE := tka_insert.sv
+invariant_empty_nodes_REASON := node23_holds_leaf_14_or_15
+invariant_empty_nodes_MORE := $(INVARIANT_SOURCES)
+invariant_first_beat_FILE := tka_rerank.sv
+invariant_first_beat_REASON := kept_score_sums_every_beat
+invariant_first_beat_MORE := $(INVARIANT_SOURCES)
+
+bench-cases: $(addprefix bench-case-,$(BENCH_CASES))
+
+bench-case-%: $(BENCH_DIR)/runs.txt
+	$(call bench_copy,$(BENCH_DIR)/cases/$*,$($*_FILE),-f tests/cases/$*.sed,$($*_MORE))
+	@if ( $(call bench_verdict,$(BENCH_DIR)/cases/$*,$(BENCH_DIR)/cases/$*/$(BENCH_TOP)) ); then \
+	  echo "FAIL  the bench passed tests/cases/$*.sed"; exit 1; \
+	fi
+	@grep -q -e '$($*_REASON)' $(BENCH_DIR)/cases/$*/*.log || { echo "FAIL  tests/cases/$*.sed failed for another reason"; exit 1; }
+	@echo "pass  the bench failed tests/cases/$*.sed"
+
+# the insertion engine's invariants proved on tka_insert alone, with its
+# macros cut out, and then on each bad input of tests/cases/ that breaks one
+PROVER ?= sby
+PROOF_SCRIPT := tb/formal/tka_insert_rows.sby
+PROOF_DIR := $(BENCH_DIR)/proof
+PROOF_CASES := invariant_back_to_back invariant_empty_nodes
+PROOF_TIMEOUT_S := 600
+
+bench-proof:
+	@mkdir -p $(PROOF_DIR)
+	@timeout $(PROOF_TIMEOUT_S) $(PROVER) -f $(PROOF_SCRIPT) -d $(PROOF_DIR)/rtl > $(PROOF_DIR)/rtl.log 2>&1; \
+	  status=$$?; if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $(PROOF_DIR)/rtl.log; then \
+	    echo "FAIL  the engine invariants are not proved, status $$status (see $(PROOF_DIR)/rtl.log)"; exit 1; \
+	  fi
+	@echo "pass  the engine invariants are proved"
+
+bench-proof-cases: $(addprefix bench-proof-case-,$(PROOF_CASES))
+
+bench-proof-case-%:
+	@mkdir -p $(PROOF_DIR)/$*
+	sed -f tests/cases/$*.sed rtl/$($*_FILE) > $(PROOF_DIR)/$*/$($*_FILE)
+	! cmp -s rtl/$($*_FILE) $(PROOF_DIR)/$*/$($*_FILE)
+	sed 's|^rtl/$($*_FILE)$$|$(PROOF_DIR)/$*/$($*_FILE)|' $(PROOF_SCRIPT) > $(PROOF_DIR)/$*/rows.sby
+	@timeout $(PROOF_TIMEOUT_S) $(PROVER) -f $(PROOF_DIR)/$*/rows.sby -d $(PROOF_DIR)/$*/run > $(PROOF_DIR)/$*/run.log 2>&1; \
+	  status=$$?; if [ $$status -ne 2 ] || ! grep -q 'failed assertion .*$($*_REASON)' $(PROOF_DIR)/$*/run.log; then \
+	    echo "FAIL  tests/cases/$*.sed gave status $$status, not the failed assertion $($*_REASON)"; exit 1; \
+	  fi
+	@echo "pass  the proof failed tests/cases/$*.sed"

@@ -34,6 +34,14 @@ package tka_ref_pkg;
   // still pass the filter and be dropped by the engine as late.
   localparam int IDLE_SETTLE_CYCLES = 16;
 
+  // engine timing, Interface, section Bound messages
+  localparam int TAKE_CYCLES = 2;
+  localparam int COMPLETION_CYCLES = 5;
+
+  // The last beat of a load is taken to have left the holding register,
+  // with the slot's initialization, this many cycles after its acceptance.
+  localparam int INIT_WINDOW_CYCLES = 64;
+
   // run state shared by the bench and its models
   longint unsigned cycle;
   int failures;
@@ -237,7 +245,7 @@ package tka_ref_pkg;
     bit [15:0] last_message;
     int messages;
     longint unsigned last_change;
-    longint unsigned seen_complete;
+    longint unsigned complete_by;
 
     function new(int slot_number, int serial_number, config_t query_settings);
       slot = slot_number;
@@ -250,7 +258,7 @@ package tka_ref_pkg;
       last_message = DIST_EMPTY;
       messages = 0;
       last_change = 0;
-      seen_complete = 0;
+      complete_by = 0;
       for (int i = 0; i < ELEMENTS; i++) begin
         vector[i] = 0;
       end
@@ -312,6 +320,10 @@ package tka_ref_pkg;
     longint unsigned completions;
     longint unsigned results_seen;
 
+    // latest cycle in which the engine may take the last record seen
+    longint unsigned engine_take;
+    longint unsigned load_finished_at;
+
     // error flags: set, or possibly set by a record near a completion
     bit [3:0] flags;
     bit [3:0] flags_unsure;
@@ -343,6 +355,8 @@ package tka_ref_pkg;
       read_errors = 0;
       completions = 0;
       results_seen = 0;
+      engine_take = 0;
+      load_finished_at = 0;
       flags = '0;
       flags_unsure = '0;
     endfunction
@@ -371,6 +385,7 @@ package tka_ref_pkg;
       current[slot] = loading[slot];
       loading[slot] = null;
       state[slot] = SLOT_ACTIVE;
+      load_finished_at = cycle;
       if (bad_load) begin
         flags[ERR_LOAD] = 1;
       end
@@ -406,6 +421,7 @@ package tka_ref_pkg;
       if (kind == KIND_EMPTY) begin
         return;
       end
+      take_record();
       if (kind[0]) begin
         records++;
       end
@@ -454,10 +470,39 @@ package tka_ref_pkg;
           query.done_mask[shard] = 1;
           query.done_count++;
           if (query.done_count == query.settings.shards) begin
+            query.complete_by = engine_take + COMPLETION_CYCLES;
             complete(query);
           end
         end
       end
+    endfunction
+
+    // Latest cycle in which the engine takes a record of the beat accepted
+    // in this cycle. Every record counts, since the bench cannot tell which
+    // pass the filter, and so does an initialization that may still join
+    // the queue ahead of it. After a take in cycle T the next one comes in
+    // T + 2 or from T + 4, so a record that arrives in T + 3 waits a cycle.
+    // A survivor ID read can hold a busy engine for two cycles once in
+    // eleven, and only while some query waits for its reads.
+    function automatic void take_record();
+      longint unsigned earliest;
+      longint unsigned take;
+      earliest = cycle + TAKE_CYCLES;
+      if (engine_take + 2 * TAKE_CYCLES <= earliest) begin
+        take = earliest;
+      end else begin
+        take = engine_take + TAKE_CYCLES;
+        if (take < earliest + 1) begin
+          take = earliest + 1;
+        end
+        if (pending_reads.size() > 0) begin
+          take++;
+        end
+      end
+      if (load_finished_at != 0 && cycle < load_finished_at + INIT_WINDOW_CYCLES) begin
+        take += TAKE_CYCLES;
+      end
+      engine_take = take;
     endfunction
 
     function automatic int score(tka_query query, bit [39:0] address);
@@ -532,9 +577,6 @@ package tka_ref_pkg;
         return;
       end
       outcome = pending_reads[0];
-      if (outcome.query.seen_complete == 0) begin
-        outcome.query.seen_complete = cycle;
-      end
       found = -1;
       for (int i = 0; i < outcome.reads.size(); i++) begin
         if (outcome.reads[i] == address) begin
@@ -561,9 +603,6 @@ package tka_ref_pkg;
         return;
       end
       outcome = outcomes[0];
-      if (outcome.query.seen_complete == 0) begin
-        outcome.query.seen_complete = cycle;
-      end
       expected = outcome.records[outcome.records_seen];
       if (value !== expected) begin
         fail($sformatf("result %0d of slot %0d (query %0d): got %s, expected %s", outcome.records_seen,
@@ -613,13 +652,13 @@ package tka_ref_pkg;
         fail($sformatf("bound message %04h for slot %0d is no bound of its query %0d", bound, slot,
                        query.serial));
       end
-      if (bound > query.last_message || query.last_message - bound < query.settings.step) begin
+      if (bound >= query.last_message || query.last_message - bound < query.settings.step) begin
         fail($sformatf("bound message %04h for slot %0d after %04h with step %0d", bound, slot,
                        query.last_message, query.settings.step));
       end
-      if (query.seen_complete != 0 && presented > query.seen_complete + 4) begin
-        fail($sformatf("bound message %04h for slot %0d first presented %0d cycles after its query was seen complete",
-                       bound, slot, presented - query.seen_complete));
+      if (query.complete && presented > query.complete_by) begin
+        fail($sformatf("bound message %04h for slot %0d first presented %0d cycles after its completion",
+                       bound, slot, presented - query.complete_by));
       end
       query.last_message = bound;
       query.messages++;

@@ -1840,6 +1840,7 @@ module tka_tb;
     reload_while_draining();
     records_after_last_beat();
     reuse_bounds();
+    bound_at_completion();
     filter_edges();
     late_records();
     insertion_on_one_macro();
@@ -1969,6 +1970,62 @@ module tka_tb;
     send_records('{done(9, 0)});
     wait_sent();
     wait_results();
+  endtask
+
+  // A bound of slot 40 falls in the beat that completes it, while a message
+  // of slot 41 holds the port. bnd_ready rises at each offset from the
+  // acceptance of that beat, so that the port is freed in every cycle up to
+  // and after the completion. The engine is idle before the beat, which
+  // makes the completion exact.
+  task automatic bound_at_completion();
+    for (int offset = 0; offset < 16; offset++) begin
+      tka_query query;
+      tka_query holder;
+      bit [63:0] records [$];
+      longint unsigned beats_before;
+      longint unsigned accepted;
+
+      query = start_query(40);
+      holder = start_query(41);
+      load_query(query);
+      load_query(holder);
+      wait_loaded(40);
+      wait_loaded(41);
+      for (int i = 0; i < 32; i++) begin
+        records.push_back(candidate(40, (i == 31) ? 16'h4000 : 16'(100 + i), next_random()));
+      end
+      send_records(records);
+      wait_sent();
+      wait_cycles(INIT_WINDOW_CYCLES);
+
+      bnd_hold = 1;
+      records.delete();
+      for (int i = 0; i < 32; i++) begin
+        records.push_back(candidate(41, 16'(300 + i), next_random()));
+      end
+      send_records(records);
+      wait_sent();
+      wait_cycles(80);
+      if (!(bnd_valid && bnd_data[21:16] == 41)) begin
+        fail("bench: no bound message of slot 41 waiting on the port");
+      end
+
+      beats_before = cand_beats_taken;
+      send_beat(candidate(40, 16'h0200, next_random()), done(40, 0));
+      while (cand_beats_taken == beats_before) begin
+        @(posedge clk);
+      end
+      accepted = cycle;
+      while (cycle < accepted + offset) begin
+        @(posedge clk);
+      end
+      bnd_hold = 0;
+      wait_results();
+
+      send_records('{done(41, 0)});
+      wait_sent();
+      wait_results();
+    end
   endtask
 
   // slot 30 keeps its four worst leaves in 0 to 3, so every insertion goes to
