@@ -53,5 +53,5 @@ set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
 # endpoints, on a layout built without it, rounded up to 5 ps and never
 # below 0.
 set guard_band_placement 30
-set guard_band_cts 0
+set guard_band_cts 35
 set guard_band_groute 5
