@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan and the
-requirements added cases S1 to S4. Each case below failed on the plan as
-first written. The plan was changed as stated, and every case is covered by
+requirements added cases S1 to S4, and the mutant tests added S5. Each
+case below failed on the plan as first written. The plan was changed as stated, and every case is covered by
 a test or a run. Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -91,3 +91,8 @@ a test or a run. Test names are the testbench's runs (``+test=NAME``).
      - Re-rank ID reads took whole insertion slots: at 32 lanes, four reads every 128 cycles left 60 of 64 slots, 2.13 cycles per insertion against a limit of 2.02.
      - The two ID macros are addressed separately. An insertion uses only the macro of its leaf, and re-rank reads use the other, with a bubble only after eight cycles of waiting.
      - Test ``workload`` and the re-rank-alongside-insertion measurement of cycles per insertion. Insertion-pipeline model.
+   * - S5
+     - medium
+     - The interface gave no time after which a slot's bound messages must stop, so a broadcaster that sent one more bound after the completion could not be told from a correct one at the ports, and shards could prune on the bound of a finished query.
+     - The interface now states that every bound message of a query is first presented no later than its completion, at most a stated number of cycles after the acceptance of the beat that carries its last shard-done record, counted from what the ports show.
+     - Test ``lifecycle``, with ``bnd_ready`` released at 16 offsets around a completion; the broadcaster with an extra message (``tests/cases/bound_after_completion.sed``) fails it.

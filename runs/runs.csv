@@ -25,3 +25,24 @@ first_signoff_1,2026-12-23,f347608,signoff,0.016,,0.005,0,0,9090.8,46250,SIGNOFF
 first_signoff_2,2026-12-23,5e8b5a8,signoff,0.025,,0.008,0,0,8827.2,45437,SIGNOFF OPEN: 28 checks pass; record open
 first_signoff_record,2026-12-23,4ef09e4,signoff,0.025,,0.008,0,0,8827.2,45437,SIGNOFF PASS with --record; same layout as first_signoff_2
 library_split,2026-12-23,6d403ff+wt,route,0.016,0.000,0.009,0,0,8827.2,53178,flow split into stage scripts and block files: DEF identical to the run before apart from its date
+closure_e1,2026-12-23,433bcc2,route,0.020,,,0,0,8827.2,53178,global route of the signed-off layout routed again on the guides' layers: slack correlation 0 of 200 outside 45 ps (22 before)
+closure_c1,2026-12-23,a5f7262,groute,0.027,0.000,0.006,1,,8839.1,53359,ECO stage and guard bands 30/5 ps; estimates from the extraction rules
+closure_c1,2026-12-23,a5f7262,route,0.029,,0.006,,0,8839.1,53359,ECO stage changed nothing; slack correlation 0 outside
+closure_c2,2026-12-23,73e2568,groute,0.093,0.000,0.007,1,,8955.2,54222,per-layer table fitted on the signed-off layout; per-layer check 3.9%
+closure_c2,2026-12-23,73e2568,route,0.100,,0.007,,0,8955.2,54222,slack correlation 0 outside once both slacks are timed by OpenROAD
+closure_c3,2026-12-23,73e2568+wt,groute,0.032,0.000,0.008,1,,8964.0,54143,guard bands 0 ps; the basis of the guard bands
+closure_c3,2026-12-23,73e2568+wt,signoff,0.039,,0.005,0,0,8964.0,54143,SIGNOFF PASS; both correlation checks pass
+closure_c4,2026-12-23,6ee283b,groute,0.023,0.000,0.009,1,,8941.8,54215,guard bands placement 30 ps and global route 5 ps
+closure_c4,2026-12-23,6ee283b,signoff,0.019,,0.007,0,0,8941.8,54215,SIGNOFF PASS; slack correlation 1 endpoint outside (-49.8 ps)
+closure_c5,2026-12-23,c89873c,route,0.028,,0.007,,0,8941.8,54215,c4's global route with the worst paths' nets on their global layers: 0 outside; per-layer check M2 5.0% off
+closure_c6,2026-12-23,c89873c+wt,route,0.070,,0.005,1,0,8934.0,54069,table fitted on c5: slack correlation passes; per-layer check M2 6.4% off
+closure_c7,2026-12-23,fe27f6c,place,0.068,0.000,0.019,,,8619.2,50896,table fitted on c4; placement guard band 30 ps
+closure_c7,2026-12-23,fe27f6c,cts,0.040,0.000,0.005,,,8928.4,54064,hold at FF
+closure_c7,2026-12-23,fe27f6c,groute,0.018,0.000,0.003,1,,9075.9,55677,first routes 4764 tracks over on 1993 edges
+closure_c7,2026-12-23,fe27f6c,route,0.029,,0.006,,0,9075.9,55677,both correlation checks pass; clock-tree stage 34.9 ps optimistic at its 90% point with no guard band
+closure_c7,2026-12-23,fe27f6c,signoff,0.029,,0.005,0,0,9075.9,55677,SIGNOFF PASS
+closure,2026-12-23,1162936,place,0.068,0.000,0.019,,,8619.2,50896,placement guard band 30 ps
+closure,2026-12-23,1162936,cts,0.048,0.000,0.005,,,8890.5,53668,clock-tree guard band 35 ps; hold at FF
+closure,2026-12-23,1162936,groute,0.059,0.000,0.002,1,,9065.7,55070,first routes 5014 tracks over on 2172 edges
+closure,2026-12-23,1162936,route,0.066,,0.006,,0,9065.7,55070,ECO stage changed nothing; per-layer check 3.9%; slack correlation worst -27.0 ps
+closure,2026-12-23,1162936,signoff,0.066,,0.005,0,0,9065.7,55070,SIGNOFF PASS with --record

@@ -9,17 +9,17 @@ tka,bench_rerank_cycles_per_survivor,4
 tka,bench_rerank_cycles_per_survivor_l100,4
 tka,bench_rerank_cycles_per_survivor_l120,4
 tka,bench_rerank_cycles_per_survivor_l64,4
-tka,cell_area_um2,8827.21
+tka,cell_area_um2,9065.67
 tka,core_area_um2,42919.9
 tka,die_area_um2,43861.5
 tka,excepted_endpoints,538
 tka,exceptions,37
-tka,hold_slack_ns,0.008301
+tka,hold_slack_ns,0.004966
 tka,max_delays_ns,1.176
 tka,period_ns,1.176
-tka,power_mw,45.7553
+tka,power_mw,46.5442
 tka,rerank_cycles_times_lanes,128
-tka,setup_slack_ns,0.025082
+tka,setup_slack_ns,0.0664
 tka,synth_cells,45437
 tka,timed_endpoints,53526
-tka,wire_length_um,518052
+tka,wire_length_um,526582
