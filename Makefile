@@ -28,5 +28,5 @@ model:
 # the sign-off command, then the project's own checks and the hand-off
 # views of the same layout
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) -k checks equiv scan-shift x-check handoff check-handoff

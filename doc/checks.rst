@@ -125,23 +125,24 @@ and one of the wrong parity on all of them.
      - wrong
    * - placed
      - 16
-     - 11,825
-     - 779 or 780 on ``clk``, 138 on ``hclk``
-     - 13,263
+     - 12,300
+     - 810 or 811 on ``clk``, 138 on ``hclk``
+     - 13,780
      - 0
    * - final
      - 16
-     - 11,825
+     - 12,300
      - as above
-     - 13,263
+     - 13,780
      - 0
    * - placed, first scan input tied low
      - 16
-     - 11,825
+     - 12,300
      - as above
-     - 13,263
-     - 397 (chain 5)
+     - 13,780
+     - 416 (chain 9)
 
+The figures are those of the closure layout (run record *Closure*).
 Each simulation takes one to two seconds. It checks shift only, not
 capture.
 

@@ -9,13 +9,12 @@ it runs on two asynchronous clocks, ``clk`` at 850 MHz and ``hclk`` at
 250 MHz. The ports, their protocols and the registers are specified in
 *Interface*.
 
-The figures below come from the routed layout of commit 4ef09e4, rebuilt
-unchanged at commit 6d403ff (``build/ref``), and from the sign-off run of
-that layout, which is recorded in the run table and in the run record
-*First sign-off*. The clock insertion delays and the scan shift were
-measured on the same layout for this document. The block passes the
-sign-off command, but two of the project's correlation targets are not met,
-so it is not yet signed off as a whole (see *Timing correlation*).
+The figures below come from the closure layout, built by the flow of
+commit 1162936, and from its full sign-off run, which is recorded in the
+run table and in the run record *Closure*. The clock insertion delays come
+from the project's clock report and the scan shift from its shift
+simulation, both on the same layout. The block passes the sign-off command
+and the project's own checks.
 
 Outline
 -------
@@ -157,15 +156,15 @@ M5 over each memory    macro grid on the memory's M4 pins     0.12        2.16
 =====================  =====================================  ==========  =========
 
 The sign-off run solved the static drop of each rail at the typical corner
-(0.7 V), with the power of the testbench's workload (45.8 mW, of which
+(0.7 V), with the power of the testbench's workload (46.5 mW, of which
 35.1 mW is in the memories) and with each net held ideal at its 12 M9
 stripes.
 
 =====  =================  =====================================
 rail   worst drop         at
 =====  =================  =====================================
-VDD    7.36 mV (1.05%)    the clock buffer of an ID store memory,
-                          (95.4, 165.5)
+VDD    7.77 mV (1.11%)    the clock buffer of an ID store memory,
+                          (95.2, 165.5)
 VSS    7.46 mV (1.07%)    a distance memory, (181.5, 53.3)
 =====  =================  =====================================
 
@@ -173,8 +172,8 @@ The requirement limits the static drop to 3% per rail, and the drops of
 the block and of the chip add. The block takes 1.5% of it per rail,
 counted from its M9 stripes with ideal supplies there, and leaves 1.5%
 to the chip, from the supply to the block's M9 stripes. Each share is
-10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.07%
-stays within the block's share with about 3 mV to spare, which covers part
+10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.11%
+stays within the block's share with about 2.7 mV to spare, which covers part
 of the uncertainty of the power estimates. The analysis fed every one of
 the 12 M9 stripes of each net, so the chip must connect to all of them.
 The block's sign-off configuration still checks its drop against the whole
@@ -209,38 +208,37 @@ alone, and the largest distance of a port register's arrival from it.
 ==========  ======  ============  ==============  ==========================
 clock       corner  mean (ps)     port registers  largest distance (ps)
 ==========  ======  ============  ==============  ==========================
-``clk``     SS      218.6         1,358           12.3
-``clk``     TT      159.8         1,358           8.5
-``clk``     FF      127.7         1,358           6.3
-``hclk``    SS      120.5         121             0.6
-``hclk``    TT      88.4          121             2.8
-``hclk``    FF      70.9          121             4.6
+``clk``     SS      214.7         1,360           12.7
+``clk``     TT      159.1         1,360           11.0
+``clk``     FF      128.8         1,360           10.5
+``hclk``    SS      129.0         121             1.5
+``hclk``    TT      97.1          121             2.0
+``hclk``    FF      79.6          121             2.4
 ==========  ======  ============  ==============  ==========================
 
 The clock report gives the late arrival at every sink, memories included,
 with the 5% late derate of the constraints, on one extraction of the routed
-wires used at all three corners. It was run for this document with
-``make check-clocks DESIGN_DIR=build/ref`` at commit 6d403ff, whose
-extraction and clock scripts commit bec818e leaves unchanged. It made the
-extraction and the reports and rebuilt nothing else. Every sink of both
-clocks was reached at every corner.
+wires used at all three corners (``make check-clocks`` on the closure
+layout). Every sink of both clocks was reached at every corner.
 
 ==========  ======  ======  ================================  =========  ===========  ===============
 clock       corner  sinks   insertion, min / mean / max (ps)  skew, all  skew among   memories (ps)
                                                               (ps)       registers
                                                                          (ps)
 ==========  ======  ======  ================================  =========  ===========  ===============
-``clk``     SS      12,171  196.6 / 237.4 / 254.9             58.3       30.9         196.6 to 245.4
-``clk``     TT      12,171  144.5 / 173.0 / 191.1             46.6       27.2         144.5 to 181.1
-``clk``     FF      12,171  116.0 / 137.9 / 157.2             41.2       27.6         116.0 to 145.9
-``hclk``    SS      140     129.0 / 129.8 / 130.5             1.5        1.5          none
-``hclk``    TT      140     92.0 / 95.0 / 96.0                4.0        4.0          none
-``hclk``    FF      140     71.1 / 76.0 / 77.3                6.2        6.2          none
+``clk``     SS      12,171  201.4 / 233.4 / 249.5             48.1       33.0         201.4 to 239.3
+``clk``     TT      12,171  152.4 / 172.5 / 186.1             33.8       29.1         152.4 to 175.3
+``clk``     FF      12,171  124.5 / 139.3 / 153.5             28.9       28.9         125.6 to 143.3
+``hclk``    SS      140     136.9 / 138.7 / 140.4             3.5        3.5          none
+``hclk``    TT      140     101.9 / 104.3 / 105.5             3.6        3.6          none
+``hclk``    FF      140     82.5 / 85.3 / 86.7                4.2        4.2          none
 ==========  ======  ======  ================================  =========  ===========  ===============
 
-The seven memories are clocked about 50 ps ahead of the registers' mean
-on purpose, for their hold time and read path, so the skew over all sinks
-of ``clk`` is larger than among the registers. The tree builder was given
+Each memory hangs on a clock buffer of its own, fed from the tree net that
+reaches it about 50 ps ahead of the registers' mean, for its hold time and
+read path. On this layout the first query-vector memory is 32 ps ahead and
+the other six lie within 6 ps of the mean, so the skew over all sinks of
+``clk`` is larger than among the registers. The tree builder was given
 a bound of 30 ps among registers.
 
 Port budgets
@@ -304,9 +302,9 @@ In scan shift both clocks have a period of 10 ns, and every port has
 are then ``hresetn``, ``ahb_*``, ``irq`` and chain 15, and all others are
 on ``clk``.
 
-With these budgets the sign-off run had a worst setup slack of +25.1 ps at
-SS and a worst hold slack of +8.3 ps at FF in functional mode, and
-+265.0 ps and +8.3 ps in scan shift.
+With these budgets the sign-off run had a worst setup slack of +66.4 ps at
+SS and a worst hold slack of +5.0 ps at FF in functional mode, and
++359.4 ps and +5.0 ps in scan shift.
 
 Resets
 ------
@@ -368,21 +366,21 @@ as the last column shows.
 chain  clock     length  inversions  ``scan_out``
 =====  ========  ======  ==========  ===========
 0      ``clk``   810     810         true
-1      ``clk``   811     817         inverted
-2      ``clk``   811     817         inverted
+1      ``clk``   811     811         inverted
+2      ``clk``   811     815         inverted
 3      ``clk``   811     811         inverted
-4      ``clk``   811     817         inverted
-5      ``clk``   810     816         true
-6      ``clk``   811     821         inverted
-7      ``clk``   811     825         inverted
-8      ``clk``   811     823         inverted
-9      ``clk``   811     821         inverted
-10     ``clk``   810     822         true
-11     ``clk``   811     827         inverted
-12     ``clk``   811     827         inverted
-13     ``clk``   811     825         inverted
-14     ``clk``   811     827         inverted
-15     ``hclk``  138     148         true
+4      ``clk``   811     813         inverted
+5      ``clk``   810     812         true
+6      ``clk``   811     813         inverted
+7      ``clk``   811     815         inverted
+8      ``clk``   811     811         inverted
+9      ``clk``   811     811         inverted
+10     ``clk``   810     812         true
+11     ``clk``   811     821         inverted
+12     ``clk``   811     817         inverted
+13     ``clk``   811     817         inverted
+14     ``clk``   811     811         inverted
+15     ``hclk``  138     138         true
 =====  ========  ======  ==========  ===========
 
 The lengths and inversions are those that the stitching step traced in the
@@ -399,13 +397,13 @@ Estimates and limits
   SS, TT and FF with a derate of 10% in place of 5%. Setup and hold of
   every path that starts or ends at a memory rest on that view and are
   estimates.
-* The power of 45.8 mW and both drop figures rest on the memories' Liberty
+* The power of 46.5 mW and both drop figures rest on the memories' Liberty
   power and the requirement's estimates of 3 mW for each 256x128 and 2 mW
   for each 64x256 memory, and are estimates.
 * The memories have no layout in the kit and are black boxes in the GDS.
-  The sign-off DRC ran on 94 of the die's 468 windows, and 47,889 markers
+  The sign-off DRC ran on 94 of the die's 468 windows, and 47,539 markers
   in 16 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
 * Every figure here comes from the block's own routed DEF and sign-off run.
-  No abstract or timing model of the block was checked for this document,
-  and the block was not timed inside a chip.
+  The abstract and the timing models are read back by the hand-off check
+  (document *Hand-off views*), but the block was not timed inside a chip.
