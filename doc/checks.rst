@@ -71,18 +71,18 @@ budget of 420 s (``EQUIV_BUDGET_S``).
      - result
      - time
    * - placed
-     - 48,008
-     - 11,829
-     - 644
+     - 50,896
+     - 12,304
+     - 652
      - equivalent
-     - 19 s
+     - 14 s
    * - final
-     - 52,620
-     - 11,829
-     - 644
+     - 55,070
+     - 12,304
+     - 652
      - equivalent
-     - 19 s
-   * - placed, one AND2 made an OR2
+     - 14 s
+   * - placed, one AND2 made an OR2 (earlier layout)
      - 48,008
      - 11,829
      - 644
@@ -91,7 +91,9 @@ budget of 420 s (``EQUIV_BUDGET_S``).
 
 The changed gate of the bad input was an AND2 of two bits of the register
 slave's latched address (``u_regs.access_addr[10]`` and ``[11]``), so the
-difference showed on the read data. Times are for three threads.
+difference showed on the read data. The first two rows come from the
+release run (run record *Release 1.0*) on eight threads, the bad input from
+an earlier layout on three.
 
 Scan shift
 ----------

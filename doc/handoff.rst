@@ -161,11 +161,10 @@ the read-back fails on it with the expected ``FAIL`` line.
 Results
 -------
 
-The views were built from the routed layout of commit 6d403ff (the
-reference layout in ``build/ref``, copied to ``build/handoff_dev/tka``)
-with ``make handoff check-handoff check-handoff-case`` at 4 threads. All
-three targets passed, and every case failed for its intended reason. The
-build took about 45 s, the read-back about 50 s.
+The views were built by ``make signoff`` from a clean checkout of commit
+1207284, on the layout that the run record *Release 1.0* describes, and
+``make check-handoff-case`` then ran on them. Every read-back passed and
+every case failed for its intended reason.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +174,17 @@ build took about 45 s, the read-back about 50 s.
    * - ``tka.lef``
      - 1,112 signal pins, ``VDD`` and ``VSS``, outline of six vertices
    * - ``tka_SS.lib``
-     - 838 setup, 838 hold and 362 clock-to-output arcs, slowest arc 1107.6 ps
+     - 838 setup, 838 hold and 362 clock-to-output arcs, slowest arc 1347.3 ps
    * - ``tka_TT.lib``
-     - same arcs, slowest arc 745.5 ps
+     - same arcs, slowest arc 896.8 ps
    * - ``tka_FF.lib``
-     - same arcs, slowest arc 542.1 ps
+     - same arcs, slowest arc 641.5 ps
    * - ``tka.gds``
      - top cell ``tka_top``, 256.5 x 171 um, the same bytes as ``final.gds``
    * - ``tka.v``
-     - 53,185 instances, 56,743 nets
+     - 55,077 instances, 58,632 nets
    * - ``tka_*.spef``
-     - 56,698 nets each, every loaded driver annotated
+     - every loaded driver annotated
    * - ``tka_func.sdc``, ``tka_shift.sdc``
      - clocks ``clk`` and ``hclk``, reference pins on one register of each clock
 

@@ -46,3 +46,4 @@ closure,2026-12-23,1162936,cts,0.048,0.000,0.005,,,8890.5,53668,clock-tree guard
 closure,2026-12-23,1162936,groute,0.059,0.000,0.002,1,,9065.7,55070,first routes 5014 tracks over on 2172 edges
 closure,2026-12-23,1162936,route,0.066,,0.006,,0,9065.7,55070,ECO stage changed nothing; per-layer check 3.9%; slack correlation worst -27.0 ps
 closure,2026-12-23,1162936,signoff,0.066,,0.005,0,0,9065.7,55070,SIGNOFF PASS with --record
+release_1_0,2026-12-23,1207284,signoff,0.066,,0.005,0,0,9065.7,55070,make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to the closure layout
