@@ -3,9 +3,6 @@ source [file join $flow_dir setup.tcl]
 source [file join $flow_dir timing_reports.tcl]
 source [file join $flow_dir .. tools router.tcl]
 read_db $design_dir/route.odb
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_propagated_clock [all_clocks]
 source [file join $flow_dir wire_rc.tcl]
 set_dont_use $kit(dont_use)
 
@@ -32,6 +29,13 @@ set before [cell_masters $block]
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The constraints follow the parasitics, so that the port budgets take the
+# mean clock arrival on the extracted wires, as sign-off does.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
 set check eco
 source [file join $flow_dir .. scripts layer_rc.tcl]
 set ohm_unit [lindex [liberty_units [lindex $kit(libs,SS) 0]] 0]
@@ -81,7 +85,7 @@ if {[missed $found]} {
   repair_limits
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_limits
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold -hold_margin $eco_hold_margin
   detailed_placement
   filler_placement -prefix DECAP_ [gap_cells]
   check_placement

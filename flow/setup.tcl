@@ -62,8 +62,9 @@ proc repair_limits {} {
   set_case_analysis 0 [get_ports $scan_enable_port]
 }
 
-# hold repair with the kit's RVT hold buffers alone
-proc repair_hold {} {
+# hold repair with the kit's RVT hold buffers alone, with any further
+# options of repair_timing
+proc repair_hold {args} {
   global kit
   set others {}
   foreach cell [get_lib_cells {BUF* HB*}] {
@@ -72,7 +73,7 @@ proc repair_hold {} {
     }
   }
   set_dont_use $others
-  repair_timing -hold
+  repair_timing -hold {*}$args
   unset_dont_use $others
   set_dont_use $kit(dont_use)
 }

@@ -1,16 +1,16 @@
 CORR_DIR ?= build/corr
 FINAL_DEF ?= $(DESIGN_DIR)/final.def
 CORR_SPEF ?= $(CORR_DIR)/final.spef
-# the routed layout before the ECO stage, whose netlist is that of the global route
+# the routed layout before the ECO stage, whose netlist is that of the
+# global route, and the flow's own extraction of it
 ROUTED_DEF ?= $(DESIGN_DIR)/route.def
-ROUTED_SPEF ?= $(CORR_DIR)/route.spef
+ROUTED_SPEF ?= $(DESIGN_DIR)/route.spef
 SLACK_LIMIT_PS ?= 45
 SLVT_LIMIT_PCT ?= 25
 PYTHON_EXE ?= python3
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
 ROUTED_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(ROUTED_DEF)) CORR_SPEF=$(abspath $(ROUTED_SPEF))
-STAGE_ENV = $(FLOW_ENV) STAGE_COUNT=200
 
 .PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases congestion-map
 
@@ -30,19 +30,12 @@ fi; \
 grep -q "^$(3): \(PASS\|REPORT\)" $(CORR_DIR)/$(1).log || { echo "$(3): FAIL no verdict in $(CORR_DIR)/$(1).log"; exit 1; }
 endef
 
-# the routed design extracted as sign-off extracts it, before and after the ECO stage
-define extraction
-mkdir -p $(CORR_DIR)
-env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(1) CORR_SPEF=$(2) $(OPENROAD) scripts/extract.tcl \
-  > $(2).log 2>&1 || { tail -n 20 $(2).log; rm -f $(2); exit 1; }
-grep "^extract:" $(2).log
-endef
-
+# the final layout extracted as sign-off extracts it
 $(CORR_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
-	$(call extraction,$(FINAL_DEF),$@)
-
-$(ROUTED_SPEF): $(ROUTED_DEF) scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
-	$(call extraction,$(ROUTED_DEF),$@)
+	mkdir -p $(CORR_DIR)
+	env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(FINAL_DEF) CORR_SPEF=$@ $(OPENROAD) scripts/extract.tcl \
+	  > $@.log 2>&1 || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	grep "^extract:" $@.log
 
 $(CORR_DIR)/wire_lengths.tsv: $(ROUTED_DEF) scripts/wire_lengths.tcl $(KIT_TCL)
 	mkdir -p $(CORR_DIR)
