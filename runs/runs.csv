@@ -47,3 +47,5 @@ closure,2026-12-23,1162936,groute,0.059,0.000,0.002,1,,9065.7,55070,first routes
 closure,2026-12-23,1162936,route,0.066,,0.006,,0,9065.7,55070,ECO stage changed nothing; per-layer check 3.9%; slack correlation worst -27.0 ps
 closure,2026-12-23,1162936,signoff,0.066,,0.005,0,0,9065.7,55070,SIGNOFF PASS with --record
 release_1_0,2026-12-23,1207284,signoff,0.066,,0.005,0,0,9065.7,55070,make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to the closure layout
+closure_channel16,2026-12-23,a5f7262+wt,groute,0.033,0.000,0.006,1,,8898.0,53382,trial: 16 um channel between the distance macros; first routes 5822 tracks over on 2116 edges (6531 on 1911 at 10 um); not kept
+closure_node_east,2026-12-23,73e2568+wt,groute,0.027,0.000,0.007,1,,9002.6,54905,trial: node macro facing east; replay endpoints 59.0 ps at global route against 65.3; first routes 6231 tracks over; not kept
