@@ -18,8 +18,7 @@
     "rtl/tka_reset_sync.sv",
     "rtl/tka_cdc_handshake.sv",
     "rtl/tka_sram_64x256.sv",
-    "rtl/tka_sram_256x128.sv",
-    "rtl/tka_clock_gate.sv"
+    "rtl/tka_sram_256x128.sv"
   ],
   "inc": [],
   "clocks": [

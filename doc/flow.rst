@@ -268,8 +268,7 @@ describe these cells like any other, and the platform's own comment gives
 easing congestion as the reason for the whole list. The project keeps them
 on purpose, because full scan would otherwise need a multiplexer in front
 of every flip-flop and clock gating would have no cell (*Design review*,
-case R11). The wrapper's clock gate and the inferred gates are
-``ICGx4_ASAP7_75t_L``.
+case R11). The inferred clock gates are ``ICGx4_ASAP7_75t_L``.
 
 Fill cells are placed by name after routing and are not in the Liberty
 files, so no don't-use list applies to them. The stock settings fill with

@@ -86,8 +86,8 @@ Units
      - AHB-Lite slave with its front end, configuration, status and interrupt.
    * - ``tka_sync``, ``tka_reset_sync``, ``tka_cdc_handshake``
      - Two-flop synchronizers, reset synchronizers, request and acknowledge transfer of status words.
-   * - ``tka_sram_64x256``, ``tka_sram_256x128``, ``tka_clock_gate``
-     - Wrappers of the macros and of the integrated clock-gate cell.
+   * - ``tka_sram_64x256``, ``tka_sram_256x128``
+     - Wrappers of the macros.
 
 ``LANES`` is 16 or 32. A 32-byte AXI beat must split into whole lane
 groups, and elaboration fails on any other value. It is set from the first
@@ -329,6 +329,11 @@ flip-flop has an asynchronous one. The handshake outputs are gated by the
 synchronizer output, so they drop as the reset asserts. What each reset
 does alone and its minimum length are given in *Interface*, section
 Resets.
+
+Clock gates are not instantiated in the RTL. Synthesis infers one
+``ICGx4_ASAP7_75t_L`` for each enable that loads a bank of 8 or more
+flip-flops, and its test enable is joined to ``scan_en`` when the scan
+flip-flops are swapped in. The RTL therefore holds no clock-gate wrapper.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses the reset
