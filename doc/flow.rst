@@ -48,15 +48,17 @@ values.
      - scan chains by location, per the block's chain plan
    * - ``place``
      - ``flow/place.tcl``
-     - detailed placement, setup repair with the placement guard band
+     - spare-cell clusters, detailed placement, setup repair with the
+       placement guard band
    * - ``cts``
      - ``flow/cts.tcl``
      - clock trees per the block's clock file, setup repair at SS with the
-       clock-tree guard band and hold repair at FF
+       clock-tree guard band and hold repair at FF with the block's hold
+       margin
    * - ``groute``
      - ``flow/groute.tcl``
      - global routes, repair on their estimates with the global-route
-       guard band
+       guard band and the hold margin
    * - ``route``
      - ``flow/route.tcl``
      - decap cells, detailed routing on the guides' layers, a check that no
@@ -68,7 +70,8 @@ values.
        routing of what changed, and a list of the changes
    * - ``finish``
      - ``flow/finish.tcl``
-     - fill, final DEF, database and netlist, scan chain trace
+     - fill, final DEF, database and netlist, scan chain trace, spare-cell
+       map
    * - ``gds``, ``picture``
      - ``scripts/gds_merge.py``, ``scripts/layout_picture.tcl``
      - merged GDS and the layout picture
@@ -82,6 +85,69 @@ writes ``eco.odb`` and ``reports/eco_changes.txt``. When nothing misses,
 the list says so and the database is the routed one. Functional or
 metal-only edits of a frozen design go into the block's ECO file, which
 the stage sources ahead of the repair.
+
+Spare cells
+-----------
+
+The place stage puts clusters of spare cells into the rows for
+metal-only fixes (``flow/spare_cells.tcl``), after global placement and
+ahead of legalization. The core is divided into squares of 22 um. Each
+square that holds 40 or more cells of the global placement gets a
+cluster at the cell nearest their centre, so the cluster lands in a row
+among them and never in a keep-out. A square that holds 100 or more cells
+of the registers, the bound broadcaster, the ingress filter or the
+re-rank control gets a second cluster at the centre of those cells.
+
+A cluster is 14 cells and its tie cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``
+     - 2
+     - inversion, or a multiplexer with ``AO22x1``
+   * - ``BUFx2``
+     - 1
+     - a buffer or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gating and small decodes
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and terms
+   * - ``XOR2x1``
+     - 1
+     - polarity and compare fixes
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with a spare inverter, since the library
+       has no multiplexer cell
+   * - ``SDFHx1``
+     - 2
+     - a register bit, outside the scan chains
+   * - ``TIELOx1``
+     - 3
+     - hold the inputs low, 12 pins at most each
+
+Every input is tied low and every output is left open. The flip-flops'
+clock pins are joined to the ``clk`` root before the clock tree is built,
+so the tree builder takes them as sinks and a spare register has a
+balanced clock. Every spare cell and tie net except the flip-flops is
+marked don't-touch, so no repair resizes, moves into a net or removes
+them. The flip-flops are left free, because the tree builder does not
+connect a don't-touch instance. Their tied inputs leave them without a
+timing path, so repair never touches them either. Names start with
+``spare_b`` for a cluster of the grid and ``spare_c`` for one beside the
+control logic.
+
+The finish stage writes ``reports/spare_map.txt``: the clusters, the
+spare cells by type and leg of the L, the place of each cluster, and the
+distance from every other cell to its nearest cluster. The layout picture
+shows the spare cells highlighted.
 
 Block files
 -----------
@@ -98,8 +164,9 @@ Block files
    * - ``setup.tcl``
      - outline and core of the L, site and row grid, halos, utilization
        target and placement density, pin sides, signal layers, scan
-       enable and chain plan, macro power for the drop estimate, and the
-       guard bands of placement, clock tree and global route
+       enable and chain plan, macro power for the drop estimate, the
+       guard bands of placement, clock tree and global route, the hold
+       margin and the spare-cell plan
    * - ``floorplan.tcl``
      - macro placement from the data flow, keep-outs and row cuts, pin
        regions by interface, taps and the power grid

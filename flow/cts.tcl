@@ -130,7 +130,7 @@ report_clock_skew > $design_dir/reports/cts_skew_built.txt
 repair_limits
 repair_timing -setup -setup_margin $guard_band_cts
 repair_limits
-repair_hold
+repair_hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement

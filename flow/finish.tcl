@@ -36,3 +36,5 @@ write_verilog -remove_cells [dict keys $physical] $design_dir/final.v
 
 set chain_count [write_scan_chains $block $design_dir/scan_chains.txt [scan_domains $block]]
 puts "finish: $chain_count scan chains traced into scan_chains.txt"
+
+source [file join $flow_dir spare_map.tcl]

@@ -3,6 +3,7 @@ BLOCK_DIR := blocks/$(BLOCK)
 include $(BLOCK_DIR)/block.mk
 
 DESIGN_DIR ?= build/$(BLOCK)
+PYTHON_EXE ?= python3
 KIT_DIR ?= build/kit
 KIT_TCL := $(KIT_DIR)/kit.tcl
 LOG_DIR := $(DESIGN_DIR)/logs
@@ -49,7 +50,7 @@ $(DESIGN_DIR)/stitched.odb: $(DESIGN_DIR)/global.odb flow/scan_stitch.tcl flow/s
 	grep "^scan_stitch:" $(LOG_DIR)/scan_stitch.log
 
 place: $(DESIGN_DIR)/placed.def
-$(DESIGN_DIR)/placed.def: $(DESIGN_DIR)/stitched.odb flow/place.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/placed.def: $(DESIGN_DIR)/stitched.odb flow/place.tcl flow/spare_cells.tcl $(FLOW_SETTINGS)
 	$(call logged,place,$(FLOW_ENV) $(LAYOUT) flow/place.tcl)
 	cat $(DESIGN_DIR)/reports/placed_summary.txt
 
@@ -87,7 +88,7 @@ $(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef flow/eco
 	cat $(DESIGN_DIR)/reports/eco_changes.txt
 
 finish: $(DESIGN_DIR)/final.odb
-$(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/eco.odb flow/finish.tcl flow/scan_trace.tcl flow/fill_check.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/eco.odb flow/finish.tcl flow/scan_trace.tcl flow/fill_check.tcl flow/spare_map.tcl $(FLOW_SETTINGS)
 	$(call logged,finish,$(FLOW_ENV) $(LAYOUT) flow/finish.tcl)
 	grep "^finish:" $(LOG_DIR)/finish.log
 
@@ -97,9 +98,11 @@ $(DESIGN_DIR)/final.gds: $(DESIGN_DIR)/final.odb scripts/gds_merge.py $(KIT_TCL)
 	grep "^gds_merge:" $(LOG_DIR)/gds.log
 
 picture: $(DESIGN_DIR)/layout.png
-$(DESIGN_DIR)/layout.png: $(DESIGN_DIR)/final.odb scripts/layout_picture.tcl $(KIT_TCL)
+$(DESIGN_DIR)/layout.png: $(DESIGN_DIR)/final.odb scripts/layout_picture.tcl scripts/mark_spares.py $(KIT_TCL)
 	$(call logged,picture,env QT_QPA_PLATFORM=offscreen KIT=$(abspath $(KIT_TCL)) PICTURE_DEF=$(DESIGN_DIR)/final.def \
 	  PICTURE_PNG=$@ openroad -threads $(THREADS) -no_init -exit scripts/layout_picture.tcl)
+	$(PYTHON_EXE) scripts/mark_spares.py $@ $(DESIGN_DIR)/reports/spare_map.txt \
+	  $$(awk '/^layout_picture: die/ {print $$5, $$6}' $(LOG_DIR)/picture.log)
 
 layout: gds picture
 

@@ -20,7 +20,7 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $guard_band_groute
 repair_limits
-repair_hold
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -5,6 +5,9 @@ read_constraints $sdc_file
 source [file join $flow_dir wire_rc.tcl]
 set_dont_use $kit(dont_use)
 
+# spare cells, ahead of legalization
+source [file join $flow_dir spare_cells.tcl]
+
 detailed_placement
 improve_placement
 

@@ -296,10 +296,11 @@ if {$high_wires > 0} {
 }
 
 # scan chains, once stitched: each runs from a scan_in port through scan
-# flops to a scan_out port, and every scan flop is in exactly one
+# flops to a scan_out port, and every scan flop but the spares is in
+# exactly one
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

@@ -7,7 +7,7 @@ ROUTED_DEF ?= $(DESIGN_DIR)/route.def
 ROUTED_SPEF ?= $(DESIGN_DIR)/route.spef
 SLACK_LIMIT_PS ?= 45
 SLVT_LIMIT_PCT ?= 25
-PYTHON_EXE ?= python3
+
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
 ROUTED_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(ROUTED_DEF)) CORR_SPEF=$(abspath $(ROUTED_SPEF))

@@ -18,4 +18,10 @@ set hidden {}
 foreach control {{Instances/Physical/Fill cell} Instances/Physical/Welltap Nets/Power Nets/Ground Nets/Signal Layers/M8 Layers/M9 Misc/Instances/Names} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 800 {*}$hidden [file normalize $::env(PICTURE_PNG)]
+# the die exactly, so that the spare-cell marks can be drawn by position
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -width 800 {*}$hidden [file normalize $::env(PICTURE_PNG)]
+puts "layout_picture: die $area"

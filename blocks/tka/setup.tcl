@@ -55,3 +55,28 @@ set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
 set guard_band_placement 30
 set guard_band_cts 35
 set guard_band_groute 5
+
+# Hold is repaired 13 ps above zero at the clock tree and at global route,
+# and the ECO stage repairs the routed layout to 11 ps, so that the block
+# keeps at least 10 ps at FF for the hold that flat timing of a chip reads
+# worse than the block alone.
+set hold_margin 13
+
+# Spare cells for metal-only fixes: a cluster among the cells of every 22 um
+# square that holds 40 or more of them, so that every cell has one within
+# about 20 um, and a second cluster where a square holds 100 or more cells of
+# the control logic. The library has no multiplexer cell, so AO22 with a
+# spare inverter stands in.
+set spare_pitch 22.0
+set spare_cluster {
+  INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+}
+set spare_cluster_width 6.0
+set spare_control_units {u_regs u_bcast u_ingress u_rerank}
+set spare_square_cells 40
+set spare_control_cells 100
+set spare_clock_port clk
+set spare_clock_pin CLK
+set spare_tie_fanout 12
