@@ -408,6 +408,11 @@ edges. Signals use M1 to M7. Power uses M1 and M2 for rails and M8 and M9
 for the mesh and the block pins, with stacked vias and sparse straps
 between, and each macro's supply pins are joined by a macro grid.
 
+Clusters of spare cells, tied off and kept from repair, are spread over
+the rows of both legs for metal-only fixes, with a second cluster beside
+dense control logic. They take under 2% of the standard-cell area and are
+described in *Flow*, section Spare cells.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -431,10 +436,12 @@ compare and insert, which are pipelined to fit 1.176 ns. The replay sets
 the Vt mix and must close with SLVT under the 25% cap.
 
 Clock cells are LVT buffers and inverters of drive 4 and up. Hold is
-repaired with RVT buffers. No fractional-drive cell is used. The kit set-up
-starts from the kit's own libraries, so that scan flip-flops and clock-gate
-cells stay available to scan replacement and to the clock-gate wrapper
-while synthesis maps to plain flip-flops.
+repaired with RVT buffers to at least 10 ps at FF, after the 8 ps
+uncertainty, because a chip's flat timing has been seen to read hold
+inside a block 4 to 6 ps worse than the block alone. No fractional-drive
+cell is used. The kit set-up starts from the kit's own libraries, so that
+scan flip-flops and clock-gate cells stay available to scan replacement
+and to clock-gate inference while synthesis maps to plain flip-flops.
 
 Verification
 ------------
