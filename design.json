@@ -64,7 +64,8 @@
       "+test=config",
       "+test=ties",
       "+test=resets +seed=1",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=enable"
     ]
   },
   "spec": "doc/specification.rst",

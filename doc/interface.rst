@@ -441,13 +441,26 @@ Configuration
 ``ENABLE`` reaches the core through a two-flop synchronizer. After each
 rise of the synchronized enable, the core takes a copy of ``SHARDS``,
 ``STEP`` and ``VEC_BASE`` once every slot is idle and no query is partly
-loaded, and ``CONFIG_TAKEN`` is set. A copy is in force from then until the
-synchronized enable falls, which clears ``CONFIG_TAKEN``. First beats are
-accepted only while a copy is in force, so every query runs on the
-configuration in force when its first beat was accepted. A query whose
-first beat has been accepted still completes its load. Candidates, re-rank
-and results go on while ``ENABLE`` is clear. Each slot also keeps the
-``SHARDS`` value of its own load.
+loaded. The copy is put in force, and ``CONFIG_TAKEN`` is set, when the
+synchronized enable has stayed high for four ``clk`` cycles after the copy
+was taken. A copy is in force from then until the synchronized enable
+falls, which clears ``CONFIG_TAKEN``. First beats are accepted only while a
+copy is in force, so every query runs on the configuration in force when
+its first beat was accepted. A query whose first beat has been accepted
+still completes its load. Candidates, re-rank and results go on while
+``ENABLE`` is clear. Each slot also keeps the ``SHARDS`` value of its own
+load.
+
+The four cycles cover the synchronizer. The configuration registers can
+change only in an ``hclk`` edge at which ``ENABLE`` is already clear or is
+cleared, by an AHB reset or by a write after a short pulse of ``ENABLE``
+that ``ENABLE_SEEN`` has not yet shown. A copy that sees such a change is
+therefore dropped before it is put in force, no first beat is accepted on
+it, and the core takes a new copy after the next rise. This holds at any
+ratio of the two clocks. A pulse of ``ENABLE`` can pass without any effect
+on the core. A longer pulse can put a copy in force for a few cycles, and a
+query whose first beat is accepted then runs on the settings that the
+registers held during the pulse.
 
 The shards of a query are dispatched by software with the ``SHARDS`` value
 of that query. To change ``SHARDS``, software clears ``ENABLE``, stops
@@ -480,7 +493,7 @@ later.
      - Every slot becomes idle, the candidate queue is emptied, trees, bounds, pending bound messages, re-rank jobs, outstanding reads, results in flight, error flags, counters and the configuration copy are cleared. Outstanding AXI reads are dropped, and the fabric must be reset with the block. The registers keep their values. A status transfer in flight ends with read data zero. Once released, the core takes a new copy of the configuration if ``ENABLE`` is set, and accepts loads after that.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The registers return to their reset values, so ``ENABLE`` is cleared and no new query is loaded. The core goes on with every loaded query on its configuration copy, and its error flags and counters are kept. A status transfer in flight is abandoned on both sides, and whether a clear in flight takes effect is free.
+     - The registers return to their reset values, so ``ENABLE`` is cleared and no new query is loaded. The core goes on with every loaded query on its configuration copy, and its error flags and counters are kept. A copy that the core was waiting to take is never put in force on the reset values (see `Configuration`_), but a first beat can still be accepted on a copy of the programmed settings that is already in force, until the synchronized enable falls. A status transfer in flight is abandoned on both sides, and whether a clear in flight takes effect is free.
    * - both
      - both of the above
      - Both effects. The two resets may be asserted and released in any order.

@@ -246,6 +246,7 @@ module tka_tb;
   int              qry_beat_number;
   logic            qry_bad;
   longint unsigned last_beat_cycle [SLOTS];
+  longint unsigned first_beat_cycle [SLOTS];
   longint unsigned second_beat_cycle [SLOTS];
   longint unsigned eligible_at [SLOTS];
   longint unsigned last_result_cycle [SLOTS];
@@ -310,6 +311,9 @@ module tka_tb;
       if (qry_taken) begin
         qry_beats_taken++;
         qry_beat_number++;
+        if (qry_beat_number == 1) begin
+          first_beat_cycle[qry_slot] = cycle;
+        end
         if (qry_beat_number == 2) begin
           second_beat_cycle[qry_slot] = cycle;
         end
@@ -1202,6 +1206,7 @@ module tka_tb;
     bnd_free_since = 0;
     for (int i = 0; i < SLOTS; i++) begin
       last_beat_cycle[i] = 0;
+      first_beat_cycle[i] = 0;
       second_beat_cycle[i] = 0;
       last_result_cycle[i] = 0;
     end
@@ -2715,6 +2720,226 @@ module tka_tb;
     enable_core();
   endtask
 
+  // ENABLE against the configuration copy
+  task automatic test_enable();
+    start_up(make_settings(2, 7, 40'h12_0000_0000));
+    reset_before_copy();
+    enable_pulses();
+    wait_quiet();
+    check_stats("enable");
+    check_flags("enable");
+  endtask
+
+  function automatic bit same_settings(config_t left, config_t right);
+    return left.shards == right.shards && left.step == right.step && left.vec_base == right.vec_base;
+  endfunction
+
+  // slot 5 holds its last result, so the copy after the rise of ENABLE waits
+  task automatic hold_slot_busy(int slot);
+    tka_query holder;
+    int waited;
+    res_hold = 1;
+    holder = start_query(slot);
+    load_query(holder);
+    wait_loaded(slot);
+    send_records('{candidate(slot, 100, next_random())});
+    for (int shard = 0; shard < holder.settings.shards; shard++) begin
+      send_records('{done(slot, shard)});
+    end
+    wait_sent();
+    waited = 0;
+    while (!res_valid && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!res_valid) begin
+      fail($sformatf("bench: no result of slot %0d on the port", slot));
+    end
+  endtask
+
+  // records for a query on the settings it runs on, completed shard by shard
+  // after a pause, so that a query on fewer shards than expected shows
+  task automatic finish_waiting_query(tka_query query, string where);
+    longint unsigned ended;
+    bit [63:0] records [$];
+    int slot;
+    slot = query.slot;
+    wait_loaded(slot);
+    for (int i = 0; i < 3; i++) begin
+      records.push_back(candidate(slot, 16'(200 + 10 * i), next_random()));
+    end
+    records.push_back(done(slot, 0));
+    ended = queries_ended;
+    send_records(records);
+    wait_sent();
+    for (int shard = 1; shard < query.settings.shards; shard++) begin
+      wait_cycles(200);
+      if (queries_ended != ended) begin
+        fail($sformatf("%s: slot %0d completed after %0d shard-done records, %0d expected", where, slot, shard,
+                       query.settings.shards));
+        return;
+      end
+      send_records('{done(slot, shard)});
+      wait_sent();
+    end
+    wait_results();
+  endtask
+
+  // hresetn falls while the synchronized enable is high and the copy waits
+  // for slot 5. Its last result is released at swept leads on the register
+  // reset, so that the slot goes idle in every cycle around it. A first beat
+  // of slot 10 taken before ENABLE is set again must run on the settings
+  // programmed before the reset, never on the reset values.
+  task automatic reset_before_copy();
+    config_t first;
+    config_t second;
+    first = make_settings(2, 7, 40'h12_0000_0000);
+    second = make_settings(3, 9, 40'h34_0000_0000);
+    for (int lead = 0; lead < 14; lead++) begin
+      tka_query waiting;
+      real register_reset;
+      longint unsigned fell;
+      longint unsigned beats_before;
+      bit early;
+
+      disable_core();
+      program_settings(first);
+      enable_core();
+      hold_slot_busy(5);
+      disable_core();
+      reg_write(ADDR_CTRL, 1);
+      enabled = 1;
+      wait_status(32'h3, 32'h1, 20, "ENABLE_SEEN with slot 5 busy");
+      beats_before = qry_beats_taken;
+      waiting = start_query(10);
+      load_query(waiting);
+      wait_cycles(30);
+      if (qry_beats_taken != beats_before) begin
+        fail("a first beat was taken before the configuration copy");
+      end
+
+      @(posedge hclk);
+      register_reset = $realtime + 4.0 * hclk_period;
+      fork
+        begin
+          #(3.0 * hclk_period + 0.01);
+          hresetn = 0;
+          ahb_reset_time = $realtime;
+          fell = cycle;
+          ahb_reset_bench();
+        end
+        begin
+          while ($realtime < register_reset - real'(lead) * clk_period) begin
+            @(posedge clk);
+          end
+          #0.01;
+          res_hold = 0;
+        end
+      join
+      release_ahb_reset();
+      wait_results();
+      wait_cycles(10);
+
+      early = qry_beats_taken != beats_before;
+      if (early) begin
+        waiting.settings = first;
+        $display("lead %0d: first beat of slot 10 taken %0d cycles after hresetn fell", lead,
+                 longint'(first_beat_cycle[10]) - longint'(fell));
+      end else begin
+        waiting.settings = second;
+      end
+      program_settings(second);
+      reg_write(ADDR_CTRL, 1);
+      enabled = 1;
+      finish_waiting_query(waiting, $sformatf("first beat %s the AHB reset at lead %0d",
+                                              early ? "taken across" : "held over", lead));
+      wait_status(32'h3, 32'h3, 40, "copy after the AHB reset");
+    end
+  endtask
+
+  // ENABLE high for one to three hclk cycles, written back to back, then new
+  // settings written at once, which land wherever ENABLE_SEEN has not yet
+  // risen. A first beat of slot 20 taken during the pulse runs on the
+  // settings of the pulse, and one held over runs on the new settings second
+  // the next enable. Half the pulses find slot 21 busy, released at random
+  // around the pulse, so that the copy is taken late in it; the last third
+  // runs with hclk at 1.0 ns, where a pulse is shorter than a clk period.
+  task automatic enable_pulses();
+    config_t current;
+    real nominal_hclk;
+    current = settings;
+    nominal_hclk = hclk_period;
+    disable_core();
+    for (int pulse = 0; pulse < 36; pulse++) begin
+      config_t next;
+      tka_query query;
+      longint unsigned beats_before;
+      int width;
+      int ids [$];
+      bit busy;
+      bit [31:0] status;
+      bit [31:0] unused;
+      bit aborted;
+
+      width = 1 + pulse % 3;
+      busy = (pulse % 6) >= 3;
+      if (pulse == 24) begin
+        hclk_period = 1.0;
+      end
+      next = make_settings(2 + (pulse + 1) % 3, pulse + 11, {8'(pulse + 1), 32'h0});
+      if (busy) begin
+        enable_core();
+        hold_slot_busy(21);
+        disable_core();
+      end
+      beats_before = qry_beats_taken;
+      query = start_query(20);
+      load_query(query);
+      wait_cycles(random_range(5, 40));
+
+      fork
+        begin
+          ids.push_back(ahb_post(1, ADDR_CTRL, 1));
+          repeat (width - 1) begin
+            ids.push_back(ahb_post(1, 12'h020, 32'hFFFF_FFFF));
+          end
+          ids.push_back(ahb_post(1, ADDR_CTRL, 0));
+          ids.push_back(ahb_post(1, ADDR_SHARDS, next.shards));
+          ids.push_back(ahb_post(1, ADDR_STEP, next.step));
+          ids.push_back(ahb_post(1, ADDR_VEC_BASE_LO, next.vec_base[31:0]));
+          ids.push_back(ahb_post(1, ADDR_VEC_BASE_HI, next.vec_base[39:32]));
+          foreach (ids[i]) begin
+            ahb_wait(ids[i], ADDR_CTRL, unused, aborted);
+          end
+        end
+        if (busy) begin
+          wait_cycles(random_range(0, 24));
+          res_hold = 0;
+        end
+      join
+      wait_results();
+      wait_status(32'h3, 32'h0, 20, "STATUS after an ENABLE pulse");
+
+      reg_read(ADDR_SHARDS, status);
+      if (qry_beats_taken != beats_before) begin
+        query.settings = current;
+      end else begin
+        query.settings = next;
+      end
+      $display("pulse %0d: %0d hclk cycles of %0.1f ns, slot 21 busy %0d, first beat taken %0d, SHARDS written at once %0d",
+               pulse, width, hclk_period, busy, qry_beats_taken != beats_before, status == 32'(next.shards));
+      program_settings(next);
+      reg_write(ADDR_CTRL, 1);
+      enabled = 1;
+      finish_waiting_query(query, $sformatf("ENABLE pulse %0d of %0d hclk cycles", pulse, width));
+      wait_status(32'h3, 32'h3, 40, "copy after an ENABLE pulse");
+      disable_core();
+      current = next;
+    end
+    hclk_period = nominal_hclk;
+    enable_core();
+  endtask
+
   // run control
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2742,6 +2967,7 @@ module tka_tb;
       "config": test_config();
       "ties": test_ties();
       "resets": test_resets();
+      "enable": test_enable();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
