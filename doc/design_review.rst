@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S4, and the mutant tests added S5. Each
 case below failed on the plan as first written. The plan was changed as stated, and every case is covered by
-a test or a run. Case S6 was found later by a testbench run on the RTL. Its
-fix is stated in the interface but is not yet in the RTL, so its run stands
-in ``signoff/pending``. Test names are the testbench's runs (``+test=NAME``).
+a test or a run. Case S6 was found later by a testbench run on the RTL,
+which failed before the RTL was changed. Test names are the testbench's
+runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -102,4 +102,4 @@ in ``signoff/pending``. Test names are the testbench's runs (``+test=NAME``).
      - high
      - ``hresetn`` fell while the synchronized enable was high and the core waited for its last busy slot to go idle before taking its configuration copy. The registers return to their reset values in the ``hclk`` edge that clears ``ENABLE``, two ``clk`` cycles before the synchronized enable falls (up to four in silicon). A slot that went idle in that window made the core copy the reset values, or a mix of old and reset bits, and a first beat was accepted on the copy, so the query ran on ``SHARDS`` 1 and vector base 0. A pulse of ``ENABLE`` shorter than the synchronizer, followed at once by new settings, did the same with the new values.
      - A copy is put in force only once the synchronized enable has stayed high for four ``clk`` cycles after it. A copy of values changed by the reset, or by a write that follows the clear of ``ENABLE``, is then dropped and taken again at the next rise.
-     - Test ``enable``: an AHB reset at 14 offsets from the release of the busy slot, and 36 ``ENABLE`` pulses of one to three ``hclk`` cycles, 12 of them with ``hclk`` at 1.0 ns. On the present RTL it fails at offset 4 and at pulse 25.
+     - Test ``enable``: an AHB reset at 14 offsets from the release of the busy slot, and 36 ``ENABLE`` pulses of one to three ``hclk`` cycles, 12 of them with ``hclk`` at 1.0 ns. On the RTL before the change it failed at offset 4 and at pulse 25.

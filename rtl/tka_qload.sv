@@ -160,19 +160,32 @@ module tka_qload
   end
 
   // configuration copy
-  // cfg_* cross from hclk without synchronizers. they are stable while enable
-  // is high and are loaded only under take, which follows the synchronized
-  // enable.
-  assign take = enable && !config_taken && (&idle) && !hold_valid && first_beat;
+  // cfg_* cross from hclk without synchronizers and are loaded only under
+  // take. an AHB reset clears them in the hclk edge that clears ENABLE, up to
+  // four clk cycles before the synchronized enable falls, so a copy is put
+  // in force only once the enable has stayed high for four cycles after it
+  // (design review case S6).
+  logic       copied;
+  logic [2:0] settle;
+
+  assign take = enable && !copied && (&idle) && !hold_valid && first_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      copied <= 1'b0;
+      settle <= '0;
       config_taken <= 1'b0;
       copy_shards <= '0;
       copy_step <= '0;
       copy_vec_base <= '0;
     end else begin
-      config_taken <= enable && (config_taken || take);
+      copied <= enable && (copied || take);
+      if (!enable || !copied) begin
+        settle <= '0;
+      end else if (settle != 3'd4) begin
+        settle <= settle + 3'd1;
+      end
+      config_taken <= enable && copied && (settle == 3'd4);
       if (take) begin
         copy_shards <= cfg_shards;
         copy_step <= cfg_step;
