@@ -56,11 +56,11 @@ set guard_band_placement 30
 set guard_band_cts 35
 set guard_band_groute 5
 
-# Hold is repaired 13 ps above zero at the clock tree and at global route,
-# and the ECO stage repairs the routed layout to 11 ps, so that the block
+# Hold is repaired 15 ps above zero at the clock tree and at global route,
+# and the ECO stage repairs the routed layout to 10.5 ps, so that the block
 # keeps at least 10 ps at FF for the hold that flat timing of a chip reads
 # worse than the block alone.
-set hold_margin 13
+set hold_margin 15
 
 # Spare cells for metal-only fixes: a cluster among the cells of every 22 um
 # square that holds 40 or more of them, so that every cell has one within
