@@ -98,7 +98,7 @@ among them and never in a keep-out. A square that holds 100 or more cells
 of the registers, the bound broadcaster, the ingress filter or the
 re-rank control gets a second cluster at the centre of those cells.
 
-A cluster is 14 cells and its tie cells, all RVT:
+A cluster is 13 cells and three tie cells, all RVT:
 
 .. list-table::
    :header-rows: 1
