@@ -306,6 +306,20 @@ With these budgets the sign-off run had a worst setup slack of +66.4 ps at
 SS and a worst hold slack of +5.0 ps at FF in functional mode, and
 +359.4 ps and +5.0 ps in scan shift.
 
+Vector read fabric
+------------------
+
+The vector read master issues every read with ``arid`` 0 and ``arlen`` 3
+and matches read data to its reads by counting beats, four to a read, in
+issue order. It does not examine ``rid`` or ``rlast``. The fabric must
+therefore return exactly four beats for every read, in the order in which
+the reads were issued, as AXI4 requires for reads of one ID. A burst of
+another length is not detected. It moves the boundary between reads, so
+every later read is scored with beats of other vectors until the block is
+reset. ``rresp[1]`` on any beat marks the read as failed, and ``rresp[0]``
+is not examined, so EXOKAY counts as OKAY and DECERR as SLVERR. The fabric
+is reset with the block (see Resets).
+
 Resets
 ------
 

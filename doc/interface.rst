@@ -207,6 +207,20 @@ slot inactive, and no bound message for it is pending or presented on the
 bound port. A load to a slot that is not idle
 waits in the holding register, and later beats wait on the port.
 
+The slot of a query is the ``qry_slot`` of its first beat. The ``qry_slot``
+of every later beat, up to the one with ``qry_last``, is ignored, and such a
+beat is written to the first beat's slot without setting an error.
+
+Beat *b* of a load is written to row *b* of its slot in the query-vector
+store. A short load writes only the rows of the beats that it sent, and a
+long load writes its first four beats and drops the rest. A row that a load
+did not write keeps the elements of the last load of the slot that wrote
+it, and the query is scored against all four rows as they stand, so after a
+short load the missing elements come from an earlier query of the same
+slot. The store is not cleared by either reset. A row that no load has
+written since power-up holds unknown elements, and every score of a query
+that uses it is unknown.
+
 Candidates
 ~~~~~~~~~~
 
@@ -238,6 +252,13 @@ distance the later arrival replaces the lower leaf. The surviving set of a
 query is therefore a function of the order in which its records arrive, and
 the reference model reproduces it.
 
+The tree does not compare vector IDs. Records that carry the same vector ID,
+from one shard or from several, are judged on their distances alone, and each
+one that wins takes a leaf of its own. Every leaf that holds the ID is read
+and scored, so the results of the query can carry the ID more than once,
+each time with the same score and next to each other. A repeat can be cut
+off at the sixteenth place like any other record.
+
 A shard-done record sets the shard's bit. A second one from the same shard,
 or one from a shard at or above the slot's ``SHARDS`` value, is counted
 (``STAT_DONE_ERRORS``), sets ``ERR_DONE`` and changes nothing else. When the
@@ -254,9 +275,22 @@ then the distance of its worst leaf, so it only falls while the query runs.
 When the bound has fallen by at least ``STEP`` below the last bound sent
 for the slot (0xFFFF after the slot's load), a message for the slot is made
 pending. A pending message carries the slot's latest bound when it is
-presented. Pending slots are sent in round-robin order. The completion of
+presented. The completion of
 the query clears the pending message of its slot, but a message that is
 already presented stays on the port until it is taken.
+
+Pending slots are sent in round-robin order of slot number. Whenever the
+port is empty or its message is taken, the next message is for the first
+pending slot after the slot of the last message, in increasing slot number
+and from slot 63 on to slot 0.
+A slot whose completion takes effect in that cycle is passed over. Between
+two messages of one slot, a message is therefore sent for every other slot
+that was pending at the first of them and has not completed since. The
+order among slots does not follow the order in which their bounds fell.
+The count starts at slot 0 after a core reset, but a message is loaded as
+soon as one slot is pending on an empty port, so the first message after a
+reset is for the first slot made pending, and the order continues from
+that slot.
 
 The completion takes effect at the bound port five cycles after the
 insertion engine takes the last shard-done record of the query. Cycles are
@@ -304,12 +338,20 @@ one read is issued with ``arid`` 0, ``arlen`` 3, ``arsize`` 5 (32 bytes),
 ``arburst`` INCR, ``arlock`` 0, ``arcache`` 0b0010, ``arprot`` 0b000, and
 ``araddr`` as given in `Vectors`_. Reads are issued in survivor order and
 up to 32 are outstanding, which holds the re-rank rate of 128/``LANES``
-cycles per survivor for a fabric latency of up to 120 cycles. Data must
-return in order and with ``rid`` 0. ``axi_rready`` is normally high; it is
-held low while the two-beat skid is full, and for single cycles in which a
-query load that has waited eight cycles takes the query-vector store. A
+cycles per survivor for a fabric latency of up to 120 cycles.
+``axi_rready`` is normally high; it is held low while the two-beat skid is
+full, and for single cycles in which a query load that has waited eight
+cycles takes the query-vector store. A
 read in which any beat has ``rresp[1]`` set removes that survivor, is
 counted (``STAT_READ_ERRORS``) and sets ``ERR_READ``.
+
+Read data is matched to the reads by counting beats. The first four beats
+taken belong to the oldest outstanding read, the next four to the one
+after it, and so on. ``rid``, ``rlast`` and ``rresp[0]`` are not examined,
+so a beat with EXOKAY is taken as OKAY and one with DECERR as SLVERR, and a
+beat with a nonzero ``rid`` is used as the next beat in order. The fabric
+must therefore return exactly four beats for every read, in issue order
+(see *Integration notes*, section *Vector read fabric*).
 
 The best 16 scores of a query leave on the result port, consecutively and
 best first, with ties in score ordered by smaller vector ID. The last has
@@ -357,15 +399,15 @@ writes.
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
-     - bits 3:0, one enable per error flag (0)
+     - bits 3:0, bit *n* enables error flag *n* onto ``irq`` (0)
    * - 0x018
      - ``STATUS``
      - RO
-     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bits 11:8 error flags ``ERR_DONE``, ``ERR_READ``, ``ERR_INACTIVE``, ``ERR_LOAD``
+     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bits 11:8, error flag *n* in bit 8 + *n*; other bits read as zero
    * - 0x01C
      - ``ERR_CLEAR``
      - W1C
-     - bits 3:0, a one clears the matching error flag in the core; reads as zero
+     - bits 3:0, a one in bit *n* clears error flag *n* in the core; reads as zero
    * - 0x040 + 4 *n*
      - ``STAT`` *n*
      - RO
@@ -375,6 +417,33 @@ writes.
 only while both ``CTRL.ENABLE`` and ``STATUS.ENABLE_SEEN`` are clear. A
 write to them at any other time is ignored. The core works from its own
 copy of them (see `Configuration`_).
+
+The error flags are numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 62
+
+   * - *n*
+     - flag
+     - ``STATUS`` bit
+     - set by
+   * - 0
+     - ``ERR_DONE``
+     - 8
+     - a repeated or out-of-range shard-done record
+   * - 1
+     - ``ERR_READ``
+     - 9
+     - a vector read with ``rresp[1]`` set on any beat
+   * - 2
+     - ``ERR_INACTIVE``
+     - 10
+     - a record for a slot that is not active
+   * - 3
+     - ``ERR_LOAD``
+     - 11
+     - a query load of other than four beats
 
 Error flags and counters live in the ``clk`` domain. The flags are sticky,
 cross to ``hclk`` as levels through two-flop synchronizers, and show in
@@ -430,7 +499,12 @@ takes four or five wait states. The status word is sampled in the
 ``clk`` cycle in which the request arrives. Because an AHB-Lite master
 cannot start another transfer before the data phase ends, one transfer is
 in flight at a time. A transfer started while the core is in reset ends at
-once with read data zero, and its clear has no effect. When the core
+once with read data zero, and its clear has no effect. The register slave
+sees the end of a core reset through a two-flop synchronizer on ``hclk``,
+up to two ``clk`` cycles and two ``hclk`` cycles (10.4 ns at the nominal
+clocks) after ``rst_n`` rises. A transfer whose data phase starts before
+then is also handled as started in reset, although the core is running, so
+a read returns zero and a clear has no effect. When the core
 enters reset during a transfer, the transfer ends with read data zero, or
 with the word sampled before the reset if the acknowledge had already
 crossed.
