@@ -501,10 +501,14 @@ cannot start another transfer before the data phase ends, one transfer is
 in flight at a time. A transfer started while the core is in reset ends at
 once with read data zero, and its clear has no effect. The register slave
 sees the end of a core reset through a two-flop synchronizer on ``hclk``,
-up to two ``clk`` cycles and two ``hclk`` cycles (10.4 ns at the nominal
-clocks) after ``rst_n`` rises. A transfer whose data phase starts before
-then is also handled as started in reset, although the core is running, so
-a read returns zero and a clear has no effect. When the core
+at the second or third ``hclk`` edge after the core's own reset
+synchronizer has released the core, which is two ``clk`` edges after
+``rst_n`` rises. A transfer is judged as the first cycle of its data phase
+ends. If that is no later than the edge at which the slave sees the core
+leave reset, the transfer is also handled as started in reset, although
+the core is running, so a read returns zero and a clear has no effect. At
+the nominal clocks this can happen to a transfer whose data phase starts up
+to 10.4 ns after ``rst_n`` rises. When the core
 enters reset during a transfer, the transfer ends with read data zero, or
 with the word sampled before the reset if the acknowledge had already
 crossed.
