@@ -104,7 +104,8 @@ bench-invariants: $(BENCH_DIR)/runs.txt
 	@$(call bench_verdict,$(INVARIANT_DIR),$(INVARIANT_DIR)/$(BENCH_TOP))
 
 # bad inputs in tests/cases/, each of which must fail the runs for its own reason
-BENCH_CASES := bound_after_completion invariant_back_to_back invariant_empty_nodes invariant_first_beat
+BENCH_CASES := bound_after_completion invariant_back_to_back invariant_empty_nodes invariant_first_beat \
+  irq_enable_bit3_ignored sorter_drops_repeated_id short_load_last_row bound_lowest_slot_first
 
 bound_after_completion_FILE := tka_bound_bcast.sv
 bound_after_completion_REASON := first presented .* after its completion
@@ -117,6 +118,14 @@ invariant_empty_nodes_MORE := $(INVARIANT_SOURCES)
 invariant_first_beat_FILE := tka_rerank.sv
 invariant_first_beat_REASON := kept_score_sums_every_beat
 invariant_first_beat_MORE := $(INVARIANT_SOURCES)
+irq_enable_bit3_ignored_FILE := tka_regs.sv
+irq_enable_bit3_ignored_REASON := error flag 3 alone: irq 0
+sorter_drops_repeated_id_FILE := tka_sorter.sv
+sorter_drops_repeated_id_REASON := sent in three records came back 1 times
+short_load_last_row_FILE := tka_qload.sv
+short_load_last_row_REASON := result [0-9]* of slot 16 (query
+bound_lowest_slot_first_FILE := tka_bound_bcast.sv
+bound_lowest_slot_first_REASON := bound messages in slot order
 
 bench-cases: $(addprefix bench-case-,$(BENCH_CASES))
 

@@ -1627,6 +1627,9 @@ module tka_tb;
     clear_under_errors();
     done_error_phases();
     error_then_resets();
+    flag_bits();
+    repeated_ids();
+    partial_loads();
   endtask
 
   // qry_last early, then a fifth beat, while slot 7 is live so that a stray
@@ -1815,6 +1818,127 @@ module tka_tb;
     wait_results();
   endtask
 
+  // each error flag alone, against its bits in STATUS, IRQ_ENABLE and ERR_CLEAR
+  task automatic flag_bits();
+    tka_query query;
+    query = start_query(12);
+    load_query(query);
+    wait_loaded(12);
+    for (int flag = 0; flag < 4; flag++) begin
+      case (flag)
+        ERR_DONE: send_records('{done(12, 63)});
+        ERR_READ: begin
+          bit [31:0] id;
+          query = start_query(13);
+          load_query(query);
+          wait_loaded(13);
+          id = next_random();
+          memory.set_error(vector_address(query.settings, id), 4'b0100, 2'b10);
+          send_records('{candidate(13, 400, id), done(13, 0), done(13, 1)});
+        end
+        ERR_INACTIVE: send_records('{candidate(50, 1, 1)});
+        default: begin
+          query = start_query(14);
+          load_query(query, 3, 2);
+          wait_loaded(14);
+          send_records('{done(14, 0), done(14, 1)});
+        end
+      endcase
+      wait_sent();
+      wait_results();
+      wait_status(32'hF00, 32'h100 << flag, 40, $sformatf("error flag %0d alone", flag));
+
+      for (int enable = 0; enable < 4; enable++) begin
+        set_irq_enable(4'(1 << enable));
+        wait_hclk(2);
+        if (irq !== (enable == flag)) begin
+          fail($sformatf("error flag %0d alone: irq %0b with IRQ_ENABLE %04b", flag, irq, 4'(1 << enable)));
+        end
+      end
+
+      reg_write(ADDR_ERR_CLEAR, ~(32'h1 << flag));
+      wait_hclk(8);
+      reg_expect(ADDR_STATUS, 32'h3 | (32'h100 << flag), $sformatf("error flag %0d after the other clears", flag));
+      reg_write(ADDR_ERR_CLEAR, 32'h1 << flag);
+      model.flags_cleared(4'(1 << flag));
+      wait_status(32'hF00, 32'h0, 20, $sformatf("error flag %0d cleared by its own bit", flag));
+    end
+    send_records('{done(12, 0), done(12, 1)});
+    wait_sent();
+    wait_results();
+    check_flags("error flags one at a time");
+  endtask
+
+  // one vector ID from both shards, and twice from one of them: each record
+  // that wins takes a leaf of its own, and each of those leaves gives a result
+  task automatic repeated_ids();
+    tka_query query;
+    bit [31:0] id;
+    int copies;
+    int waited;
+    query = start_query(15);
+    load_query(query);
+    wait_loaded(15);
+    id = next_random();
+    send_records('{make_record(KIND_CAND, 15, 0, 400, id), candidate(15, 350, next_random()),
+                   make_record(KIND_CAND, 15, 1, 300, id), make_record(KIND_CAND, 15, 1, 500, id), done(15, 0),
+                   done(15, 1)});
+    copies = 0;
+    waited = 0;
+    while (!(res_taken && res_data[62]) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (res_taken && res_data[31:0] == id) begin
+        copies++;
+      end
+    end
+    if (copies != 3) begin
+      fail($sformatf("vector ID %08h sent in three records came back %0d times, expected 3", id, copies));
+    end
+    wait_results();
+  endtask
+
+  // a short load leaves the rows that it did not send as the slot's last
+  // load wrote them, and a long load drops the beats after the fourth
+  task automatic partial_loads();
+    tka_query query;
+    byte held [ELEMENTS];
+    query = start_query(16);
+    load_query(query);
+    wait_loaded(16);
+    send_records('{done(16, 0), done(16, 1)});
+    wait_sent();
+    wait_results();
+    held = query.vector;
+    for (int beats = 1; beats <= 6; beats++) begin
+      bit [63:0] records [$];
+      if (beats == 4) begin
+        continue;
+      end
+      query = start_query(16);
+      for (int i = 32 * beats; i < ELEMENTS; i++) begin
+        query.vector[i] = held[i];
+      end
+      load_query(query, beats, beats - 1);
+      wait_loaded(16);
+      for (int i = 0; i < 6; i++) begin
+        records.push_back(candidate(16, 16'(random_range(100, 3000)), next_random()));
+      end
+      records.push_back(done(16, 0));
+      records.push_back(done(16, 1));
+      send_records(records);
+      wait_sent();
+      wait_results();
+      held = query.vector;
+    end
+    wait_status(32'h800, 32'h800, 20, "ERR_LOAD after short and long loads");
+    reg_write(ADDR_ERR_CLEAR, 32'hF);
+    model.flags_cleared(4'hF);
+    wait_hclk(8);
+    check_stats("short and long loads");
+    check_flags("short and long loads");
+  endtask
+
   // flags and counts survive an AHB reset and go with a core reset
   task automatic error_then_resets();
     config_t saved;
@@ -1844,6 +1968,7 @@ module tka_tb;
     filter_edges();
     late_records();
     insertion_on_one_macro();
+    bound_order();
     wait_quiet();
     check_stats("lifecycle");
     check_flags("lifecycle");
@@ -2070,6 +2195,65 @@ module tka_tb;
     end
     wait_results();
     send_records('{done(30, 0)});
+    wait_sent();
+    wait_results();
+  endtask
+
+  // with slot 44 holding the port, slots 50, 33, 58 and 35 become pending in
+  // that order and must leave in slot order from 45 on, wrapping at 63
+  task automatic bound_order();
+    int fill_order [5] = '{44, 50, 33, 58, 35};
+    int sent_order [5] = '{44, 50, 58, 33, 35};
+    int sent [$];
+    string sent_text;
+    string expected_text;
+    int waited;
+    bit [63:0] records [$];
+    foreach (fill_order[i]) begin
+      tka_query query;
+      query = start_query(fill_order[i]);
+      load_query(query);
+    end
+    foreach (fill_order[i]) begin
+      wait_loaded(fill_order[i]);
+    end
+
+    bnd_hold = 1;
+    wait_cycles(2);
+    foreach (fill_order[i]) begin
+      records.delete();
+      for (int leaf = 0; leaf < LEAVES; leaf++) begin
+        records.push_back(candidate(fill_order[i], 16'(600 + leaf), next_random()));
+      end
+      send_records(records);
+      wait_sent();
+      wait_cycles(40);
+    end
+
+    bnd_hold = 0;
+    waited = 0;
+    while (sent.size() < 5 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      if (bnd_taken) begin
+        sent.push_back(bnd_data[21:16]);
+      end
+    end
+    foreach (sent[i]) begin
+      sent_text = {sent_text, $sformatf(" %0d", sent[i])};
+    end
+    foreach (sent_order[i]) begin
+      expected_text = {expected_text, $sformatf(" %0d", sent_order[i])};
+    end
+    if (sent_text != expected_text) begin
+      fail($sformatf("bound messages in slot order:%s sent,%s expected", sent_text, expected_text));
+    end
+
+    records.delete();
+    foreach (fill_order[i]) begin
+      records.push_back(done(fill_order[i], 0));
+    end
+    send_records(records);
     wait_sent();
     wait_results();
   endtask
