@@ -77,14 +77,37 @@ HANDOFF_ABSTRACT = $(FLOW_ENV) HANDOFF_DIR=$(abspath $(1)) HANDOFF_NAME=$(HANDOF
   HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" $(LAYOUT) scripts/check_handoff.tcl
 HANDOFF_TIMING = $(FLOW_ENV) HANDOFF_NETLIST=$(abspath $(1)) HANDOFF_SPEFS="$(abspath $(2))" HANDOFF_SDC=$(abspath $(3)) \
   $(HANDOFF_OPENROAD) scripts/check_handoff_timing.tcl
-HANDOFF_CHECKS := scripts/check_handoff.tcl scripts/check_handoff_timing.tcl scripts/check_handoff_gds.py
+HANDOFF_CHECKS := scripts/check_handoff.tcl scripts/check_handoff_timing.tcl scripts/check_handoff_gds.py \
+  scripts/check_handoff_flat.tcl
+
+# Models against flat timing: a top holds the block once as the routed
+# netlist with its parasitics, which also writes the top's constraints,
+# and once as the corner's model. $(call HANDOFF_FLAT,views,corner,view)
+HANDOFF_COMPARE := $(HANDOFF_WORK)/flat
+HANDOFF_STA = sta -threads $(THREADS) -no_init -no_splash -exit
+HANDOFF_FLAT = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) HANDOFF_DIR=$(abspath $(1)) \
+  HANDOFF_NAME=$(HANDOFF_NAME) CORNER=$(2) COMPARE_VIEW=$(3) COMPARE_DIR=$(abspath $(HANDOFF_COMPARE)) \
+  $(HANDOFF_STA) scripts/check_handoff_flat.tcl
+HANDOFF_FLAT_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/flat_$(corner).tsv)
+
+$(HANDOFF_COMPARE)/flat_%.tsv: $(call HANDOFF_VIEW,.v) $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef $(call HANDOFF_VIEW,_func.sdc) \
+  scripts/check_handoff_flat.tcl $(BLOCK_DIR)/setup.tcl $(KIT_TCL)
+	$(call logged,handoff_flat_$*,$(call HANDOFF_FLAT,$(HANDOFF_DIR),$*,flat))
+	grep "^check_handoff_flat:" $(LOG_DIR)/handoff_flat_$*.log
+
+# one read-back of the model a corner, each line of its own
+define handoff_model_read
+$(call handoff_read,check_handoff_flat_$(1),$(call HANDOFF_FLAT,$(HANDOFF_DIR),$(1),model))
+
+endef
 
 # The parasitics are read once, in the functional mode's session.
-check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FLAT_FIGURES)
 	$(call handoff_read,check_handoff,$(call HANDOFF_ABSTRACT,$(HANDOFF_DIR)))
 	$(call handoff_read,check_handoff_gds,python3 scripts/check_handoff_gds.py $(call HANDOFF_VIEW,.gds) $(call HANDOFF_VIEW,.lef))
 	$(call handoff_read,check_handoff_func,$(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),$(HANDOFF_SPEFS),$(call HANDOFF_VIEW,_func.sdc)))
 	$(call handoff_read,check_handoff_shift,$(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,$(call HANDOFF_VIEW,_shift.sdc)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_read,$(corner)))
 
 # Each case copies the views with one of them made bad by a script of
 # tests/cases, and the read-back must fail on it for the reason given.
@@ -103,7 +126,7 @@ if $(3) > $(LOG_DIR)/case_$(1).log 2>&1; then echo "$(1): the read-back passed a
 grep "$(2)" $(LOG_DIR)/case_$(1).log || { echo "$(1): the read-back failed for another reason, see $(LOG_DIR)/case_$(1).log"; exit 1; }
 endef
 
-check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(wildcard tests/cases/handoff_*)
+check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_SS.tsv $(wildcard tests/cases/handoff_*)
 	$(call handoff_case,box_outline,$(HANDOFF_NAME).lef,box_outline)
 	$(call handoff_must_fail,box_outline,^check_handoff: FAIL $(HANDOFF_NAME).lef has an outline that is a plain rectangle$$,\
 	  $(call HANDOFF_ABSTRACT,$(HANDOFF_CASES)/box_outline))
@@ -121,3 +144,6 @@ check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(wildcard tests/cases/ha
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),$(HANDOFF_CASES)/unannotated/$(HANDOFF_NAME)_SS.spef,$(call HANDOFF_VIEW,_func.sdc)))
 	$(call handoff_must_fail,sourced_sdc,^check_handoff_timing: FAIL handoff_sourced.sdc sources another file,\
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,tests/cases/handoff_sourced.sdc))
+	$(call handoff_case,shifted_model,$(HANDOFF_NAME)_SS.lib,shifted_setup)
+	$(call handoff_must_fail,shifted_model,^check_handoff_flat: FAIL SS: outside the tolerance without a known cause: west input setup$$,\
+	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,SS,model))

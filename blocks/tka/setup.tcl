@@ -35,6 +35,16 @@ set placement_density 0.62
 # pin sides: these on the west edge, every other port on the south edge
 set west_ports {cand_* bnd_*}
 
+# interface groups of the ports, as the constraints give them budgets
+set interface_groups {
+  west {cand_* bnd_*}
+  query {qry_* res_*}
+  axi {axi_*}
+  ahb {ahb_* hresetn irq}
+  test {scan_* test_mode}
+  reset {rst_n}
+}
+
 # signals on M1 to M7, supplies on M8 and M9 above them
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 
