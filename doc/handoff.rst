@@ -148,6 +148,12 @@ Read-back
      - no ``source`` command, read on the netlist with the kit's libraries
        without a warning, at least one clock
      - ``handoff_sourced.sdc``
+   * - ``tka_*.lib`` against ``tka.v`` and ``tka_*.spef``
+     - OpenSTA
+     - every group figure of the model within the tolerance of flat
+       timing, or a listed miss with its cause (section *Models against
+       flat timing*)
+     - ``handoff_shifted_setup.tcl``
 
 The abstract and the models are read in one session of the layout tool,
 and each mode's constraints in a session of OpenROAD of their own, the
@@ -157,6 +163,134 @@ SRAM read bits) have no wire and no parasitics, and they are not counted
 as unannotated. ``make check-handoff-case`` makes a copy of the views with
 one of them spoiled by a script of ``tests/cases`` and passes only when
 the read-back fails on it with the expected ``FAIL`` line.
+
+Models against flat timing
+--------------------------
+
+A chip times the block through its models, so each model is compared
+with flat timing of the routed netlist in the same surroundings. The
+comparison is part of ``make check-handoff`` and is made by
+``scripts/check_handoff_flat.tcl`` in OpenSTA, corner by corner. A
+generated top, ``handoff_top``, has the block's ports and holds the block
+once, as ``u_block``, with every port wired straight through. Each corner
+is timed in two sessions with the corner's cell libraries and the
+memories' typical view. In the first the block is the routed netlist
+``tka.v`` with the corner's SPEF. In the second it is the corner's model.
+
+Both sessions read the same top constraints, which the first session
+lifts from ``tka_func.sdc``. The clocks, uncertainties, propagated clocks,
+driving cells, loads, case values and derates keep their values and the
+block's port names. A reference pin becomes its clock latency in the
+netlist, the late one for a maximum delay and the early one for a minimum
+delay. This matches the timer's own use of a reference pin, which credits
+the reconvergence of the pin's clock path. When the comparison was
+written, the lifted constraints were checked once against the block timed
+alone on ``tka_func.sdc`` at SS, and every group figure agreed within
+0.1 ps. The exceptions that name objects inside the block (the wire bound
+and hold waiver on ``rst_n`` and the bounds of the clock crossings) go to
+a file of their own that only the netlist session reads, because the
+model has no such objects and its writer leaves them out.
+
+``read_spef -path`` is not used for the netlist. It keeps only the part of
+each port net that lies inside the block, so the clock roots and every
+port wire would be timed without their RC (a register's clock arrival
+was 20.9 ps early at SS, for example). The session therefore renames the
+SPEF's nets under ``u_block`` and gives each port net the port's name,
+which is the net of the top. It then requires an annotation of every
+driver that has a load.
+
+The figures are taken for each interface group of
+``blocks/tka/setup.tcl``, the groups that the constraints give budgets.
+The clock ports are left out, and the ports that case analysis holds
+constant have no paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - group
+     - ports
+   * - west
+     - ``cand_*``, ``bnd_*``
+   * - query and results
+     - ``qry_*``, ``res_*``
+   * - AXI
+     - ``axi_*``
+   * - AHB
+     - ``ahb_*``, ``hresetn``, ``irq``
+   * - test
+     - ``scan_in``, ``scan_out`` (``scan_en`` and ``test_mode`` are held at 0)
+   * - reset
+     - ``rst_n``
+
+Each group has six figures. The input setup and input hold figures are the
+worst slack of the paths that start at the group's inputs, and the output
+setup and output hold figures the worst slack of the paths that end at
+its outputs. The late and early clock-to-output are the latest and the
+earliest arrival at the group's outputs from the clock edge at the top's
+clock port, with the paths from inputs cut.
+
+Tolerance
+~~~~~~~~~
+
+A figure of the model must lie within 5 ps of the flat figure. Setup
+figures (setup slack and late clock-to-output) are allowed another 1% of
+the period of the group's fastest clock, so 16.8 ps on ``clk`` and 45 ps
+on ``hclk``.
+
+The two views differ in three ways that a group figure can see. The model
+interpolates its tables, whose points lie 40 ps apart in transition and
+up to 35 fF apart in load around the top's conditions (the
+``BUFx4_ASAP7_75t_R`` drive, about 16 ps of transition at the clock pins,
+and the 10 fF load). The model lumps each port's wire into its pin
+capacitance and its arcs, where the netlist session sees the wire's
+resistance and its effect on the driving cell. Each arc is the envelope
+of all the paths between a port and a clock edge, so a port can be more
+pessimistic in the model than its worst path. On this layout the groups
+of ``clk`` differ by -2.5 to +2.5 ps at every corner, with the model's
+outputs about 2 ps later than flat in both the late and the early
+clock-to-output. The AHB group and the test inputs' setup are 3.6 to
+6.5 ps more pessimistic in the model, which fits the envelope, but these
+paths were not traced further. Errors that grow with the delay inside the
+block (table error and derated wire delay) are larger for setup figures,
+whose paths are longer, and 1% of the period covers them.
+
+The tolerance is enough for a chip team that times the block through the
+models with the block's uncertainties. The 5 ps bound is below the 8 ps
+hold uncertainty of both clocks, so a model that is optimistic within it
+cannot hide a hold miss of more than the uncertainty already covers. The
+whole setup tolerance stays below half of the setup uncertainty, 16.8 of
+35 ps on ``clk`` and 45 of 120 ps on ``hclk``.
+
+Misses with a known cause
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist session times the groups twice, with the top constraints
+alone and then with the exceptions inside the block. A slack figure that
+misses the tolerance, or that only one view has, is listed with its cause
+when the first of the two agrees with the model, because then the
+exception makes the difference. Every other miss fails the check,
+including any miss of a clock-to-output figure.
+
+On this layout the one listed miss is the setup of ``rst_n``. The flat
+figure comes from the bound of 1176 ps on its wire to the reset
+synchronizer, which the constraints set with ``set_max_delay
+-ignore_clock_latency``. The model leaves the bound out, and because the
+constraints give ``rst_n`` no input delay, the model times nothing from it
+at the top. Its hold waiver leaves no hold figure in either view.
+
+The memories have a typical view only, which both sessions read at every
+corner, so the view cannot make the two differ. None of the worst paths
+of the groups' slack figures passes a memory at SS or FF (looked up once
+on this layout with the timer's path reports), so these figures rest on
+each corner's own cell libraries.
+
+The check compares group figures, as a chip sees the block. Port by port
+the agreement is looser. In an exploratory port-by-port run on the same
+views, outside the check, the AHB read data's early clock-to-output was
+up to 24 ps earlier in the SS model than flat (pessimistic for hold), and
+single AHB write-data hold checks were up to 8.3 ps optimistic at TT and
+6.6 ps at FF, on ports with 75 ps or more of hold slack.
 
 Results
 -------
@@ -188,6 +322,221 @@ every case failed for its intended reason.
    * - ``tka_func.sdc``, ``tka_shift.sdc``
      - clocks ``clk`` and ``hclk``, reference pins on one register of each clock
 
+The comparison with flat timing ran on the views of the closure layout of
+Release 1.0 (the layout that the run record *Release 1.0* describes),
+written again by ``make handoff`` and checked by ``make check-handoff`` and
+``make check-handoff-case``. Every corner passed. Each cell gives the flat
+figure in ps and, in parentheses, the model's figure less the flat one.
+The figures will be taken again on the next release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 17 17 18
+
+   * - group
+     - figure
+     - tolerance (ps)
+     - SS
+     - TT
+     - FF
+   * - west
+     - input setup
+     - 16.8
+     - 113.8 (+1.0)
+     - 300.1 (+1.3)
+     - 398.6 (+1.1)
+   * -
+     - input hold
+     - 5.0
+     - 72.9 (-2.0)
+     - 40.5 (-2.0)
+     - 21.8 (-1.9)
+   * -
+     - output setup
+     - 16.8
+     - 258.4 (-2.3)
+     - 370.1 (-1.9)
+     - 432.4 (-2.0)
+   * -
+     - output hold
+     - 5.0
+     - 183.9 (+1.2)
+     - 119.1 (+1.5)
+     - 82.0 (+1.3)
+   * -
+     - clock-to-output, late
+     - 16.8
+     - 646.4 (+2.3)
+     - 473.6 (+1.9)
+     - 378.3 (+2.0)
+   * -
+     - clock-to-output, early
+     - 5.0
+     - 387.2 (+1.2)
+     - 272.4 (+1.5)
+     - 208.3 (+1.3)
+   * - query and results
+     - input setup
+     - 16.8
+     - 228.9 (+1.2)
+     - 343.9 (+1.4)
+     - 408.0 (+1.4)
+   * -
+     - input hold
+     - 5.0
+     - 46.4 (-1.6)
+     - 29.9 (-1.9)
+     - 16.0 (-1.9)
+   * -
+     - output setup
+     - 16.8
+     - 237.0 (-2.5)
+     - 365.1 (-2.1)
+     - 437.6 (-2.1)
+   * -
+     - output hold
+     - 5.0
+     - 168.8 (+1.1)
+     - 110.3 (+1.5)
+     - 75.0 (+1.4)
+   * -
+     - clock-to-output, late
+     - 16.8
+     - 607.8 (+2.5)
+     - 418.5 (+2.1)
+     - 313.2 (+2.1)
+   * -
+     - clock-to-output, early
+     - 5.0
+     - 372.0 (+1.1)
+     - 263.7 (+1.5)
+     - 201.3 (+1.4)
+   * - AXI
+     - input setup
+     - 16.8
+     - 157.7 (+1.2)
+     - 265.7 (+1.4)
+     - 321.7 (+1.4)
+   * -
+     - input hold
+     - 5.0
+     - 33.2 (-1.7)
+     - 20.2 (-1.7)
+     - 10.8 (-1.8)
+   * -
+     - output setup
+     - 16.8
+     - 223.2 (-2.2)
+     - 303.1 (-2.1)
+     - 349.3 (-2.1)
+   * -
+     - output hold
+     - 5.0
+     - 141.1 (+1.2)
+     - 90.6 (+1.4)
+     - 61.8 (+1.4)
+   * -
+     - clock-to-output, late
+     - 16.8
+     - 511.6 (+2.2)
+     - 370.5 (+2.1)
+     - 291.5 (+2.1)
+   * -
+     - clock-to-output, early
+     - 5.0
+     - 344.4 (+1.2)
+     - 243.9 (+1.4)
+     - 188.1 (+1.4)
+   * - AHB
+     - input setup
+     - 45.0
+     - 1241.6 (-6.0)
+     - 1431.6 (-4.4)
+     - 1536.7 (-3.6)
+   * -
+     - input hold
+     - 5.0
+     - 18.6 (-0.2)
+     - 8.0 (-0.2)
+     - 5.0 (-0.1)
+   * -
+     - output setup
+     - 45.0
+     - 1241.6 (-6.0)
+     - 1431.6 (-4.4)
+     - 1536.7 (-3.6)
+   * -
+     - output hold
+     - 5.0
+     - 231.4 (+0.1)
+     - 153.0 (+0.1)
+     - 107.6 (+0.1)
+   * -
+     - clock-to-output, late
+     - 45.0
+     - 1095.4 (+6.3)
+     - 737.1 (+4.8)
+     - 534.2 (+2.9)
+   * -
+     - clock-to-output, early
+     - 5.0
+     - 358.5 (+0.1)
+     - 250.9 (+0.1)
+     - 189.5 (+0.1)
+   * - test
+     - input setup
+     - 16.8
+     - 310.6 (-6.5)
+     - 431.6 (-5.9)
+     - 498.0 (-4.1)
+   * -
+     - input hold
+     - 5.0
+     - 30.0 (-0.2)
+     - 16.4 (-0.2)
+     - 6.1 (-0.1)
+   * -
+     - output setup
+     - 16.8
+     - 228.7 (-2.3)
+     - 357.3 (-2.1)
+     - 433.3 (-2.4)
+   * -
+     - output hold
+     - 5.0
+     - 159.4 (+1.4)
+     - 101.6 (+1.5)
+     - 68.4 (+1.5)
+   * -
+     - clock-to-output, late
+     - 16.8
+     - 676.1 (+2.3)
+     - 486.3 (+2.1)
+     - 377.5 (+2.4)
+   * -
+     - clock-to-output, early
+     - 5.0
+     - 362.7 (+1.4)
+     - 255.0 (+1.5)
+     - 194.7 (+1.5)
+   * - reset
+     - input setup
+     - listed
+     - 1126.6, model none
+     - 1144.5, model none
+     - 1152.2, model none
+
+A netlist session took 47 to 52 s and a model session about 6 s a corner,
+on 3 threads.
+
+The case ``handoff_shifted_setup.tcl`` shortens every setup check of the
+west inputs in a copy of ``tka_SS.lib`` by 40 ps. The check failed on it
+as intended::
+
+  check_handoff_flat: SS west input setup: model 154.9, flat 113.8, difference +41.0, tolerance 16.8 ps, outside
+  check_handoff_flat: FAIL SS: outside the tolerance without a known cause: west input setup
+
 Not run: the views were not placed or timed in a chip-level design, the
-models were not compared with flat timing of the block, and the copied GDS
-was not run through DRC or LVS again (sign-off checked ``final.gds``).
+models were compared with flat timing in the functional mode only, and the
+copied GDS was not run through DRC or LVS again (sign-off checked
+``final.gds``).

@@ -405,5 +405,6 @@ Estimates and limits
   in 16 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
 * Every figure here comes from the block's own routed DEF and sign-off run.
-  The abstract and the timing models are read back by the hand-off check
+  The abstract and the timing models are read back by the hand-off check,
+  which also compares the models with flat timing of the routed netlist
   (document *Hand-off views*), but the block was not timed inside a chip.
