@@ -11,7 +11,7 @@ SIMULATOR = poppy
 EQUIVALENCE = eqcheck --threads $(THREADS)
 
 # every tool that the flow and the checks call must be on the path
-TOOL_COMMANDS := gatesyn laypnr poppy eqcheck verilator openroad klayout signoff tclsh python3
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck verilator openroad sta klayout signoff tclsh python3
 
 .PHONY: tools-check
 tools-check:
