@@ -5,6 +5,26 @@ read_constraints $sdc_file
 source [file join $flow_dir wire_rc.tcl]
 set_dont_use $kit(dont_use)
 
+# The nets of the ports, clocks aside, are kept from repair, so that it
+# never takes away the buffer between a port and the logic behind it.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept_ports
+}
+puts "place: $kept_ports port nets kept from repair"
+
 # spare cells, ahead of legalization
 source [file join $flow_dir spare_cells.tcl]
 
