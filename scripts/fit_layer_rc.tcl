@@ -1,11 +1,11 @@
-# tclsh scripts/fit_layer_rc.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF BASIS OUT
+# tclsh scripts/fit_layer_rc.tcl KIT BASIS OUT WIRE_LENGTHS EXTRACTED_SPEF [WIRE_LENGTHS EXTRACTED_SPEF ...]
 set check fit_layer_rc
 source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 
-if {[llength $argv] != 5} {
-  fail "usage: fit_layer_rc.tcl KIT WIRE_LENGTHS EXTRACTED_SPEF BASIS OUT"
+if {[llength $argv] < 5 || [llength $argv] % 2 != 1} {
+  fail "usage: fit_layer_rc.tcl KIT BASIS OUT WIRE_LENGTHS EXTRACTED_SPEF \[WIRE_LENGTHS EXTRACTED_SPEF ...\]"
 }
-lassign $argv kit_file lengths_file extracted_file basis out_file
+set pairs [lassign $argv kit_file basis out_file]
 if {![file readable $kit_file]} {
   fail "no kit set-up $kit_file"
 }
@@ -16,40 +16,66 @@ set via_ohms [kit_via_ohms $kit_file $kit(set_rc) $ohm_unit]
 if {[dict size $via_ohms] == 0} {
   fail "no via resistance in $kit(set_rc)"
 }
-lassign [read_wire_lengths $lengths_file] header rows
-lassign [layer_columns $header] routing cuts
-lassign [signal_layers $routing $kit(signal_layers)] wired layers
-set extracted [read_spef_totals $extracted_file]
 
-# wire on each layer and via resistance of every judged net
-set position [dict create]
-foreach column [concat $wired [dict keys $via_ohms]] {
-  dict set position $column [lsearch $header $column]
-}
-set row_of [dict create]
-foreach row $rows {
-  dict set row_of [lindex $row 0] $row
-}
+# The nets of every layout given are pooled, so that a value does not
+# follow the routing of one layout alone.
 set nets {}
-foreach judged [judged_nets $header $rows $wired] {
-  lassign $judged name main total
-  if {![dict exists $extracted $name]} {
-    continue
+set signal_totals {0.0 0.0 0.0}
+set clock_totals {0.0 0.0 0.0}
+foreach {lengths_file extracted_file} $pairs {
+  lassign [read_wire_lengths $lengths_file] header rows
+  lassign [layer_columns $header] routing cuts
+  lassign [signal_layers $routing $kit(signal_layers)] wired layers
+  set extracted [read_spef_totals $extracted_file]
+
+  # wire on each layer and via resistance of every judged net
+  set position [dict create]
+  foreach column [concat $wired [dict keys $via_ohms]] {
+    dict set position $column [lsearch $header $column]
   }
-  lassign [dict get $extracted $name] capacitance resistance
-  if {$capacitance <= 0.0 || $resistance <= 0.0} {
-    continue
+  set row_of [dict create]
+  foreach row $rows {
+    dict set row_of [lindex $row 0] $row
   }
-  set row [dict get $row_of $name]
-  set wire [dict create]
-  foreach layer $wired {
-    dict set wire $layer [lindex $row [dict get $position $layer]]
+  set layout_nets 0
+  foreach judged [judged_nets $header $rows $wired] {
+    lassign $judged name main total
+    if {![dict exists $extracted $name]} {
+      continue
+    }
+    lassign [dict get $extracted $name] capacitance resistance
+    if {$capacitance <= 0.0 || $resistance <= 0.0} {
+      continue
+    }
+    set row [dict get $row_of $name]
+    set wire [dict create]
+    foreach layer $wired {
+      dict set wire $layer [lindex $row [dict get $position $layer]]
+    }
+    set via_resistance 0.0
+    dict for {via ohms} $via_ohms {
+      set via_resistance [expr {$via_resistance + $ohms * [lindex $row [dict get $position $via]]}]
+    }
+    lappend nets [list $main [expr {[dict get $wire $main] / $total}] $wire $via_resistance $capacitance $resistance]
+    incr layout_nets
+    lassign $signal_totals length total_resistance total_capacitance
+    set signal_totals [list [expr {$length + [tcl::mathop::+ {*}[dict values $wire]]}] \
+      [expr {$total_resistance + $resistance}] [expr {$total_capacitance + $capacitance}]]
   }
-  set via_resistance 0.0
-  dict for {via ohms} $via_ohms {
-    set via_resistance [expr {$via_resistance + $ohms * [lindex $row [dict get $position $via]]}]
+
+  # clock wire for the placement estimates
+  foreach row $rows {
+    if {[lindex $row 1] ne "clock" || ![dict exists $extracted [lindex $row 0]]} {
+      continue
+    }
+    lassign [dict get $extracted [lindex $row 0]] capacitance resistance
+    lassign $clock_totals length total_resistance total_capacitance
+    foreach layer $wired {
+      set length [expr {$length + [lindex $row [dict get $position $layer]]}]
+    }
+    set clock_totals [list $length [expr {$total_resistance + $resistance}] [expr {$total_capacitance + $capacitance}]]
   }
-  lappend nets [list $main [expr {[dict get $wire $main] / $total}] $wire $via_resistance $capacitance $resistance]
+  puts "fit_layer_rc: $layout_nets nets from $lengths_file"
 }
 
 # Each layer's value is a median over its nets of what extraction gives
@@ -108,26 +134,6 @@ set ohms_per_um [fit_layers $nets $layers $start resistance 0.9]
 set single_layer [fit_layers $nets $layers $start capacitance 0.9]
 set femtofarads_per_um [fit_layers $nets $layers $single_layer capacitance 0.0]
 
-# kinds of wire for placement estimates, over their extracted totals
-set signal_totals {0.0 0.0 0.0}
-foreach net $nets {
-  lassign $net main share wire via_resistance capacitance resistance
-  lassign $signal_totals length total_resistance total_capacitance
-  set signal_totals [list [expr {$length + [tcl::mathop::+ {*}[dict values $wire]]}] \
-    [expr {$total_resistance + $resistance}] [expr {$total_capacitance + $capacitance}]]
-}
-set clock_totals {0.0 0.0 0.0}
-foreach row $rows {
-  if {[lindex $row 1] ne "clock" || ![dict exists $extracted [lindex $row 0]]} {
-    continue
-  }
-  lassign [dict get $extracted [lindex $row 0]] capacitance resistance
-  lassign $clock_totals length total_resistance total_capacitance
-  foreach layer $wired {
-    set length [expr {$length + [lindex $row [dict get $position $layer]]}]
-  }
-  set clock_totals [list $length [expr {$total_resistance + $resistance}] [expr {$total_capacitance + $capacitance}]]
-}
 set totals [dict create signal $signal_totals clock $clock_totals]
 
 # layers below the signal range keep the platform's values
