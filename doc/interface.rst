@@ -192,10 +192,29 @@ and the port takes at most one beat every two cycles. The first beat of a
 query is accepted only while a configuration copy is in force (see
 `Configuration`_), and the query runs on that copy. A beat is taken into a
 one-beat holding register and leaves it when the query vector store grants
-its write and, for the first beat, when the slot is idle. The last beat
-leaves the holding register in the cycle in which the slot becomes active,
-so candidate records for the slot are accepted from the cycle after the
-last beat has left it. A beat with ``qry_last`` that is not the fourth
+its write and, for the first beat, when the slot is idle. ``qry_ready`` is
+high in the cycle after a beat has left the register, except that after
+the last beat of a query it waits for a copy in force. The last beat leaves
+the holding register in the cycle in which the slot becomes active, and the
+records of a candidate beat accepted in that cycle or later are judged
+against the active slot.
+
+The last beat of a query leaves the holding register at most 10 cycles
+after its acceptance, so records for the slot are sent to be accepted from
+the tenth cycle after it on. With the last beat accepted in cycle 0, it is
+in the register from cycle 1, and its write is refused only in cycles in
+which the re-rank reads the store for the dot-product lanes. A write
+refused in eight cycles running (1 to 8) makes the re-rank issue no lane
+read in cycle 10, so the write is refused at most once more (cycle 9) and
+is granted in cycle 10 at the latest. The slot's initialization also needs
+a free entry in the candidate queue. The ingress accepts a beat only with
+room for the records of every beat in flight and an initialization, and
+initializations of four-beat queries are at least eight cycles apart, so
+the last beat never waits for that room. With no query being re-ranked the
+last beat leaves in cycle 1. While a copy is in force, ``qry_ready`` is
+therefore high again by cycle 11.
+
+A beat with ``qry_last`` that is not the fourth
 of its query, or a fifth beat without ``qry_last``, sets the sticky error
 ``ERR_LOAD``. In that case the beat counter restarts after ``qry_last`` and
 the slot is started with the elements received. The order of a query load

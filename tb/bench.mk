@@ -104,10 +104,12 @@ bench-invariants: $(BENCH_DIR)/runs.txt
 	@$(call bench_verdict,$(INVARIANT_DIR),$(INVARIANT_DIR)/$(BENCH_TOP))
 
 # bad inputs in tests/cases/, each of which must fail the runs for its own reason
-BENCH_CASES := bound_after_completion invariant_back_to_back invariant_empty_nodes invariant_first_beat
+BENCH_CASES := bound_after_completion init_after_bound invariant_back_to_back invariant_empty_nodes invariant_first_beat
 
 bound_after_completion_FILE := tka_bound_bcast.sv
 bound_after_completion_REASON := first presented .* after its completion
+init_after_bound_FILE := tka_qvec_store.sv
+init_after_bound_REASON := had not left the holding register
 invariant_back_to_back_FILE := tka_insert.sv
 invariant_back_to_back_REASON := held_row_used_one_cycle_after_load
 invariant_back_to_back_MORE := $(INVARIANT_SOURCES)

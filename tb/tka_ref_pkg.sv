@@ -38,9 +38,10 @@ package tka_ref_pkg;
   localparam int TAKE_CYCLES = 2;
   localparam int COMPLETION_CYCLES = 5;
 
-  // The last beat of a load is taken to have left the holding register,
-  // with the slot's initialization, this many cycles after its acceptance.
-  localparam int INIT_WINDOW_CYCLES = 64;
+  // The last beat of a load leaves the holding register, and its slot's
+  // initialization enters the candidate queue, at most this many cycles
+  // after the beat is accepted (Interface, section Query load).
+  localparam int INIT_BOUND_CYCLES = 10;
 
   // run state shared by the bench and its models
   longint unsigned cycle;
@@ -322,7 +323,7 @@ package tka_ref_pkg;
 
     // latest cycle in which the engine may take the last record seen
     longint unsigned engine_take;
-    longint unsigned load_finished_at;
+    longint unsigned init_due [$];
 
     // error flags: set, or possibly set by a record near a completion
     bit [3:0] flags;
@@ -356,7 +357,7 @@ package tka_ref_pkg;
       completions = 0;
       results_seen = 0;
       engine_take = 0;
-      load_finished_at = 0;
+      init_due.delete();
       flags = '0;
       flags_unsure = '0;
     endfunction
@@ -385,7 +386,7 @@ package tka_ref_pkg;
       current[slot] = loading[slot];
       loading[slot] = null;
       state[slot] = SLOT_ACTIVE;
-      load_finished_at = cycle;
+      init_due.push_back(cycle + INIT_BOUND_CYCLES);
       if (bad_load) begin
         flags[ERR_LOAD] = 1;
       end
@@ -479,27 +480,37 @@ package tka_ref_pkg;
 
     // Latest cycle in which the engine takes a record of the beat accepted
     // in this cycle. Every record counts, since the bench cannot tell which
-    // pass the filter, and so does an initialization that may still join
-    // the queue ahead of it. After a take in cycle T the next one comes in
-    // T + 2 or from T + 4, so a record that arrives in T + 3 waits a cycle.
-    // A survivor ID read can hold a busy engine for two cycles once in
-    // eleven, and only while some query waits for its reads.
-    function automatic void take_record();
-      longint unsigned earliest;
+    // pass the filter, and so does every initialization ahead of it. After a
+    // take in cycle T the next one comes in T + 2 or from T + 4, so a record
+    // that arrives in T + 3 waits a cycle. A survivor ID read can hold a busy
+    // engine for two cycles once in eleven, and only while some query waits
+    // for its reads.
+    function automatic longint unsigned next_take(longint unsigned earliest);
       longint unsigned take;
-      earliest = cycle + TAKE_CYCLES;
       if (engine_take + 2 * TAKE_CYCLES <= earliest) begin
-        take = earliest;
-      end else begin
-        take = engine_take + TAKE_CYCLES;
-        if (take < earliest + 1) begin
-          take = earliest + 1;
-        end
-        if (pending_reads.size() > 0) begin
-          take++;
-        end
+        return earliest;
       end
-      if (load_finished_at != 0 && cycle < load_finished_at + INIT_WINDOW_CYCLES) begin
+      take = engine_take + TAKE_CYCLES;
+      if (take < earliest + 1) begin
+        take = earliest + 1;
+      end
+      if (pending_reads.size() > 0) begin
+        take++;
+      end
+      return take;
+    endfunction
+
+    // An initialization enters the queue by its due cycle, so it is ahead of
+    // the records that enter from then on and is taken from the cycle after.
+    // Before that it may enter on either side of a record, which then counts
+    // it as well.
+    function automatic void take_record();
+      longint unsigned take;
+      while (init_due.size() > 0 && init_due[0] <= cycle + 1) begin
+        engine_take = next_take(init_due.pop_front() + 1);
+      end
+      take = next_take(cycle + TAKE_CYCLES);
+      if (init_due.size() > 0) begin
         take += TAKE_CYCLES;
       end
       engine_take = take;

@@ -9,10 +9,13 @@ module tka_tb;
   localparam int LANES = 32;
 `endif
 
-  localparam int LOAD_SETTLE_CYCLES = 16;
   localparam int CORE_RESET_CYCLES = 20;
   localparam int AHB_RESET_CYCLES = 4;
   localparam int FAILURE_LIMIT = 20;
+
+  // clk cycles from the hclk edge that writes CTRL to the change of the
+  // synchronized enable, with a cycle to spare
+  localparam int ENABLE_SYNC_CYCLES = 4;
 
   localparam bit [11:0] ADDR_CTRL = 12'h000;
   localparam bit [11:0] ADDR_SHARDS = 12'h004;
@@ -268,12 +271,20 @@ module tka_tb;
   bit              log_reads;
   longint unsigned read_log [$];
   longint unsigned read_end_log [$];
+  bit              start_check;
+  int              start_checked;
+  longint unsigned start_longest;
+  int              start_check_slot;
+  longint unsigned start_check_due;
+  longint unsigned enable_touched;
+  bit              ctrl_write_phase;
 
   // monitors, in one block so that the model sees a fixed order per edge
   always @(posedge clk) begin
     if (!rst_n) begin
       edges_since_release = 0;
       bnd_waiting = 0;
+      start_check = 0;
       if (cand_ready || qry_ready || bnd_valid || res_valid || axi_arvalid || axi_rready) begin
         fail("a handshake output is high while rst_n is low");
       end
@@ -308,6 +319,23 @@ module tka_tb;
         read_end_log.push_back(cycle);
       end
 
+      // slot-start bound, seen at qry_ready while the copy stays in force
+      if (start_check) begin
+        if (qry_ready) begin
+          start_check = 0;
+          start_checked++;
+          if (cycle + INIT_BOUND_CYCLES - start_check_due > start_longest) begin
+            start_longest = cycle + INIT_BOUND_CYCLES - start_check_due;
+          end
+        end else if (cycle >= start_check_due) begin
+          start_check = 0;
+          if (enable_touched + ENABLE_SYNC_CYCLES < first_beat_cycle[start_check_slot]) begin
+            fail($sformatf("slot %0d: last query beat had not left the holding register %0d cycles after its acceptance",
+                           start_check_slot, INIT_BOUND_CYCLES));
+          end
+        end
+      end
+
       if (qry_taken) begin
         qry_beats_taken++;
         qry_beat_number++;
@@ -320,7 +348,10 @@ module tka_tb;
         if (qry_last) begin
           model.load_finished(qry_slot, qry_bad);
           last_beat_cycle[qry_slot] = cycle;
-          eligible_at[qry_slot] = cycle + LOAD_SETTLE_CYCLES;
+          start_check = !qry_bad;
+          start_check_slot = qry_slot;
+          start_check_due = cycle + INIT_BOUND_CYCLES + 1;
+          eligible_at[qry_slot] = cycle + INIT_BOUND_CYCLES;
           qry_beat_number = 0;
         end
       end
@@ -398,6 +429,18 @@ module tka_tb;
     end
     if (hresetn && $isunknown({ahb_hreadyout, irq})) begin
       fail("ahb_hreadyout or irq unknown after reset");
+    end
+  end
+
+  // last clk cycle in which CTRL may have changed, by a write or the AHB reset
+  always @(posedge hclk) begin
+    if (!hresetn || ctrl_write_phase) begin
+      enable_touched = cycle;
+    end
+    if (!hresetn) begin
+      ctrl_write_phase = 0;
+    end else if (ahb_hready) begin
+      ctrl_write_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr[11:2] == ADDR_CTRL[11:2];
     end
   end
 
@@ -1204,6 +1247,11 @@ module tka_tb;
     bound_messages = 0;
     bnd_presented = 0;
     bnd_free_since = 0;
+    start_check = 0;
+    start_checked = 0;
+    start_longest = 0;
+    enable_touched = 0;
+    ctrl_write_phase = 0;
     for (int i = 0; i < SLOTS; i++) begin
       last_beat_cycle[i] = 0;
       first_beat_cycle[i] = 0;
@@ -2001,7 +2049,7 @@ module tka_tb;
       end
       send_records(records);
       wait_sent();
-      wait_cycles(INIT_WINDOW_CYCLES);
+      wait_cycles(80);
 
       bnd_hold = 1;
       records.delete();
@@ -2992,6 +3040,8 @@ module tka_tb;
   task automatic finish_run();
     $display("%0d cycles: %0d queries ended, %0d result records, %0d bound messages, %0d candidate beats",
              cycle, queries_ended, results_taken, bound_messages, cand_beats_taken);
+    $display("slot start: %0d loads checked, the last beat left the holding register at most %0d cycles after its acceptance",
+             start_checked, start_longest);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
