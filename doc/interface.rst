@@ -470,16 +470,17 @@ still completes its load. Candidates, re-rank and results go on while
 ``ENABLE`` is clear. Each slot also keeps the ``SHARDS`` value of its own
 load.
 
-The four cycles cover the synchronizer. The configuration registers can
-change only in an ``hclk`` edge at which ``ENABLE`` is already clear or is
-cleared, by an AHB reset or by a write after a short pulse of ``ENABLE``
-that ``ENABLE_SEEN`` has not yet shown. A copy that sees such a change is
-therefore dropped before it is put in force, no first beat is accepted on
-it, and the core takes a new copy after the next rise. This holds at any
-ratio of the two clocks. A pulse of ``ENABLE`` can pass without any effect
-on the core. A longer pulse can put a copy in force for a few cycles, and a
-query whose first beat is accepted then runs on the settings that the
-registers held during the pulse.
+The four cycles cover the synchronizer. Apart from the sequence below, the
+configuration registers can change while the synchronized enable is still
+high in two cases: an AHB reset clears them in the same ``hclk`` edge as
+``ENABLE``, and a write that follows a short pulse of ``ENABLE`` lands
+before ``ENABLE_SEEN`` has risen. ``ENABLE`` is clear in both, so a copy
+that sees the change is dropped before it is put in force. No first beat
+is accepted on it, and the core takes a new copy after the next rise. This
+holds at any ratio of the two clocks. A short pulse of ``ENABLE`` can pass
+without effect on the core, or put a copy in force for a few cycles. A
+query whose first beat is accepted in that time runs on the settings that
+the registers held during the pulse.
 
 The shards of a query are dispatched by software with the ``SHARDS`` value
 of that query. To change ``SHARDS``, software clears ``ENABLE``, stops
