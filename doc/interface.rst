@@ -192,10 +192,29 @@ and the port takes at most one beat every two cycles. The first beat of a
 query is accepted only while a configuration copy is in force (see
 `Configuration`_), and the query runs on that copy. A beat is taken into a
 one-beat holding register and leaves it when the query vector store grants
-its write and, for the first beat, when the slot is idle. The last beat
-leaves the holding register in the cycle in which the slot becomes active,
-so candidate records for the slot are accepted from the cycle after the
-last beat has left it. A beat with ``qry_last`` that is not the fourth
+its write and, for the first beat, when the slot is idle. ``qry_ready`` is
+high in the cycle after a beat has left the register, except that after
+the last beat of a query it waits for a copy in force. The last beat leaves
+the holding register in the cycle in which the slot becomes active, and the
+records of a candidate beat accepted in that cycle or later are judged
+against the active slot.
+
+The last beat of a query leaves the holding register at most 10 cycles
+after its acceptance, so records for the slot are sent to be accepted from
+the tenth cycle after it on. With the last beat accepted in cycle 0, it is
+in the register from cycle 1, and its write is refused only in cycles in
+which the re-rank reads the store for the dot-product lanes. A write
+refused in eight cycles running (1 to 8) makes the re-rank issue no lane
+read in cycle 10, so the write is refused at most once more (cycle 9) and
+is granted in cycle 10 at the latest. The slot's initialization also needs
+a free entry in the candidate queue. The ingress accepts a beat only with
+room for the records of every beat in flight and an initialization, and
+initializations of four-beat queries are at least eight cycles apart, so
+the last beat never waits for that room. With no query being re-ranked the
+last beat leaves in cycle 1. While a copy is in force, ``qry_ready`` is
+therefore high again by cycle 11.
+
+A beat with ``qry_last`` that is not the fourth
 of its query, or a fifth beat without ``qry_last``, sets the sticky error
 ``ERR_LOAD``. In that case the beat counter restarts after ``qry_last`` and
 the slot is started with the elements received. The order of a query load
@@ -529,16 +548,17 @@ still completes its load. Candidates, re-rank and results go on while
 ``ENABLE`` is clear. Each slot also keeps the ``SHARDS`` value of its own
 load.
 
-The four cycles cover the synchronizer. The configuration registers can
-change only in an ``hclk`` edge at which ``ENABLE`` is already clear or is
-cleared, by an AHB reset or by a write after a short pulse of ``ENABLE``
-that ``ENABLE_SEEN`` has not yet shown. A copy that sees such a change is
-therefore dropped before it is put in force, no first beat is accepted on
-it, and the core takes a new copy after the next rise. This holds at any
-ratio of the two clocks. A pulse of ``ENABLE`` can pass without any effect
-on the core. A longer pulse can put a copy in force for a few cycles, and a
-query whose first beat is accepted then runs on the settings that the
-registers held during the pulse.
+The four cycles cover the synchronizer. Apart from the sequence below, the
+configuration registers can change while the synchronized enable is still
+high in two cases: an AHB reset clears them in the same ``hclk`` edge as
+``ENABLE``, and a write that follows a short pulse of ``ENABLE`` lands
+before ``ENABLE_SEEN`` has risen. ``ENABLE`` is clear in both, so a copy
+that sees the change is dropped before it is put in force. No first beat
+is accepted on it, and the core takes a new copy after the next rise. This
+holds at any ratio of the two clocks. A short pulse of ``ENABLE`` can pass
+without effect on the core, or put a copy in force for a few cycles. A
+query whose first beat is accepted in that time runs on the settings that
+the registers held during the pulse.
 
 The shards of a query are dispatched by software with the ``SHARDS`` value
 of that query. To change ``SHARDS``, software clears ``ENABLE``, stops
