@@ -92,7 +92,7 @@ Spare cells
 The place stage puts clusters of spare cells into the rows for
 metal-only fixes (``flow/spare_cells.tcl``), after global placement and
 ahead of legalization. The core is divided into squares of 22 um. Each
-square that holds 40 or more cells of the global placement gets a
+square that holds 12 or more cells of the global placement gets a
 cluster at the cell nearest their centre, so the cluster lands in a row
 among them and never in a keep-out. A square that holds 100 or more cells
 of the registers, the bound broadcaster, the ingress filter or the

@@ -73,7 +73,7 @@ set guard_band_groute 5
 set hold_margin 15
 
 # Spare cells for metal-only fixes: a cluster among the cells of every 22 um
-# square that holds 40 or more of them, so that every cell has one within
+# square that holds 12 or more of them, so that every cell has one within
 # about 20 um, and a second cluster where a square holds 100 or more cells of
 # the control logic. The library has no multiplexer cell, so AO22 with a
 # spare inverter stands in.
@@ -85,7 +85,7 @@ set spare_cluster {
 }
 set spare_cluster_width 6.0
 set spare_control_units {u_regs u_bcast u_ingress u_rerank}
-set spare_square_cells 40
+set spare_square_cells 12
 set spare_control_cells 100
 set spare_clock_port clk
 set spare_clock_pin CLK
