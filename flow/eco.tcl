@@ -70,16 +70,78 @@ proc missed {figures} {
     || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [dict get $figures fanout] > 0}
 }
 
-# the block's margins and edits
-source [file join $block_dir eco.tcl]
-
 set found [misses]
 puts "eco: routed layout $found"
 write_timing_reports eco_before
 
+# Metal-only edits move a pin to another net, which is made when it is
+# new. Spare cells and tie nets are don't-touch, so that state is lifted
+# for the change and set back after it. Incremental global routing starts
+# ahead of the first edit, because it routes only the nets that it sees
+# change.
+set eco_nets {}
+set eco_edits {}
+proc eco_connect {inst_name pin_name net_name} {
+  global block kit eco_nets eco_edits
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "eco.tcl: no pin $inst_name/$pin_name"
+  }
+  if {[llength $eco_nets] == 0} {
+    set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+    global_route -start_incremental
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+  }
+  set inst_kept [$inst isDoNotTouch]
+  set net_kept [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  set old [$iterm getNet]
+  set old_name open
+  if {$old ne "NULL"} {
+    set old_name [$old getName]
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_kept
+    lappend eco_nets $old_name
+  }
+  $iterm connect $net
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $inst_kept
+  lappend eco_nets $net_name
+  lappend eco_edits "connected $inst_name/$pin_name from $old_name to $net_name"
+}
+
+# the block's margins and edits, or an ECO file named in ECO_FILE
+set eco_file [expr {[info exists ::env(ECO_FILE)] ? $::env(ECO_FILE) : [file join $block_dir eco.tcl]}]
+source $eco_file
+set eco_nets [lsort -unique $eco_nets]
+
+# A metal-only edit is routed again on its own nets, and nothing is
+# repaired, since that could add, resize or move a cell. The decap cells
+# stay, so the base layers are those of the routed layout.
+if {[llength $eco_nets] > 0} {
+  foreach name $eco_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$detailed_route_options -output_drc $report_dir/eco_drc.rpt -verbose 1
+  extract
+  set found [misses]
+  puts "eco: metal-only edit on [llength $eco_nets] nets, extracted by the layout tool, $found"
+}
+
 # Repair, then route again what it changed. The decap cells give way to
 # new cells and take the gaps again before routing.
-if {[missed $found]} {
+if {[llength $eco_nets] == 0 && [missed $found]} {
   remove_fillers
   global_route -start_incremental
   repair_limits
@@ -117,13 +179,22 @@ dict for {name master} $before {
     incr changes
   }
 }
-if {$changes == 0} {
+foreach edit $eco_edits {
+  puts $out $edit
+}
+if {$changes == 0 && [llength $eco_edits] == 0} {
   puts $out "no change"
 }
 close $out
 puts "eco: $changes cells added, removed or resized"
+if {[llength $eco_edits] > 0} {
+  puts "eco: [llength $eco_edits] pins connected anew"
+  if {$changes > 0} {
+    error "eco.tcl: the metal-only edit changed $changes cells"
+  }
+}
 if {[missed $found]} {
-  puts "eco: misses remain after the repair"
+  puts "eco: misses remain after the [expr {[llength $eco_edits] > 0 ? "edit" : "repair"}]"
 }
 
 write_db $design_dir/eco.odb

@@ -79,11 +79,14 @@ $(DESIGN_DIR)/route.spef: $(DESIGN_DIR)/route.odb scripts/extract.tcl scripts/la
 	$(call logged,route_extract,env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(DESIGN_DIR)/route.def CORR_SPEF=$@ \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/extract.tcl)
 
-# repair on extracted wires, routed again where it changed anything
+# repair on extracted wires, routed again where it changed anything, with
+# the block's edits or those of another ECO file
+ECO_FILE ?= $(BLOCK_DIR)/eco.tcl
 eco: $(DESIGN_DIR)/eco.odb
-$(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef flow/eco.tcl $(BLOCK_DIR)/eco.tcl \
+$(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef flow/eco.tcl $(ECO_FILE) \
   tools/router.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
-	$(call logged,eco,$(FLOW_ENV) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/route.spef) $(LAYOUT) flow/eco.tcl)
+	$(call logged,eco,$(FLOW_ENV) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/route.spef) ECO_FILE=$(abspath $(ECO_FILE)) \
+	  $(LAYOUT) flow/eco.tcl)
 	grep "^eco:" $(LOG_DIR)/eco.log
 	cat $(DESIGN_DIR)/reports/eco_changes.txt
 
