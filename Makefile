@@ -9,7 +9,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci
 
-.PHONY: all test ci ci-function ci-early model signoff
+.PHONY: all test ci ci-function ci-early model signoff spare-eco-trial
 
 all: layout
 
@@ -30,3 +30,16 @@ model:
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) -k checks equiv scan-shift x-check handoff check-handoff
+
+# The metal-only ECO of tests/cases on a copy of the routed layout, judged
+# against the released one by its own sign-off configuration. The copy's
+# routed database and extraction are taken as they are, so the sub-make
+# must not remake them. The edit is a trial and is not released.
+SPARE_TRIAL_DIR := build/spare_trial/tka
+spare-eco-trial: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef $(DESIGN_DIR)/final.odb
+	rm -rf $(SPARE_TRIAL_DIR)
+	mkdir -p $(SPARE_TRIAL_DIR)
+	cp $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.def $(DESIGN_DIR)/route.spef $(SPARE_TRIAL_DIR)
+	$(MAKE) DESIGN_DIR=$(SPARE_TRIAL_DIR) ECO_FILE=tests/cases/spare_eco_trial.tcl \
+	  -o $(SPARE_TRIAL_DIR)/route.odb -o $(SPARE_TRIAL_DIR)/route.spef -o $(KIT_TCL) eco finish gds
+	signoff run signoff/tka_spare_trial.toml -j $(THREADS) --out build/signoff_spare_trial

@@ -1,0 +1,11 @@
+source [file join $block_dir eco.tcl]
+
+# The spare buffer of cluster spare_b000 goes into the data input of lane
+# 7's query operand bit 1, whose register stands 0.9 um from it. The
+# register takes its bit straight from the read data of the query-vector
+# store, so the path had 858 ps of setup slack at SS and 149 ps of hold
+# slack at FF on the routed layout, far more than a buffer and its short
+# wires can take.
+eco_connect spare_b000_2 A _013510_
+eco_connect spare_b000_2 Y eco_op_query_7_1
+eco_connect {u_dot.op_query\[7\]\[1\]$_DFFE_PP_} D eco_op_query_7_1
