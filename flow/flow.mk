@@ -18,7 +18,7 @@ mkdir -p $(LOG_DIR)
 $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases ci-flow
+.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases check-eco-case ci-flow
 
 kit: $(KIT_TCL)
 $(KIT_TCL): flow/kit_setup.tcl
@@ -141,6 +141,16 @@ check-layout-cases: $(DESIGN_DIR)/final.odb
 	    echo "$$case passed a bad layout"; exit 1; fi; \
 	  grep "^Error: $$case.tcl" $(LOG_DIR)/case_$$case.log || { tail -n 20 $(LOG_DIR)/case_$$case.log; exit 1; }; \
 	done
+
+# the ECO stage must stop on a metal-only edit that also swaps a cell
+ECO_CASE_DIR := $(DESIGN_DIR)/cases/eco
+check-eco-case: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef
+	mkdir -p $(ECO_CASE_DIR)
+	ln -sf $(abspath $(DESIGN_DIR)/route.odb) $(ECO_CASE_DIR)/route.odb
+	if $(FLOW_ENV) DESIGN_DIR=$(abspath $(ECO_CASE_DIR)) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/route.spef) \
+	  ECO_FILE=$(abspath tests/cases/spare_eco_resized.tcl) $(LAYOUT) flow/eco.tcl > $(LOG_DIR)/case_spare_eco_resized.log 2>&1; then \
+	  echo "the ECO stage passed a metal-only edit with a swapped cell"; exit 1; fi
+	grep "eco.tcl: the metal-only edit changed 1 cells$$" $(LOG_DIR)/case_spare_eco_resized.log
 
 # the kit set-up must refuse a platform that bars more than it allows
 check-kit-case:
