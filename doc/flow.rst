@@ -84,7 +84,8 @@ extraction, made by ``scripts/extract.tcl`` as sign-off makes it, and
 writes ``eco.odb`` and ``reports/eco_changes.txt``. When nothing misses,
 the list says so and the database is the routed one. Functional or
 metal-only edits of a frozen design go into the block's ECO file, which
-the stage sources ahead of the repair.
+the stage sources once it has timed the routed layout and ahead of the
+repair.
 
 Spare cells
 -----------
@@ -148,6 +149,80 @@ The finish stage writes ``reports/spare_map.txt``: the clusters, the
 spare cells by type and leg of the L, the place of each cluster, and the
 distance from every other cell to its nearest cluster. The layout picture
 shows the spare cells highlighted.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO changes a frozen layout on the signal layers alone, with
+spare cells that are already placed. It is written in the block's ECO file
+as ``eco_connect`` commands, each of which moves one pin to a net given by
+name. A net that does not exist yet is made. A spare input leaves its tie
+net, and a spare output, which is open, joins its first net. This edit
+puts the spare buffer of cluster ``spare_b000`` into the data input of a
+register::
+
+   eco_connect spare_b000_2 A _013510_
+   eco_connect spare_b000_2 Y eco_op_query_7_1
+   eco_connect {u_dot.op_query\[7\]\[1\]$_DFFE_PP_} D eco_op_query_7_1
+
+Names are given as the database holds them, with the backslashes of the
+netlist. ``eco_connect`` lifts the don't-touch marks of the cell and nets
+for the change and sets them back after it, and records the nets on both
+sides. Its first call starts incremental global routing, which sees only
+the nets changed after it, so every edit must be made through it.
+
+When the ECO file has recorded any net, the ECO stage repairs nothing. It
+destroys the wires of the recorded nets, routes them again, globally and
+then in detail with the route stage's router options, extracts the layout
+and times it at SS and FF as before. No decap cell is removed and no cell
+is placed, so every cell stays where it was. The stage stops with an error
+when a cell was added, removed or changed all the same. A miss found after
+the edit is reported (``eco: misses remain after the edit``) and left for
+another edit to mend. ``reports/eco_changes.txt`` lists each reconnected
+pin with its old and new net. The finish stage then fills the same gaps as
+in the released layout.
+
+The make variable ``ECO_FILE`` names an ECO file that stands in for the
+block's, so that an edit can be tried on a copy of the routed layout. With
+no edit, the ECO and finish stages write the released layout again, byte
+for byte.
+
+A metal-only ECO is judged by a sign-off configuration of its own, which
+includes the block's limits file, names the final DEF and GDS of the ECO
+and holds a ``[frozen]`` table whose start is the released layout's final
+DEF. The table keeps the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - held because
+   * - ``placement``, ``base_layers``
+     - every cell of the released layout, fill included, stays in its
+       place, so the masks below the first via are reused
+   * - ``logic``
+     - only buffers and inverter pairs may be added in a path, so the
+       function is that of the released netlist
+   * - ``clock_tree``
+     - the tree and its sinks, the spare flip-flops among them, are those
+       of the released layout
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - the abstract that chip integration uses does not change
+   * - layers ``V7``, ``M8``, ``V8``, ``M9``
+     - the supply mesh is not touched
+
+The ``netlist`` item is not kept, because the connections change by
+design. M1 is not kept either, since the check reads each new via from a
+pin to M2 as a shape on M1 too. An ECO passes when the command gives
+``SIGNOFF PASS`` with ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` at 0 and ``nets_rerouted`` no
+larger than the nets that the edit recorded. ``make spare-eco-trial``
+runs the edit of ``tests/cases/spare_eco_trial.tcl`` this way with
+``signoff/tka_spare_trial.toml``, and ``make check-eco-case`` shows the
+stage stopping on the same edit with a threshold swap added. The run
+record *Spare-cell ECO trial* gives the result. The trial edit is not
+part of the released layout.
 
 Block files
 -----------

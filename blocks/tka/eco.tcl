@@ -5,4 +5,5 @@ set eco_setup_margin 0
 set eco_hold_margin 11
 
 # Functional and metal-only edits of a frozen design go below as commands
-# on the routed database, ahead of the repair. There are none.
+# on the routed database, ahead of the repair. A metal-only edit moves
+# pins to spare cells with eco_connect. There are none.
