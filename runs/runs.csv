@@ -49,3 +49,11 @@ closure,2026-12-23,1162936,signoff,0.066,,0.005,0,0,9065.7,55070,SIGNOFF PASS wi
 release_1_0,2026-12-23,1207284,signoff,0.066,,0.005,0,0,9065.7,55070,make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to the closure layout
 closure_channel16,2026-12-23,a5f7262+wt,groute,0.033,0.000,0.006,1,,8898.0,53382,trial: 16 um channel between the distance macros; first routes 5822 tracks over on 2116 edges (6531 on 1911 at 10 um); not kept
 closure_node_east,2026-12-23,73e2568+wt,groute,0.027,0.000,0.007,1,,9002.6,54905,trial: node macro facing east; replay endpoints 59.0 ps at global route against 65.3; first routes 6231 tracks over; not kept
+r11a,2026-12-23,7e4434c,route,0.035,,0.011,,0,9208.7,56735,"spare cells (79 clusters) and hold margins 13/11 ps; ECO stage changed nothing; per-layer check 3.3%; slack correlation worst -26.0 ps; sign-off failed only on the record"
+r11b,2026-12-23,6a0958a+wt,route,0.091,,0.0105,,,9217.5,56049,"configuration-copy fix; extracted hold 10.5 ps under the ECO margin of 11 ps, so the ECO stage added 1546 hold buffers and resized 162 cells; not signed off"
+r11c,2026-12-23,87ab17c,route,0.043,,0.012,,0,9205.2,56496,"hold margins 15/10.5 ps; ECO stage changed nothing; per-layer check failed on M6 (6.1%); slack correlation 2 outside (-49.1 ps); sign-off failed port_buffers (rst_n buffer removed by setup repair), stopped early"
+r11d,2026-12-23,e979533,route,0.048,,0.0098,,0,9251.1,56771,"port nets kept from repair; ECO stage added 1508 hold buffers for one macro input at 9.8 ps; per-layer check failed on M6 (5.3%); slack correlation worst -34.3 ps"
+r11e,2026-12-23,9fabf89,route,0.045,,0.012,,0,9331.4,57630,"per-layer table pooled over four layouts; ECO stage changed nothing; per-layer check 2.4%; slack correlation worst -30.1 ps; 48 cells beyond 20 um of a spare cluster"
+r11f_hold0,2026-12-23,66c727a+wt,route,0.019,,0.0067,,0,9154.2,55358,"trial: the release flow with both hold margins at 0, for the cost of the margin; 3493 hold buffers (296.8 um2) against 4133 (358.0 um2); not kept"
+r11f,2026-12-23,66c727a,route,0.032,,0.0129,,0,9214.8,56031,"87 spare clusters, every cell within 19.6 um; ECO stage changed nothing; per-layer check 2.2%; slack correlation worst -24.4 ps"
+r11f,2026-12-23,66c727a,signoff,0.033,,0.013,0,0,9214.8,56031,"SIGNOFF PASS with --record; hold +13.0 ps at FF in both modes; IR 1.07%; hand-off read-back and model comparison passed"
