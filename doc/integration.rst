@@ -9,9 +9,10 @@ it runs on two asynchronous clocks, ``clk`` at 850 MHz and ``hclk`` at
 250 MHz. The ports, their protocols and the registers are specified in
 *Interface*.
 
-The figures below come from the closure layout, built by the flow of
-commit 1162936, and from its full sign-off run, which is recorded in the
-run table and in the run record *Closure*. The clock insertion delays come
+The figures below come from the Release 1.1 layout, built by the flow of
+commit 66c727a (run ``r11f`` in the run table), and from its full
+sign-off run, which is recorded in the run table and in the run record
+*Release 1.1*. The clock insertion delays come
 from the project's clock report and the scan shift from its shift
 simulation, both on the same layout. The block passes the sign-off command
 and the project's own checks.
@@ -156,24 +157,23 @@ M5 over each memory    macro grid on the memory's M4 pins     0.12        2.16
 =====================  =====================================  ==========  =========
 
 The sign-off run solved the static drop of each rail at the typical corner
-(0.7 V), with the power of the testbench's workload (46.5 mW, of which
-35.1 mW is in the memories) and with each net held ideal at its 12 M9
+(0.7 V), with the power of the testbench's workload (47.4 mW, most of it
+in the memories) and with each net held ideal at its 12 M9
 stripes.
 
 =====  =================  =====================================
 rail   worst drop         at
 =====  =================  =====================================
-VDD    7.77 mV (1.11%)    the clock buffer of an ID store memory,
-                          (95.2, 165.5)
-VSS    7.46 mV (1.07%)    a distance memory, (181.5, 53.3)
+VDD    7.39 mV (1.06%)    a leaf clock buffer, (95.1, 96.4)
+VSS    7.51 mV (1.07%)    a distance memory, (181.5, 53.3)
 =====  =================  =====================================
 
 The requirement limits the static drop to 3% per rail, and the drops of
 the block and of the chip add. The block takes 1.5% of it per rail,
 counted from its M9 stripes with ideal supplies there, and leaves 1.5%
 to the chip, from the supply to the block's M9 stripes. Each share is
-10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.11%
-stays within the block's share with about 2.7 mV to spare, which covers part
+10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.07%
+stays within the block's share with about 3 mV to spare, which covers part
 of the uncertainty of the power estimates. The analysis fed every one of
 the 12 M9 stripes of each net, so the chip must connect to all of them.
 The block's sign-off configuration still checks its drop against the whole
@@ -208,17 +208,17 @@ alone, and the largest distance of a port register's arrival from it.
 ==========  ======  ============  ==============  ==========================
 clock       corner  mean (ps)     port registers  largest distance (ps)
 ==========  ======  ============  ==============  ==========================
-``clk``     SS      214.7         1,360           12.7
-``clk``     TT      159.1         1,360           11.0
-``clk``     FF      128.8         1,360           10.5
-``hclk``    SS      129.0         121             1.5
-``hclk``    TT      97.1          121             2.0
-``hclk``    FF      79.6          121             2.4
+``clk``     SS      236.2         1,361           9.9
+``clk``     TT      178.1         1,361           8.3
+``clk``     FF      146.0         1,361           8.5
+``hclk``    SS      164.6         121             3.9
+``hclk``    TT      124.6         121             3.1
+``hclk``    FF      102.0         121             2.8
 ==========  ======  ============  ==============  ==========================
 
 The clock report gives the late arrival at every sink, memories included,
 with the 5% late derate of the constraints, on one extraction of the routed
-wires used at all three corners (``make check-clocks`` on the closure
+wires used at all three corners (``make check-clocks`` on the Release 1.1
 layout). Every sink of both clocks was reached at every corner.
 
 ==========  ======  ======  ================================  =========  ===========  ===============
@@ -226,19 +226,23 @@ clock       corner  sinks   insertion, min / mean / max (ps)  skew, all  skew am
                                                               (ps)       registers
                                                                          (ps)
 ==========  ======  ======  ================================  =========  ===========  ===============
-``clk``     SS      12,171  201.4 / 233.4 / 249.5             48.1       33.0         201.4 to 239.3
-``clk``     TT      12,171  152.4 / 172.5 / 186.1             33.8       29.1         152.4 to 175.3
-``clk``     FF      12,171  124.5 / 139.3 / 153.5             28.9       28.9         125.6 to 143.3
-``hclk``    SS      140     136.9 / 138.7 / 140.4             3.5        3.5          none
-``hclk``    TT      140     101.9 / 104.3 / 105.5             3.6        3.6          none
-``hclk``    FF      140     82.5 / 85.3 / 86.7                4.2        4.2          none
+``clk``     SS      12,349  221.6 / 256.0 / 299.8             78.2       27.3         221.6 to 299.8
+``clk``     TT      12,349  167.9 / 192.5 / 226.5             58.6       21.4         167.9 to 226.5
+``clk``     FF      12,349  137.9 / 157.4 / 185.8             47.9       20.4         137.9 to 185.8
+``hclk``    SS      140     171.3 / 175.8 / 177.2             5.9        5.9          none
+``hclk``    TT      140     129.6 / 133.1 / 134.9             5.3        5.3          none
+``hclk``    FF      140     105.6 / 108.8 / 110.6             5.1        5.1          none
 ==========  ======  ======  ================================  =========  ===========  ===============
 
 Each memory hangs on a clock buffer of its own, fed from the tree net that
 reaches it about 50 ps ahead of the registers' mean, for its hold time and
-read path. On this layout the first query-vector memory is 32 ps ahead and
-the other six lie within 6 ps of the mean, so the skew over all sinks of
-``clk`` is larger than among the registers. The tree builder was given
+read path. On this layout the first query-vector memory is the earliest
+sink, 34 ps ahead of the mean at SS. The second ID memory
+(``u_vid.u_mem1``) found no tree net within its reach that leads by the
+full amount and hangs on a leaf net. Its clock pin is the latest sink, 44
+ps after the mean at SS by the clock report, so the skew over all sinks of
+``clk`` is larger than among the registers. Its paths meet setup and hold
+at every corner in the sign-off run. The tree builder was given
 a bound of 30 ps among registers.
 
 Port budgets
@@ -302,9 +306,25 @@ In scan shift both clocks have a period of 10 ns, and every port has
 are then ``hresetn``, ``ahb_*``, ``irq`` and chain 15, and all others are
 on ``clk``.
 
-With these budgets the sign-off run had a worst setup slack of +66.4 ps at
-SS and a worst hold slack of +5.0 ps at FF in functional mode, and
-+359.4 ps and +5.0 ps in scan shift.
+With these budgets the sign-off run of the Release 1.1 layout had a worst
+setup slack of +33.0 ps at SS and a worst hold slack of +13.0 ps at FF in
+functional mode, and +389.3 ps and +13.0 ps in scan shift.
+
+Hold margin
+-----------
+
+Hold inside the block is repaired to at least 10 ps at FF in both modes,
+after the 8 ps hold uncertainty, with RVT hold buffers. Flat timing of a
+block inside a chip has been seen to read hold inside the block 4 to 6 ps
+worse than the block alone, so the margin leaves at least 4 ps after that.
+The clock-tree and global-route stages repair to 15 ps on their estimates
+and the ECO stage to 10.5 ps on the extracted layout. On the Release 1.1
+layout the worst hold is +13.0 ps at FF and +25.8 ps at SS. The same flow
+with both margins at 0 read +6.7 ps at FF on the ECO stage's extraction,
+with 3,493 hold buffers
+(296.8 um\ :sup:`2`) against 4,133 (358.0 um\ :sup:`2`), so the margin
+costs 640 buffers and 61.2 um\ :sup:`2`, 0.7% of the standard-cell area
+(run ``r11f_hold0`` in ``runs/runs.csv``).
 
 Vector read fabric
 ------------------
@@ -361,7 +381,8 @@ Scan
 ----
 
 The block is full scan. Every flip-flop except the four of the reset
-synchronizers is a scan flip-flop in one of 16 chains, 12,300 in all. Each
+synchronizers and the spare flip-flops is a scan flip-flop in one of 16
+chains, 12,304 in all. Each
 chain holds flip-flops of one clock domain only: chains 0 to 14 are on
 ``clk`` and chain 15 on ``hclk``. Chain *i* runs from ``scan_in[i]`` to
 ``scan_out[i]``.
@@ -379,22 +400,22 @@ as the last column shows.
 =====  ========  ======  ==========  ===========
 chain  clock     length  inversions  ``scan_out``
 =====  ========  ======  ==========  ===========
-0      ``clk``   810     810         true
+0      ``clk``   811     813         inverted
 1      ``clk``   811     811         inverted
 2      ``clk``   811     815         inverted
-3      ``clk``   811     811         inverted
-4      ``clk``   811     813         inverted
-5      ``clk``   810     812         true
-6      ``clk``   811     813         inverted
-7      ``clk``   811     815         inverted
-8      ``clk``   811     811         inverted
-9      ``clk``   811     811         inverted
-10     ``clk``   810     812         true
-11     ``clk``   811     821         inverted
-12     ``clk``   811     817         inverted
+3      ``clk``   811     819         inverted
+4      ``clk``   811     831         inverted
+5      ``clk``   811     845         inverted
+6      ``clk``   811     815         inverted
+7      ``clk``   811     817         inverted
+8      ``clk``   811     819         inverted
+9      ``clk``   811     819         inverted
+10     ``clk``   811     823         inverted
+11     ``clk``   811     837         inverted
+12     ``clk``   811     821         inverted
 13     ``clk``   811     817         inverted
-14     ``clk``   811     811         inverted
-15     ``hclk``  138     138         true
+14     ``clk``   812     814         true
+15     ``hclk``  138     140         true
 =====  ========  ======  ==========  ===========
 
 The lengths and inversions are those that the stitching step traced in the
@@ -411,12 +432,12 @@ Estimates and limits
   SS, TT and FF with a derate of 10% in place of 5%. Setup and hold of
   every path that starts or ends at a memory rest on that view and are
   estimates.
-* The power of 46.5 mW and both drop figures rest on the memories' Liberty
+* The power of 47.4 mW and both drop figures rest on the memories' Liberty
   power and the requirement's estimates of 3 mW for each 256x128 and 2 mW
   for each 64x256 memory, and are estimates.
 * The memories have no layout in the kit and are black boxes in the GDS.
-  The sign-off DRC ran on 94 of the die's 468 windows, and 47,539 markers
-  in 16 rules that stock blocks also break were not judged. The kit has no
+  The sign-off DRC ran on 94 of the die's 468 windows, and 47,712 markers
+  in 15 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
 * Every figure here comes from the block's own routed DEF and sign-off run.
   The abstract and the timing models are read back by the hand-off check,
