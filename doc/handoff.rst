@@ -246,12 +246,14 @@ and the 10 fF load). The model lumps each port's wire into its pin
 capacitance and its arcs, where the netlist session sees the wire's
 resistance and its effect on the driving cell. Each arc is the envelope
 of all the paths between a port and a clock edge, so a port can be more
-pessimistic in the model than its worst path. On this layout the groups
-of ``clk`` differ by -2.5 to +2.5 ps at every corner, with the model's
-outputs about 2 ps later than flat in both the late and the early
-clock-to-output. The AHB group and the test inputs' setup are 3.6 to
-6.5 ps more pessimistic in the model, which fits the envelope, but these
-paths were not traced further. Errors that grow with the delay inside the
+pessimistic in the model than its worst path. On the Release 1.1 layout
+the groups of ``clk`` differ by -0.8 to +0.7 ps at every corner. The AHB
+group is more pessimistic in the model, by up to 16.0 ps in its late
+clock-to-output and 9.5 ps in its output setup at SS, and less at TT and
+FF, within the 45 ps of ``hclk``. That fits the envelope, but these paths
+were not traced further. On the closure layout of Release 1.0 the groups
+of ``clk`` differed by -2.5 to +2.5 ps, and the AHB group and the test
+inputs' setup by up to 6.5 ps. Errors that grow with the delay inside the
 block (table error and derated wire delay) are larger for setup figures,
 whose paths are longer, and 1% of the period covers them.
 
@@ -295,10 +297,9 @@ single AHB write-data hold checks were up to 8.3 ps optimistic at TT and
 Results
 -------
 
-The views were built by ``make signoff`` from a clean checkout of commit
-1207284, on the layout that the run record *Release 1.0* describes, and
-``make check-handoff-case`` then ran on them. Every read-back passed and
-every case failed for its intended reason.
+The views were built by ``make handoff`` on the Release 1.1 layout (run
+``r11f``), and ``make check-handoff-case`` then ran on them. Every
+read-back passed and every case failed for its intended reason.
 
 .. list-table::
    :header-rows: 1
@@ -308,26 +309,26 @@ every case failed for its intended reason.
    * - ``tka.lef``
      - 1,112 signal pins, ``VDD`` and ``VSS``, outline of six vertices
    * - ``tka_SS.lib``
-     - 838 setup, 838 hold and 362 clock-to-output arcs, slowest arc 1347.3 ps
+     - 838 setup, 838 hold and 362 clock-to-output arcs, slowest arc 1322.5 ps
    * - ``tka_TT.lib``
-     - same arcs, slowest arc 896.8 ps
+     - same arcs, slowest arc 891.1 ps
    * - ``tka_FF.lib``
-     - same arcs, slowest arc 641.5 ps
+     - same arcs, slowest arc 649.5 ps
    * - ``tka.gds``
      - top cell ``tka_top``, 256.5 x 171 um, the same bytes as ``final.gds``
    * - ``tka.v``
-     - 55,077 instances, 58,632 nets
+     - 56,038 instances, 58,465 nets
    * - ``tka_*.spef``
      - every loaded driver annotated
    * - ``tka_func.sdc``, ``tka_shift.sdc``
      - clocks ``clk`` and ``hclk``, reference pins on one register of each clock
 
-The comparison with flat timing ran on the views of the closure layout of
-Release 1.0 (the layout that the run record *Release 1.0* describes),
-written again by ``make handoff`` and checked by ``make check-handoff`` and
-``make check-handoff-case``. Every corner passed. Each cell gives the flat
-figure in ps and, in parentheses, the model's figure less the flat one.
-The figures will be taken again on the next release layout.
+The comparison with flat timing ran on the views of the Release 1.1
+layout (run ``r11f``), written by ``make handoff`` and checked by ``make
+check-handoff`` and ``make check-handoff-case``. Every corner passed. Each
+cell gives the flat figure in ps and, in parentheses, the model's figure
+less the flat one. On the closure layout of Release 1.0 the same
+comparison passed as well, with every difference within 6.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -342,189 +343,189 @@ The figures will be taken again on the next release layout.
    * - west
      - input setup
      - 16.8
-     - 113.8 (+1.0)
-     - 300.1 (+1.3)
-     - 398.6 (+1.1)
+     - 172.8 (+0.0)
+     - 321.8 (-0.1)
+     - 401.6 (+0.0)
    * -
      - input hold
      - 5.0
-     - 72.9 (-2.0)
-     - 40.5 (-2.0)
-     - 21.8 (-1.9)
+     - 61.7 (-0.1)
+     - 37.0 (-0.4)
+     - 19.5 (-0.3)
    * -
      - output setup
      - 16.8
-     - 258.4 (-2.3)
-     - 370.1 (-1.9)
-     - 432.4 (-2.0)
+     - 168.3 (-0.7)
+     - 314.8 (-0.7)
+     - 396.4 (-0.2)
    * -
      - output hold
      - 5.0
-     - 183.9 (+1.2)
-     - 119.1 (+1.5)
-     - 82.0 (+1.3)
+     - 198.2 (-0.1)
+     - 133.0 (-0.1)
+     - 94.4 (-0.0)
    * -
      - clock-to-output, late
      - 16.8
-     - 646.4 (+2.3)
-     - 473.6 (+1.9)
-     - 378.3 (+2.0)
+     - 758.3 (+0.7)
+     - 548.3 (+0.7)
+     - 431.7 (+0.2)
    * -
      - clock-to-output, early
      - 5.0
-     - 387.2 (+1.2)
-     - 272.4 (+1.5)
-     - 208.3 (+1.3)
+     - 423.1 (-0.1)
+     - 305.1 (-0.1)
+     - 237.3 (-0.0)
    * - query and results
      - input setup
      - 16.8
-     - 228.9 (+1.2)
-     - 343.9 (+1.4)
-     - 408.0 (+1.4)
+     - 245.1 (+0.1)
+     - 353.3 (+0.1)
+     - 414.4 (-0.0)
    * -
      - input hold
      - 5.0
-     - 46.4 (-1.6)
-     - 29.9 (-1.9)
-     - 16.0 (-1.9)
+     - 55.1 (-0.1)
+     - 35.6 (-0.0)
+     - 20.6 (-0.1)
    * -
      - output setup
      - 16.8
-     - 237.0 (-2.5)
-     - 365.1 (-2.1)
-     - 437.6 (-2.1)
+     - 145.5 (-0.7)
+     - 287.1 (-0.4)
+     - 363.0 (-0.1)
    * -
      - output hold
      - 5.0
-     - 168.8 (+1.1)
-     - 110.3 (+1.5)
-     - 75.0 (+1.4)
+     - 166.4 (-0.0)
+     - 105.9 (+0.1)
+     - 71.5 (+0.1)
    * -
      - clock-to-output, late
      - 16.8
-     - 607.8 (+2.5)
-     - 418.5 (+2.1)
-     - 313.2 (+2.1)
+     - 721.1 (+0.7)
+     - 516.0 (+0.4)
+     - 405.1 (+0.1)
    * -
      - clock-to-output, early
      - 5.0
-     - 372.0 (+1.1)
-     - 263.7 (+1.5)
-     - 201.3 (+1.4)
+     - 391.3 (-0.0)
+     - 278.1 (+0.1)
+     - 214.3 (+0.1)
    * - AXI
      - input setup
      - 16.8
-     - 157.7 (+1.2)
-     - 265.7 (+1.4)
-     - 321.7 (+1.4)
+     - 156.9 (-0.0)
+     - 264.2 (+0.0)
+     - 321.0 (+0.0)
    * -
      - input hold
      - 5.0
-     - 33.2 (-1.7)
-     - 20.2 (-1.7)
-     - 10.8 (-1.8)
+     - 72.3 (-0.8)
+     - 40.4 (-0.1)
+     - 21.0 (-0.1)
    * -
      - output setup
      - 16.8
-     - 223.2 (-2.2)
-     - 303.1 (-2.1)
-     - 349.3 (-2.1)
+     - 216.5 (-0.7)
+     - 306.5 (-0.6)
+     - 357.4 (-0.2)
    * -
      - output hold
      - 5.0
-     - 141.1 (+1.2)
-     - 90.6 (+1.4)
-     - 61.8 (+1.4)
+     - 135.3 (-0.1)
+     - 86.3 (+0.0)
+     - 58.2 (+0.0)
    * -
      - clock-to-output, late
      - 16.8
-     - 511.6 (+2.2)
-     - 370.5 (+2.1)
-     - 291.5 (+2.1)
+     - 540.1 (+0.7)
+     - 386.6 (+0.6)
+     - 300.7 (+0.2)
    * -
      - clock-to-output, early
      - 5.0
-     - 344.4 (+1.2)
-     - 243.9 (+1.4)
-     - 188.1 (+1.4)
+     - 360.2 (-0.1)
+     - 258.5 (+0.0)
+     - 201.1 (+0.0)
    * - AHB
      - input setup
      - 45.0
-     - 1241.6 (-6.0)
-     - 1431.6 (-4.4)
-     - 1536.7 (-3.6)
+     - 1354.8 (-7.7)
+     - 1505.7 (-5.2)
+     - 1589.9 (-4.3)
    * -
      - input hold
      - 5.0
-     - 18.6 (-0.2)
-     - 8.0 (-0.2)
-     - 5.0 (-0.1)
+     - 51.1 (-0.2)
+     - 32.2 (-0.1)
+     - 19.6 (-0.1)
    * -
      - output setup
      - 45.0
-     - 1241.6 (-6.0)
-     - 1431.6 (-4.4)
-     - 1536.7 (-3.6)
+     - 1354.8 (-9.5)
+     - 1505.7 (-5.2)
+     - 1589.9 (-4.3)
    * -
      - output hold
      - 5.0
-     - 231.4 (+0.1)
-     - 153.0 (+0.1)
-     - 107.6 (+0.1)
+     - 170.3 (+0.1)
+     - 111.7 (+0.1)
+     - 77.1 (-0.0)
    * -
      - clock-to-output, late
      - 45.0
-     - 1095.4 (+6.3)
-     - 737.1 (+4.8)
-     - 534.2 (+2.9)
+     - 1094.5 (+16.0)
+     - 741.0 (+11.2)
+     - 543.9 (+8.0)
    * -
      - clock-to-output, early
      - 5.0
-     - 358.5 (+0.1)
-     - 250.9 (+0.1)
-     - 189.5 (+0.1)
+     - 331.8 (+0.1)
+     - 236.0 (+0.1)
+     - 180.3 (-0.0)
    * - test
      - input setup
      - 16.8
-     - 310.6 (-6.5)
-     - 431.6 (-5.9)
-     - 498.0 (-4.1)
+     - 350.4 (-0.4)
+     - 454.3 (-0.1)
+     - 511.0 (-0.1)
    * -
      - input hold
      - 5.0
-     - 30.0 (-0.2)
-     - 16.4 (-0.2)
-     - 6.1 (-0.1)
+     - 61.4 (-0.1)
+     - 35.1 (+0.0)
+     - 20.0 (+0.0)
    * -
      - output setup
      - 16.8
-     - 228.7 (-2.3)
-     - 357.3 (-2.1)
-     - 433.3 (-2.4)
+     - 258.2 (-0.3)
+     - 383.0 (-0.3)
+     - 457.7 (-0.2)
    * -
      - output hold
      - 5.0
-     - 159.4 (+1.4)
-     - 101.6 (+1.5)
-     - 68.4 (+1.5)
+     - 158.0 (-0.1)
+     - 100.3 (+0.0)
+     - 67.9 (+0.0)
    * -
      - clock-to-output, late
      - 16.8
-     - 676.1 (+2.3)
-     - 486.3 (+2.1)
-     - 377.5 (+2.4)
+     - 668.4 (+0.3)
+     - 480.1 (+0.3)
+     - 370.5 (+0.2)
    * -
      - clock-to-output, early
      - 5.0
-     - 362.7 (+1.4)
-     - 255.0 (+1.5)
-     - 194.7 (+1.5)
+     - 382.9 (-0.1)
+     - 272.5 (+0.0)
+     - 210.8 (+0.0)
    * - reset
      - input setup
      - listed
-     - 1126.6, model none
-     - 1144.5, model none
-     - 1152.2, model none
+     - 1144.2, model none
+     - 1152.4, model none
+     - 1159.4, model none
 
 A netlist session took 47 to 52 s and a model session about 6 s a corner,
 on 3 threads.
