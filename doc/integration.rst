@@ -420,7 +420,7 @@ chain  clock     length  inversions  ``scan_out``
 
 The lengths and inversions are those that the stitching step traced in the
 routed layout. A shift simulation of the routed netlist of this layout,
-without delays, passed every chain for this document, with 13,780 bits
+without delays, passed every chain, with 13,808 bits
 checked at ``scan_out`` and none wrong. The simulation is described in
 *Netlist checks*, section Scan shift. Capture was not simulated, and no
 test patterns have been generated.

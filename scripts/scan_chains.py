@@ -56,6 +56,8 @@ def main():
         try:
             with open(args.netlist) as netlist:
                 scan_flops = set(SCAN_FLOP.findall(netlist.read()))
+            # spare flip-flops have their scan input tied and stand in no chain
+            scan_flops = {name for name in scan_flops if not name.startswith("spare_")}
         except OSError as error:
             fail(f"no netlist ({error})")
         missing = scan_flops - set(names)
