@@ -1,2 +1,4 @@
-# the scan input of the first scan flip-flop in the netlist is tied low, which cuts its chain there
-0,/\.SI([^)]*)/s//.SI(1'b0)/
+# the scan input of the first chained scan flip-flop in the netlist is tied
+# low, which cuts its chain there; spare flip-flops, whose scan inputs sit
+# on spare tie nets, are passed over
+0,/\.SI(\([^s)][^)]*\|s[^p)][^)]*\))/s//.SI(1'b0)/
