@@ -57,3 +57,4 @@ r11e,2026-12-23,9fabf89,route,0.045,,0.012,,0,9331.4,57630,"per-layer table pool
 r11f_hold0,2026-12-23,66c727a+wt,route,0.019,,0.0067,,0,9154.2,55358,"trial: the release flow with both hold margins at 0, for the cost of the margin; 3493 hold buffers (296.8 um2) against 4133 (358.0 um2); not kept"
 r11f,2026-12-23,66c727a,route,0.032,,0.0129,,0,9214.8,56031,"87 spare clusters, every cell within 19.6 um; ECO stage changed nothing; per-layer check 2.2%; slack correlation worst -24.4 ps"
 r11f,2026-12-23,66c727a,signoff,0.033,,0.013,0,0,9214.8,56031,"SIGNOFF PASS with --record; hold +13.0 ps at FF in both modes; IR 1.07%; hand-off read-back and model comparison passed"
+release_1_1,2026-12-23,9251e76,signoff,0.033,,0.013,0,0,9214.8,56031,"make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to r11f; both correlation checks and the hand-off checks passed"
