@@ -49,3 +49,5 @@ closure,2026-12-23,1162936,signoff,0.066,,0.005,0,0,9065.7,55070,SIGNOFF PASS wi
 release_1_0,2026-12-23,1207284,signoff,0.066,,0.005,0,0,9065.7,55070,make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to the closure layout
 closure_channel16,2026-12-23,a5f7262+wt,groute,0.033,0.000,0.006,1,,8898.0,53382,trial: 16 um channel between the distance macros; first routes 5822 tracks over on 2116 edges (6531 on 1911 at 10 um); not kept
 closure_node_east,2026-12-23,73e2568+wt,groute,0.027,0.000,0.007,1,,9002.6,54905,trial: node macro facing east; replay endpoints 59.0 ps at global route against 65.3; first routes 6231 tracks over; not kept
+spare_eco_trial,2026-12-23,9324f0a,eco,0.028,0.000,0.012,,0,9208.7,56735,"trial, not released: spare buffer spare_b000_2 into the D input of u_dot.op_query[7][1]; 3 nets routed again, 0 router markers; slack on the layout tool's extraction"
+spare_eco_trial,2026-12-23,9324f0a,signoff,0.035,,0.011,0,0,9208.7,56735,"trial, not released: SIGNOFF PASS with its own configuration; frozen 0 cells added, removed, resized or moved, 3 nets rerouted"
