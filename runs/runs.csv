@@ -58,3 +58,5 @@ r11f_hold0,2026-12-23,66c727a+wt,route,0.019,,0.0067,,0,9154.2,55358,"trial: the
 r11f,2026-12-23,66c727a,route,0.032,,0.0129,,0,9214.8,56031,"87 spare clusters, every cell within 19.6 um; ECO stage changed nothing; per-layer check 2.2%; slack correlation worst -24.4 ps"
 r11f,2026-12-23,66c727a,signoff,0.033,,0.013,0,0,9214.8,56031,"SIGNOFF PASS with --record; hold +13.0 ps at FF in both modes; IR 1.07%; hand-off read-back and model comparison passed"
 release_1_1,2026-12-23,9251e76,signoff,0.033,,0.013,0,0,9214.8,56031,"make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to r11f; both correlation checks and the hand-off checks passed"
+spare_eco_trial,2026-12-23,9324f0a,eco,0.028,0.000,0.012,,0,9208.7,56735,"trial, not released: spare buffer spare_b000_2 into the D input of u_dot.op_query[7][1]; 3 nets routed again, 0 router markers; slack on the layout tool's extraction"
+spare_eco_trial,2026-12-23,9324f0a,signoff,0.035,,0.011,0,0,9208.7,56735,"trial, not released: SIGNOFF PASS with its own configuration; frozen 0 cells added, removed, resized or moved, 3 nets rerouted"

@@ -6,6 +6,10 @@ source [file join $block_dir eco.tcl]
 # store, so the path had 858 ps of setup slack at SS and 149 ps of hold
 # slack at FF on the routed layout, far more than a buffer and its short
 # wires can take.
-eco_connect spare_b000_2 A _013510_
+# The register's data net is looked up, since synthesis numbers its nets
+# afresh when the RTL changes (_013510_ on the layout of the trial).
+set trial_register {u_dot.op_query\[7\]\[1\]$_DFFE_PP_}
+set trial_net [[[[ord::get_db_block] findInst $trial_register] findITerm D] getNet] getName]
+eco_connect spare_b000_2 A $trial_net
 eco_connect spare_b000_2 Y eco_op_query_7_1
-eco_connect {u_dot.op_query\[7\]\[1\]$_DFFE_PP_} D eco_op_query_7_1
+eco_connect $trial_register D eco_op_query_7_1
