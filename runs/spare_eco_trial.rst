@@ -8,8 +8,10 @@ block's ECO file holds no edit. The Release 1.1 layout came later, after
 the configuration-copy fix and the refitted wire table, and its spare
 clusters and net numbers differ. The edit file therefore looks up the
 register's data net rather than naming ``_013510_``, which is another
-net in the release netlist. The trial was not run again on the release
-layout.
+net in the release netlist. On a copy of the release layout the ECO and
+finish stages were run once with this file, and connected the same three
+pins (to ``_013514_``, the register's data net there). The trial's
+sign-off run was not repeated on the release layout.
 
 Edit
 ----

@@ -9,7 +9,7 @@ source [file join $block_dir eco.tcl]
 # The register's data net is looked up, since synthesis numbers its nets
 # afresh when the RTL changes (_013510_ on the layout of the trial).
 set trial_register {u_dot.op_query\[7\]\[1\]$_DFFE_PP_}
-set trial_net [[[[ord::get_db_block] findInst $trial_register] findITerm D] getNet] getName]
+set trial_net [[[[[ord::get_db_block] findInst $trial_register] findITerm D] getNet] getName]
 eco_connect spare_b000_2 A $trial_net
 eco_connect spare_b000_2 Y eco_op_query_7_1
 eco_connect $trial_register D eco_op_query_7_1
