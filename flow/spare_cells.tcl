@@ -8,13 +8,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# Cells of the global placement by square of the pitch: their centre, and
-# the same for the control logic alone
 proc square_of {x y} {
   global core_x0 core_y0 spare_pitch
   list [expr {int(($x - $core_x0) / $spare_pitch)}] [expr {int(($y - $core_y0) / $spare_pitch)}]
 }
-set squares [dict create]
+
+# every standard cell of the global placement: its place and the squares
+# it counts in, its own and, for the control logic, that square's second
+set cell_places {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
@@ -24,8 +25,17 @@ foreach inst [$block getInsts] {
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
   set unit [lindex [split [$inst getName] .] 0]
+  set keys {}
   foreach kind [expr {$unit in $spare_control_units ? {base control} : {base}}] {
-    set key [list [square_of $x $y] $kind]
+    lappend keys [list [square_of $x $y] $kind]
+  }
+  lappend cell_places $x $y $keys
+}
+
+# centre of the cells of each square
+set squares [dict create]
+foreach {x y keys} $cell_places {
+  foreach key $keys {
     if {![dict exists $squares $key]} {
       dict set squares $key {0 0.0 0.0}
     }
@@ -44,17 +54,8 @@ dict for {key entry} $squares {
     dict set targets $key [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] 1e30 0 0]
   }
 }
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
-  set unit [lindex [split [$inst getName] .] 0]
-  foreach kind [expr {$unit in $spare_control_units ? {base control} : {base}}] {
-    set key [list [square_of $x $y] $kind]
+foreach {x y keys} $cell_places {
+  foreach key $keys {
     if {![dict exists $targets $key]} {
       continue
     }
