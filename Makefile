@@ -5,6 +5,9 @@ include tools/netlist_checks.mk
 include tb/bench.mk
 include scripts/checks.mk
 
+# the bench runs the core clock at the period that design.json gives it
+BENCH_PERIOD := 1.0
+
 .DEFAULT_GOAL := all
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci

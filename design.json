@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -59,7 +59,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=errors",
+      "+test=errors +hclk_period_ns=4.02",
       "+test=lifecycle",
       "+test=config",
       "+test=ties",

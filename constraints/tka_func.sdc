@@ -1,5 +1,6 @@
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
+set core_period 1000
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -81,33 +82,33 @@ set_output_delay {*}$bus_clock -min 0 [get_ports {scan_out[15]}]
 
 # core reset
 # rst_n is asynchronous to clk and reaches only the two flip-flops of its synchronizer, so its wire is bounded to one clk period and has no removal check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.u_stage1/RESETN u_core_reset.u_stage2/SETN}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.u_stage1/RESETN u_core_reset.u_stage2/SETN}]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.u_stage1/RESETN u_core_reset.u_stage2/SETN}]
 
 # crossings from hclk to clk
 # CTRL.ENABLE enters a two-flop synchronizer, so only its wire is bounded and hold is not checked
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_enable_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_enable_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_enable_sync.stage1_q*/D]
 # the configuration is stable while the synchronized enable is high, and the copy is taken only then
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_qload.copy_*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_qload.copy_*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_qload.copy_*/D]
 # the status request enters a two-flop synchronizer
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_status_xfer.u_req_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_status_xfer.u_req_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_status_xfer.u_req_sync.stage1_q*/D]
 # the request fields are held from before the request rises until the acknowledge returns, and are read only behind the synchronized request
-set_max_delay 1176 -ignore_clock_latency -from [get_cells u_status_xfer.src_*_held*] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_status_xfer.src_*_held*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_status_xfer.src_*_held*] -to [get_clocks clk]
 
 # crossings from clk to hclk
 # status and error levels enter two-flop synchronizers
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_status_sync.stage1_q*/D]
 # the core reset synchronizer's output enters a two-flop synchronizer on hclk
-set_max_delay 1176 -ignore_clock_latency -from [get_cells u_core_reset.u_stage2] -to [get_pins u_core_reset_seen.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_core_reset.u_stage2] -to [get_pins u_core_reset_seen.stage1_q*/D]
 set_false_path -hold -from [get_cells u_core_reset.u_stage2] -to [get_pins u_core_reset_seen.stage1_q*/D]
 # the status acknowledge enters a two-flop synchronizer
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_xfer.u_ack_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_xfer.u_ack_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_status_xfer.u_ack_sync.stage1_q*/D]
 # the status word is held from before the acknowledge rises, and is taken only behind the synchronized acknowledge
-set_max_delay 1176 -ignore_clock_latency -from [get_cells u_status_xfer.dst_word_held*] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_status_xfer.dst_word_held*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_status_xfer.dst_word_held*] -to [get_clocks hclk]

@@ -55,28 +55,29 @@ set_input_delay {*}$bus_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$bus_clock -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_clock -min 0 [get_ports {scan_out[15]}]
 
-# crossings from hclk to clk
+# crossings from hclk to clk, each bounded to one functional clk period
+set core_period 1000
 # CTRL.ENABLE enters a two-flop synchronizer, so only its wire is bounded and hold is not checked
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_enable_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_enable_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_enable_sync.stage1_q*/D]
 # the configuration is stable while the synchronized enable is high, and the copy is taken only then
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_qload.copy_*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_qload.copy_*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_qload.copy_*/D]
 # the status request enters a two-flop synchronizer
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_status_xfer.u_req_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_status_xfer.u_req_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks hclk] -to [get_pins u_status_xfer.u_req_sync.stage1_q*/D]
 # the request fields are held from before the request rises until the acknowledge returns, and are read only behind the synchronized request
-set_max_delay 1176 -ignore_clock_latency -from [get_cells u_status_xfer.src_*_held*] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_status_xfer.src_*_held*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_status_xfer.src_*_held*] -to [get_clocks clk]
 
 # crossings from clk to hclk
 # the core reset reaches hclk only from the held rst_n here, since test_mode bypasses its synchronizer
 # status and error levels enter two-flop synchronizers
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_status_sync.stage1_q*/D]
 # the status acknowledge enters a two-flop synchronizer
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_xfer.u_ack_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_status_xfer.u_ack_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_status_xfer.u_ack_sync.stage1_q*/D]
 # the status word is held from before the acknowledge rises, and is taken only behind the synchronized acknowledge
-set_max_delay 1176 -ignore_clock_latency -from [get_cells u_status_xfer.dst_word_held*] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_status_xfer.dst_word_held*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_status_xfer.dst_word_held*] -to [get_clocks hclk]

@@ -2,7 +2,7 @@
 
 module x_after_reset_tb;
 
-  localparam real CLK_PERIOD = 1.176;
+  localparam real CLK_PERIOD = 1.0;
   localparam real HCLK_PERIOD = 4.0;
 
   // resets at twice their least length, checks from just past that length
