@@ -12,7 +12,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
 ROUTED_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(ROUTED_DEF)) CORR_SPEF=$(abspath $(ROUTED_SPEF))
 
-.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases congestion-map
+.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases congestion-map path-classes
 
 checks: check-rc check-slack check-clocks check-vt
 
@@ -76,6 +76,10 @@ check-clocks: $(CORR_SPEF)
 	$(call checked,clock_SS,$(CORR_ENV) CORNER=SS CORR_OUT=$(CORR_DIR)/clock_SS.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
 	$(call checked,clock_TT,$(CORR_ENV) CORNER=TT CORR_OUT=$(CORR_DIR)/clock_TT.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
 	$(call checked,clock_FF,$(CORR_ENV) CORNER=FF CORR_OUT=$(CORR_DIR)/clock_FF.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
+
+# failing clk setup endpoints by class, on the final layout's extraction
+path-classes: $(FINAL_DEF) $(CORR_SPEF) scripts/path_classes.tcl scripts/read_routed.tcl
+	$(call checked,path_classes,$(CORR_ENV) CLASS_OUT=$(abspath $(CORR_DIR)/path_classes.tsv) $(OPENROAD) scripts/path_classes.tcl,path_classes)
 
 # SLVT share of the standard cells, fill and taps left out
 check-vt: $(DESIGN_DIR)/synth.v $(FINAL_DEF)
