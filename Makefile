@@ -12,7 +12,7 @@ BENCH_PERIOD := 1.0
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci
 
-.PHONY: all test ci ci-function ci-early model signoff spare-eco-trial
+.PHONY: all test ci ci-function ci-early model signoff spare-eco-trial timing-850
 
 all: layout
 
@@ -32,7 +32,19 @@ model:
 # views of the same layout
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k checks equiv scan-shift x-check handoff check-handoff
+	$(MAKE) -k checks equiv scan-shift x-check handoff check-handoff timing-850
+
+# The same layout timed at the 850 MHz grade's core clock, timing only, from
+# copies of the constraints with that period, so that a chip can run the
+# block at either clock.
+CONSTRAINTS_850 := build/constraints_850
+$(CONSTRAINTS_850)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed 's/^set core_period 1000$$/set core_period 1176/' $< > $@
+	grep -q '^set core_period 1176$$' $@
+
+timing-850: $(CONSTRAINTS_850)/tka_func.sdc $(CONSTRAINTS_850)/tka_shift.sdc $(DESIGN_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) -D constraints=$(CONSTRAINTS_850) --only slack -j $(THREADS) --out build/signoff_850
 
 # The metal-only ECO of tests/cases on a copy of the routed layout, judged
 # against the released one by its own sign-off configuration. The copy's

@@ -1,6 +1,10 @@
 include = "signoff/tka.limits.toml"
 design = "design.json"
 
+# the folder of the constraints, which the 850 MHz timing run sets to its own copies
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/tka/synth.v"
 def = "build/tka/final.def"
@@ -8,11 +12,11 @@ gds = "build/tka/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tka_func.sdc"]
+sdc = ["$constraints/tka_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tka_shift.sdc"]
+sdc = ["$constraints/tka_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
