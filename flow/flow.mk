@@ -18,7 +18,7 @@ mkdir -p $(LOG_DIR)
 $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases check-eco-case ci-flow
+.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases check-eco-case ci-flow ir-drop
 
 kit: $(KIT_TCL)
 $(KIT_TCL): flow/kit_setup.tcl
@@ -113,6 +113,17 @@ layout: gds picture
 ir-estimate: $(DESIGN_DIR)/placed.def flow/ir_estimate.tcl
 	$(call logged,ir_estimate,$(FLOW_ENV) CORNER=TT $(LAYOUT) flow/ir_estimate.tcl)
 	grep "^Net\|^Total power\|^Worstcase IR\|^Percentage" $(LOG_DIR)/ir_estimate.log
+
+# The routed layout's drop with the specification's macro power, and with
+# that power scaled from the 850 MHz clock it was given for to the present one.
+define ir_final
+$(call logged,ir_final_x$(1),$(FLOW_ENV) CORNER=TT IR_STAGE=final IR_MACRO_SCALE=$(1) $(LAYOUT) flow/ir_estimate.tcl)
+grep "^ir_estimate:\|^Net\|^Worstcase IR\|^Percentage" $(LOG_DIR)/ir_final_x$(1).log
+endef
+
+ir-drop: $(DESIGN_DIR)/final.odb flow/ir_estimate.tcl
+	$(call ir_final,1.0)
+	$(call ir_final,1.176)
 
 FLOORPLAN_CHECK = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) \
   openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl
