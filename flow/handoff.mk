@@ -5,8 +5,11 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_VIEW = $(HANDOFF_DIR)/$(HANDOFF_NAME)$(1)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEW,_$(corner).spef))
+
+# timing models of a mode, tka_SS.lib in the functional mode and tka_shift_SS.lib in scan shift
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEW,$(if $(filter func,$(1)),,_$(1))_$(corner).lib))
 HANDOFF_VIEWS := $(call HANDOFF_VIEW,.gds) $(call HANDOFF_VIEW,.lef) $(call HANDOFF_VIEW,.v) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEW,_$(corner).lib)) $(HANDOFF_SPEFS) \
+  $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_MODELS,$(mode))) $(HANDOFF_SPEFS) \
   $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_VIEW,_$(mode).sdc))
 HANDOFF_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 
@@ -43,17 +46,23 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_NAME).spef
 
 # Each corner's model has a session of its own, because with other
 # corners loaded it takes the slowest corner's clock-to-output. A model
-# also counts the inputs' driving cell into every arc, so the models are
-# written from the functional constraints without it.
-$(HANDOFF_WORK)/model_func.sdc: $(SDC)
+# also counts the inputs' driving cell into every arc, so the models of
+# both modes are written from constraints without it.
+$(HANDOFF_WORK)/model_%.sdc: constraints/$(HANDOFF_NAME)_%.sdc
 	mkdir -p $(HANDOFF_WORK)
 	grep -v "^set_driving_cell" $< > $@
 
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef $(HANDOFF_WORK)/model_func.sdc \
-  $(DESIGN_DIR)/final.odb flow/handoff_model.tcl $(FLOW_SETTINGS)
+$(call HANDOFF_MODELS,func): $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef \
+  $(HANDOFF_WORK)/model_func.sdc $(DESIGN_DIR)/final.odb flow/handoff_model.tcl $(FLOW_SETTINGS)
 	$(call logged,handoff_model_$*,$(FLOW_ENV) SDC=$(abspath $(HANDOFF_WORK)/model_func.sdc) CORNER=$* \
 	  HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) $(LAYOUT) flow/handoff_model.tcl)
 	grep "^handoff_model:" $(LOG_DIR)/handoff_model_$*.log
+
+$(call HANDOFF_MODELS,shift): $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef \
+  $(HANDOFF_WORK)/model_shift.sdc $(DESIGN_DIR)/final.odb flow/handoff_model.tcl $(FLOW_SETTINGS)
+	$(call logged,handoff_model_shift_$*,$(FLOW_ENV) SDC=$(abspath $(HANDOFF_WORK)/model_shift.sdc) CORNER=$* \
+	  HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) $(LAYOUT) flow/handoff_model.tcl)
+	grep "^handoff_model:" $(LOG_DIR)/handoff_model_shift_$*.log
 
 # constraints by mode, as the timer writes them on the routed layout
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: constraints/$(HANDOFF_NAME)_%.sdc $(HANDOFF_SPEFS) $(DESIGN_DIR)/final.odb \
@@ -82,22 +91,29 @@ HANDOFF_CHECKS := scripts/check_handoff.tcl scripts/check_handoff_timing.tcl scr
 
 # Models against flat timing: a top holds the block once as the routed
 # netlist with its parasitics, which also writes the top's constraints,
-# and once as the corner's model. $(call HANDOFF_FLAT,views,corner,view)
+# and once as the mode's model at the corner. Both modes take their
+# setup tolerance from the functional clock periods.
+# $(call HANDOFF_FLAT,views,mode,corner,view)
 HANDOFF_COMPARE := $(HANDOFF_WORK)/flat
 HANDOFF_STA = sta -threads $(THREADS) -no_init -no_splash -exit
 HANDOFF_FLAT = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) HANDOFF_DIR=$(abspath $(1)) \
-  HANDOFF_NAME=$(HANDOFF_NAME) CORNER=$(2) COMPARE_VIEW=$(3) COMPARE_DIR=$(abspath $(HANDOFF_COMPARE)) \
+  HANDOFF_NAME=$(HANDOFF_NAME) MODE=$(2) CORNER=$(3) COMPARE_VIEW=$(4) COMPARE_DIR=$(abspath $(HANDOFF_COMPARE)) \
   $(HANDOFF_STA) scripts/check_handoff_flat.tcl
-HANDOFF_FLAT_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/flat_$(corner).tsv)
+HANDOFF_FLAT_FIGURES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/flat_$(mode)_$(corner).tsv))
+HANDOFF_FLAT_INPUTS := $(call HANDOFF_VIEW,.v) $(call HANDOFF_VIEW,_func.sdc) scripts/check_handoff_flat.tcl \
+  $(BLOCK_DIR)/setup.tcl $(KIT_TCL)
 
-$(HANDOFF_COMPARE)/flat_%.tsv: $(call HANDOFF_VIEW,.v) $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef $(call HANDOFF_VIEW,_func.sdc) \
-  scripts/check_handoff_flat.tcl $(BLOCK_DIR)/setup.tcl $(KIT_TCL)
-	$(call logged,handoff_flat_$*,$(call HANDOFF_FLAT,$(HANDOFF_DIR),$*,flat))
-	grep "^check_handoff_flat:" $(LOG_DIR)/handoff_flat_$*.log
+$(HANDOFF_COMPARE)/flat_func_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef $(HANDOFF_FLAT_INPUTS)
+	$(call logged,handoff_flat_func_$*,$(call HANDOFF_FLAT,$(HANDOFF_DIR),func,$*,flat))
+	grep "^check_handoff_flat:" $(LOG_DIR)/handoff_flat_func_$*.log
 
-# one read-back of the model a corner, each line of its own
+$(HANDOFF_COMPARE)/flat_shift_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef $(call HANDOFF_VIEW,_shift.sdc) $(HANDOFF_FLAT_INPUTS)
+	$(call logged,handoff_flat_shift_$*,$(call HANDOFF_FLAT,$(HANDOFF_DIR),shift,$*,flat))
+	grep "^check_handoff_flat:" $(LOG_DIR)/handoff_flat_shift_$*.log
+
+# one read-back of a mode's model a corner, each line of its own
 define handoff_model_read
-$(call handoff_read,check_handoff_flat_$(1),$(call HANDOFF_FLAT,$(HANDOFF_DIR),$(1),model))
+$(call handoff_read,check_handoff_flat_$(1)_$(2),$(call HANDOFF_FLAT,$(HANDOFF_DIR),$(1),$(2),model))
 
 endef
 
@@ -107,7 +123,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FLAT_FIGURES)
 	$(call handoff_read,check_handoff_gds,python3 scripts/check_handoff_gds.py $(call HANDOFF_VIEW,.gds) $(call HANDOFF_VIEW,.lef))
 	$(call handoff_read,check_handoff_func,$(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),$(HANDOFF_SPEFS),$(call HANDOFF_VIEW,_func.sdc)))
 	$(call handoff_read,check_handoff_shift,$(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,$(call HANDOFF_VIEW,_shift.sdc)))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_read,$(corner)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_read,$(mode),$(corner))))
 
 # Each case copies the views with one of them made bad by a script of
 # tests/cases, and the read-back must fail on it for the reason given.
@@ -126,7 +142,8 @@ if $(3) > $(LOG_DIR)/case_$(1).log 2>&1; then echo "$(1): the read-back passed a
 grep "$(2)" $(LOG_DIR)/case_$(1).log || { echo "$(1): the read-back failed for another reason, see $(LOG_DIR)/case_$(1).log"; exit 1; }
 endef
 
-check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_SS.tsv $(wildcard tests/cases/handoff_*)
+check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_func_SS.tsv $(HANDOFF_COMPARE)/flat_shift_FF.tsv \
+  $(wildcard tests/cases/handoff_*)
 	$(call handoff_case,box_outline,$(HANDOFF_NAME).lef,box_outline)
 	$(call handoff_must_fail,box_outline,^check_handoff: FAIL $(HANDOFF_NAME).lef has an outline that is a plain rectangle$$,\
 	  $(call HANDOFF_ABSTRACT,$(HANDOFF_CASES)/box_outline))
@@ -145,5 +162,8 @@ check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_S
 	$(call handoff_must_fail,sourced_sdc,^check_handoff_timing: FAIL handoff_sourced.sdc sources another file,\
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,tests/cases/handoff_sourced.sdc))
 	$(call handoff_case,shifted_model,$(HANDOFF_NAME)_SS.lib,shifted_setup)
-	$(call handoff_must_fail,shifted_model,^check_handoff_flat: FAIL SS: outside the tolerance without a known cause: west input setup$$,\
-	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,SS,model))
+	$(call handoff_must_fail,shifted_model,^check_handoff_flat: FAIL func SS: outside the tolerance without a known cause: west input setup$$,\
+	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,func,SS,model))
+	$(call handoff_case,short_scan_hold,$(HANDOFF_NAME)_shift_FF.lib,short_scan_hold)
+	$(call handoff_must_fail,short_scan_hold,^check_handoff_flat: FAIL shift FF: outside the tolerance without a known cause: test input hold$$,\
+	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/short_scan_hold,shift,FF,model))

@@ -10,6 +10,13 @@ source [file join $flow_dir setup.tcl]
 set view_dir $::env(HANDOFF_DIR)
 set view_name $::env(HANDOFF_NAME)
 set model_corners $::env(HANDOFF_CORNERS)
+set model_modes $::env(HANDOFF_MODES)
+
+# tka_SS.lib in the functional mode, tka_shift_SS.lib in another
+proc model_library {mode corner} {
+  global view_name
+  expr {$mode eq "func" ? "${view_name}_$corner" : "${view_name}_${mode}_$corner"}
+}
 
 set failures 0
 proc fail {message} {
@@ -21,10 +28,13 @@ proc fail {message} {
 # every view present and not empty
 set views [list $view_name.gds $view_name.lef $view_name.v]
 foreach corner $model_corners {
-  lappend views ${view_name}_$corner.lib ${view_name}_$corner.spef
+  lappend views ${view_name}_$corner.spef
 }
-foreach mode $::env(HANDOFF_MODES) {
+foreach mode $model_modes {
   lappend views ${view_name}_$mode.sdc
+  foreach corner $model_corners {
+    lappend views [model_library $mode $corner].lib
+  }
 }
 foreach view $views {
   set path [file join $view_dir $view]
@@ -231,86 +241,88 @@ if {$master eq "NULL"} {
   puts "check_handoff: $view_name.lef read, outline [join $die_outline { }], [llength $lef_pins] signal pins, supplies [dict values $supplies]"
 }
 
-# timing models, one a corner, slow to fast
-set slowest_arcs {}
-foreach corner $model_corners {
-  set library ${view_name}_$corner
-  set path [file join $view_dir $library.lib]
-  if {![file exists $path]} {
-    continue
-  }
-  # Pins without timing are tied or unused ports, and the same cell in the
-  # next corner's library is expected.
-  set problems [lsearch -all -inline -not -regexp [read_view read_liberty $path] {STA-971[69]}]
-  if {[llength $problems] > 0} {
-    fail "$library.lib is unreadable: [lindex $problems 0]"
-    continue
-  }
-  set cell [lindex [get_lib_cells -quiet $library/$top] 0]
-  if {$cell eq ""} {
-    fail "$library.lib holds no cell $top in a library $library"
-    continue
-  }
-  set lib_pins {}
-  set lib_clocks {}
-  foreach pin [get_lib_pins $library/$top/*] {
-    lappend lib_pins [get_name $pin]
-    if {[get_property $pin is_clock]} {
-      lappend lib_clocks [get_name $pin]
+# timing models, one a mode and corner, slow to fast within a mode
+foreach mode $model_modes {
+  set slowest_arcs {}
+  foreach corner $model_corners {
+    set library [model_library $mode $corner]
+    set path [file join $view_dir $library.lib]
+    if {![file exists $path]} {
+      continue
     }
-  }
-  set missing {}
-  foreach pin $lef_pins {
-    if {$pin ni $lib_pins} {
-      lappend missing $pin
+    # Pins without timing are tied or unused ports, and the same cell in the
+    # next library is expected.
+    set problems [lsearch -all -inline -not -regexp [read_view read_liberty $path] {STA-971[69]}]
+    if {[llength $problems] > 0} {
+      fail "$library.lib is unreadable: [lindex $problems 0]"
+      continue
     }
-  }
-  set extra {}
-  foreach pin $lib_pins {
-    if {$pin ni $lef_pins} {
-      lappend extra $pin
+    set cell [lindex [get_lib_cells -quiet $library/$top] 0]
+    if {$cell eq ""} {
+      fail "$library.lib holds no cell $top in a library $library"
+      continue
     }
-  }
-  if {[llength $missing] > 0 || [llength $extra] > 0} {
-    fail "$library.lib lacks [llength $missing] pins of the abstract and has [llength $extra] others ([join [lrange [concat $missing $extra] 0 4] {, }])"
-  }
-  if {[llength $lib_clocks] == 0 || [lsort $lib_clocks] ne [lsort $lef_clocks]} {
-    fail "$library.lib has clock pins {$lib_clocks}, the abstract {$lef_clocks}"
-  }
-  set roles [dict create setup 0 hold 0 {Reg Clk to Q} 0]
-  foreach arcs [$cell timing_arc_sets] {
-    dict incr roles [$arcs role]
-  }
-  foreach role {setup hold {Reg Clk to Q}} {
-    if {[dict get $roles $role] == 0} {
-      fail "$library.lib has no $role arc"
+    set lib_pins {}
+    set lib_clocks {}
+    foreach pin [get_lib_pins $library/$top/*] {
+      lappend lib_pins [get_name $pin]
+      if {[get_property $pin is_clock]} {
+        lappend lib_clocks [get_name $pin]
+      }
     }
-  }
+    set missing {}
+    foreach pin $lef_pins {
+      if {$pin ni $lib_pins} {
+        lappend missing $pin
+      }
+    }
+    set extra {}
+    foreach pin $lib_pins {
+      if {$pin ni $lef_pins} {
+        lappend extra $pin
+      }
+    }
+    if {[llength $missing] > 0 || [llength $extra] > 0} {
+      fail "$library.lib lacks [llength $missing] pins of the abstract and has [llength $extra] others ([join [lrange [concat $missing $extra] 0 4] {, }])"
+    }
+    if {[llength $lib_clocks] == 0 || [lsort $lib_clocks] ne [lsort $lef_clocks]} {
+      fail "$library.lib has clock pins {$lib_clocks}, the abstract {$lef_clocks}"
+    }
+    set roles [dict create setup 0 hold 0 {Reg Clk to Q} 0]
+    foreach arcs [$cell timing_arc_sets] {
+      dict incr roles [$arcs role]
+    }
+    foreach role {setup hold {Reg Clk to Q}} {
+      if {[dict get $roles $role] == 0} {
+        fail "$library.lib has no $role arc"
+      }
+    }
 
-  # The slowest delay of the model places it among the corners, which a
-  # model written with several corners loaded fails.
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  set slowest 0.0
-  foreach {match table} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\(([^;]*)\)} $text] {
-    foreach value [regexp -all -inline {[-0-9.eE+]+} $table] {
-      set slowest [expr {max($slowest, $value)}]
+    # The slowest delay of the model places it among the corners, which a
+    # model written with several corners loaded fails.
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set slowest 0.0
+    foreach {match table} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\(([^;]*)\)} $text] {
+      foreach value [regexp -all -inline {[-0-9.eE+]+} $table] {
+        set slowest [expr {max($slowest, $value)}]
+      }
     }
+    if {$slowest <= 0.0} {
+      fail "$library.lib has no delay table"
+    }
+    set previous [lindex $slowest_arcs end]
+    if {$previous ne "" && $slowest >= [lindex $previous 1]} {
+      fail "$library.lib is not faster than [lindex $previous 0].lib (slowest arc $slowest against [lindex $previous 1])"
+    }
+    lappend slowest_arcs [list $library $slowest]
+    puts "check_handoff: $library.lib read, [llength $lib_pins] pins, clocks $lib_clocks, [dict get $roles setup] setup, [dict get $roles hold] hold and [dict get $roles {Reg Clk to Q}] clock-to-output arcs, slowest arc $slowest"
   }
-  if {$slowest <= 0.0} {
-    fail "$library.lib has no delay table"
-  }
-  set previous [lindex $slowest_arcs end]
-  if {$previous ne "" && $slowest >= [lindex $previous 1]} {
-    fail "$library.lib is not faster than [lindex $previous 0].lib (slowest arc $slowest against [lindex $previous 1])"
-  }
-  lappend slowest_arcs [list $library $slowest]
-  puts "check_handoff: $library.lib read, [llength $lib_pins] pins, clocks $lib_clocks, [dict get $roles setup] setup, [dict get $roles hold] hold and [dict get $roles {Reg Clk to Q}] clock-to-output arcs, slowest arc $slowest"
 }
 
 if {$failures > 0} {
   puts "check_handoff: FAIL $failures faults in the abstract and models"
   exit 1
 }
-puts "check_handoff: PASS abstract and [llength $model_corners] timing models"
+puts "check_handoff: PASS abstract and [expr {[llength $model_modes] * [llength $model_corners]}] timing models"
