@@ -3,7 +3,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {KIT BLOCK_DIR HANDOFF_DIR HANDOFF_NAME CORNER COMPARE_VIEW COMPARE_DIR} {
+foreach name {KIT BLOCK_DIR HANDOFF_DIR HANDOFF_NAME MODE CORNER COMPARE_VIEW COMPARE_DIR} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
   }
@@ -12,21 +12,23 @@ source $::env(KIT)
 source [file join $::env(BLOCK_DIR) setup.tcl]
 set view_dir $::env(HANDOFF_DIR)
 set view_name $::env(HANDOFF_NAME)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set view $::env(COMPARE_VIEW)
 set compare_dir $::env(COMPARE_DIR)
 
 set netlist [file join $view_dir $view_name.v]
-set model [file join $view_dir ${view_name}_$corner.lib]
+set model [file join $view_dir [expr {$mode eq "func" ? "${view_name}_$corner.lib" : "${view_name}_${mode}_$corner.lib"}]]
 set parasitics [file join $view_dir ${view_name}_$corner.spef]
-set block_sdc [file join $view_dir ${view_name}_func.sdc]
-set top_sdc [file join $compare_dir top_$corner.sdc]
-set delays_sdc [file join $compare_dir delays_$corner.sdc]
-set inner_sdc [file join $compare_dir inner_$corner.sdc]
-set flat_figures [file join $compare_dir flat_$corner.tsv]
-set open_figures [file join $compare_dir open_$corner.tsv]
+set block_sdc [file join $view_dir ${view_name}_$mode.sdc]
+set func_sdc [file join $view_dir ${view_name}_func.sdc]
+set top_sdc [file join $compare_dir top_${mode}_$corner.sdc]
+set delays_sdc [file join $compare_dir delays_${mode}_$corner.sdc]
+set inner_sdc [file join $compare_dir inner_${mode}_$corner.sdc]
+set flat_figures [file join $compare_dir flat_${mode}_$corner.tsv]
+set open_figures [file join $compare_dir open_${mode}_$corner.tsv]
 switch $view {
-  flat {set inputs [list $netlist $parasitics $block_sdc]}
+  flat {set inputs [list $netlist $parasitics $block_sdc $func_sdc]}
   model {set inputs [list $netlist $model $top_sdc $delays_sdc $flat_figures $open_figures]}
   default {stop "COMPARE_VIEW is $view, not flat or model"}
 }
@@ -199,7 +201,7 @@ file delete $wrapper
 if {[catch {link_design $top_module} message] || [llength [get_cells u_block]] != 1} {
   stop "the top does not link with the block's $view view"
 }
-puts "check_handoff_flat: top linked with the block's $view view at $corner"
+puts "check_handoff_flat: top linked with the block's $view view for the $mode mode at $corner"
 
 # The hand-off constraints are read into a safe interpreter that records
 # each command and names every object by a handle, so that they can be
@@ -222,6 +224,16 @@ proc lift_command {command args} {
   global lifted_commands
   lappend lifted_commands [list $command {*}$args]
   return ""
+}
+
+proc record_period {args} {
+  global functional_periods
+  set name [lsearch -exact $args -name]
+  set period [lsearch -exact $args -period]
+  if {$name < 0 || $period < 0} {
+    error "create_clock without -name or -period: $args"
+  }
+  dict set functional_periods [lindex $args $name+1] [lindex $args $period+1]
 }
 
 # every object handle in a nested argument
@@ -428,6 +440,31 @@ if {$view eq "flat"} {
   report_worst_slack -max
   report_worst_slack -min
 
+  # The timer takes a clock gate whose SE is held at 1 (scan shift) for a
+  # closed one and stops its clock, though the gate then passes every
+  # pulse. Such a gate is timed with SE at 0 and its enable left free,
+  # which takes the same clock arc.
+  sta::redirect_string_begin
+  report_disabled_edges
+  set text [sta::redirect_string_end]
+  set held_gates [lmap {line gate} [regexp -all -inline -line {^(\S+) CLK GCLK constant SE=1$} $text] {set gate}]
+  foreach gate $held_gates {
+    set pin [get_pins -quiet $gate/SE]
+    if {[llength $pin] != 1} {
+      stop "clock gate $gate has no pin SE"
+    }
+    set_case_analysis 0 $pin
+  }
+  sta::redirect_string_begin
+  report_disabled_edges
+  set text [sta::redirect_string_end]
+  foreach {line gate} [regexp -all -inline -line {^(\S+) CLK GCLK constant.*$} $text] {
+    if {$gate in $held_gates} {
+      stop "clock gate $gate still stops its clock: $line"
+    }
+  }
+  puts "check_handoff_flat: [llength $held_gates] clock gates held open by case analysis, timed with SE at 0"
+
   # A reference pin becomes its clock latency, late for a maximum delay
   # and early for a minimum one. This gives the block's own port slacks,
   # where the timer credits the reconvergence of the reference pin's
@@ -485,9 +522,24 @@ if {$view eq "flat"} {
   close $channel
   read_constraints $delays_sdc
 
+  # The tolerance takes the functional period of each group's fastest
+  # clock in both modes. The shift clocks are slower, but the model's
+  # errors come from the cells and wires at the ports, which the modes
+  # share.
+  set functional_periods [dict create]
+  set periods_reader [interp create -safe]
+  $periods_reader eval {proc unknown {args} {}}
+  interp alias $periods_reader create_clock {} record_period
+  set channel [open $func_sdc r]
+  set text [read $channel]
+  close $channel
+  if {[catch {$periods_reader eval $text} message]} {
+    stop "[file tail $func_sdc] gives no clock periods: $message"
+  }
+  interp delete $periods_reader
+
   # The top's constraints alone, then with the exceptions inside the
-  # block, which the model writer leaves out. The tolerance takes the
-  # period of each group's fastest clock.
+  # block, which the model writer leaves out.
   set members [group_members]
   write_figures [group_figures $members 0] $open_figures
   read_constraints $inner_sdc
@@ -497,7 +549,11 @@ if {$view eq "flat"} {
     foreach port [concat {*}[dict values $ports]] {
       set name [get_full_name $port]
       if {[dict exists $port_clocks $name]} {
-        lappend periods [get_property [get_clocks [dict get $port_clocks $name]] period]
+        set clock [dict get $port_clocks $name]
+        if {![dict exists $functional_periods $clock]} {
+          stop "clock $clock has no period in [file tail $func_sdc]"
+        }
+        lappend periods [dict get $functional_periods $clock]
       }
     }
     if {[llength $periods] > 0} {
@@ -505,7 +561,7 @@ if {$view eq "flat"} {
     }
   }
   write_figures $figures $flat_figures
-  puts "check_handoff_flat: flat figures of [dict size $figures] interface groups written, [llength $top_lines] top and [llength $inner_lines] inner constraints, [llength $delay_lines] port delays"
+  puts "check_handoff_flat: flat figures of [dict size $figures] interface groups written for the $mode mode at $corner, [llength $top_lines] top and [llength $inner_lines] inner constraints, [llength $delay_lines] port delays"
   exit 0
 }
 
@@ -525,7 +581,7 @@ proc show {value} {
 }
 
 # Tolerance: 5 ps on every figure, and on setup figures also 1% of the
-# period of the group's fastest clock. The documents derive it.
+# functional period of the group's fastest clock. The documents derive it.
 set rows {
   input,setup {input setup} input,hold {input hold}
   output,setup {output setup} output,hold {output hold}
@@ -546,7 +602,7 @@ foreach group [dict keys $interface_groups] {
     if {$key in {input,setup output,setup output,late} && $period ne ""} {
       set tolerance [expr {$tolerance + 0.01 * $period}]
     }
-    set line "$corner $group $label: model [show $model_value], flat [show $flat_value]"
+    set line "$mode $corner $group $label: model [show $model_value], flat [show $flat_value]"
     if {$model_value ne "" && $flat_value ne ""} {
       set difference [expr {$model_value - $flat_value}]
       append line [format ", difference %+.1f, tolerance %.1f ps" $difference $tolerance]
@@ -571,7 +627,7 @@ foreach group [dict keys $interface_groups] {
 }
 
 if {[llength $outside] > 0} {
-  stop "$corner: outside the tolerance without a known cause: [join $outside {, }]"
+  stop "$mode $corner: outside the tolerance without a known cause: [join $outside {, }]"
 }
 set listed [expr {[llength $listed] > 0 ? "listed with their cause: [join $listed {, }]" : "none listed"}]
-puts "check_handoff_flat: PASS [file tail $model] against the routed netlist at $corner, $within figures within the tolerance, $listed"
+puts "check_handoff_flat: PASS [file tail $model] against the routed netlist in the $mode mode at $corner, $within figures within the tolerance, $listed"
