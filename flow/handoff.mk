@@ -137,6 +137,7 @@ tclsh tests/cases/handoff_$(3).tcl $(HANDOFF_DIR)/$(2) $(HANDOFF_CASES)/$(1)/$(2
 endef
 
 # $(call handoff_must_fail,case,expected line,read-back)
+comma := ,
 define handoff_must_fail
 if $(3) > $(LOG_DIR)/case_$(1).log 2>&1; then echo "$(1): the read-back passed a bad view"; exit 1; fi
 grep "$(2)" $(LOG_DIR)/case_$(1).log || { echo "$(1): the read-back failed for another reason, see $(LOG_DIR)/case_$(1).log"; exit 1; }
@@ -162,8 +163,8 @@ check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_f
 	$(call handoff_must_fail,sourced_sdc,^check_handoff_timing: FAIL handoff_sourced.sdc sources another file,\
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,tests/cases/handoff_sourced.sdc))
 	$(call handoff_case,shifted_model,$(HANDOFF_NAME)_SS.lib,shifted_setup)
-	$(call handoff_must_fail,shifted_model,^check_handoff_flat: FAIL func SS: outside the tolerance without a known cause: west input setup$$,\
+	$(call handoff_must_fail,shifted_model,^check_handoff_flat: func SS west input setup: .*$(comma) outside$$,\
 	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,func,SS,model))
 	$(call handoff_case,short_scan_hold,$(HANDOFF_NAME)_shift_FF.lib,short_scan_hold)
-	$(call handoff_must_fail,short_scan_hold,^check_handoff_flat: FAIL shift FF: outside the tolerance without a known cause: test input hold$$,\
+	$(call handoff_must_fail,short_scan_hold,^check_handoff_flat: shift FF test input hold: .*$(comma) outside$$,\
 	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/short_scan_hold,shift,FF,model))
