@@ -25,7 +25,10 @@ Views
      - abstract with the L outline, pins and supply straps
      - ``flow/handoff_lef.tcl`` in the layout tool
    * - ``tka_SS.lib``, ``tka_TT.lib``, ``tka_FF.lib``
-     - timing model of the block at each corner
+     - timing model of the block at each corner, functional mode
+     - ``flow/handoff_model.tcl`` in the layout tool, one session a corner
+   * - ``tka_shift_SS.lib``, ``tka_shift_TT.lib``, ``tka_shift_FF.lib``
+     - timing model of the block at each corner, scan shift mode
      - ``flow/handoff_model.tcl`` in the layout tool, one session a corner
    * - ``tka.v``
      - routed netlist without tap and filler cells
@@ -64,7 +67,7 @@ Each model is written by ``write_timing_model`` in a session that has only
 its own corner's libraries and its own corner's parasitics loaded. With
 several corners loaded, the fast model would carry the slow corner's
 clock-to-output and hide hold misses at the top. The session reads the
-functional constraints without their ``set_driving_cell`` lines, because
+constraints of its mode without their ``set_driving_cell`` lines, because
 the model would otherwise count the driving cell into every arc, and the
 top adds its own drivers. The clocks are propagated and the port budgets
 are taken against the built tree, as in sign-off.
@@ -75,7 +78,7 @@ timing group: outputs that the logic ties, inputs that it does not read,
 and ``scan_en`` and ``test_mode``, which the functional mode holds at 0.
 The model writer leaves out exceptions with ``-to`` or ``-through``, so
 ``rst_n`` has setup and hold checks against ``clk`` in the models, while
-the constraints bound only its wire to 1176 ps and check no hold. The
+the constraints bound only its wire to 1000 ps and check no hold. The
 models are tighter than the constraints there.
 
 The SRAM macros have a typical view only, which every corner loads. Every
@@ -178,7 +181,8 @@ memories' typical view. In the first the block is the routed netlist
 ``tka.v`` with the corner's SPEF. In the second it is the corner's model.
 
 Both sessions read the same top constraints, which the first session
-lifts from ``tka_func.sdc``. The clocks, uncertainties, propagated clocks,
+lifts from the mode's hand-off constraints (``tka_func.sdc`` or
+``tka_shift.sdc``). Each mode is compared at SS, TT and FF. The clocks, uncertainties, propagated clocks,
 driving cells, loads, case values and derates keep their values and the
 block's port names. A reference pin becomes its clock latency in the
 netlist, the late one for a maximum delay and the early one for a minimum
@@ -198,6 +202,18 @@ was 20.9 ps early at SS, for example). The session therefore renames the
 SPEF's nets under ``u_block`` and gives each port net the port's name,
 which is the net of the top. It then requires an annotation of every
 driver that has a load.
+
+In the scan shift mode ``scan_en`` is held at 1, and with it the SE pin
+of every integrated clock gate. OpenSTA takes a gate held open in this
+way for a constant and stops its clock (``report_disabled_edges`` gives
+``CLK GCLK constant SE=1``), so that the registers behind the 668 gates
+of this layout would have no clock in the netlist session. The layout
+tool's timer, which writes the model, passes the clock. The netlist
+session therefore sets SE of each such gate to 0 with its enable left
+free, which times the same clock arc, and it fails if a gate still stops
+its clock. Before this measure the shift comparison missed by up to
+519 ps, always with the model the more pessimistic. A chip that times
+the netlist view in shift with OpenSTA needs the same measure.
 
 The figures are taken for each interface group of
 ``blocks/tka/setup.tcl``, the groups that the constraints give budgets.
@@ -235,7 +251,7 @@ Tolerance
 
 A figure of the model must lie within 5 ps of the flat figure. Setup
 figures (setup slack and late clock-to-output) are allowed another 1% of
-the period of the group's fastest clock, so 16.8 ps on ``clk`` and 45 ps
+the period of the group's fastest clock, so 15.0 ps on ``clk`` and 45 ps
 on ``hclk``.
 
 The two views differ in three ways that a group figure can see. The model
@@ -261,8 +277,19 @@ The tolerance is enough for a chip team that times the block through the
 models with the block's uncertainties. The 5 ps bound is below the 8 ps
 hold uncertainty of both clocks, so a model that is optimistic within it
 cannot hide a hold miss of more than the uncertainty already covers. The
-whole setup tolerance stays below half of the setup uncertainty, 16.8 of
+whole setup tolerance stays below half of the setup uncertainty, 15.0 of
 35 ps on ``clk`` and 45 of 120 ps on ``hclk``.
+
+The scan shift mode keeps the functional tolerance of each group, taken
+from the functional clock periods and not from the 10 ns shift clocks.
+The errors above come from the cells and wires between a port and its
+registers, which the two modes share, and they do not grow with the
+period. One percent of the shift period would allow 105 ps, three times
+the 35 ps setup uncertainty of shift, and would pass a model that is wrong
+by more than that margin. The hold bound stays at 5 ps, below the 8 ps
+hold uncertainty of shift. On ``hclk`` the 45 ps exceeds the 35 ps setup
+uncertainty of shift, which is accepted because the AHB ports keep more
+than 5.9 ns of setup slack in shift.
 
 Misses with a known cause
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +302,7 @@ exception makes the difference. Every other miss fails the check,
 including any miss of a clock-to-output figure.
 
 On this layout the one listed miss is the setup of ``rst_n``. The flat
-figure comes from the bound of 1176 ps on its wire to the reset
+figure comes from the bound of 1000 ps on its wire to the reset
 synchronizer, which the constraints set with ``set_max_delay
 -ignore_clock_latency``. The model leaves the bound out, and because the
 constraints give ``rst_n`` no input delay, the model times nothing from it
@@ -297,9 +324,9 @@ single AHB write-data hold checks were up to 8.3 ps optimistic at TT and
 Results
 -------
 
-The views were built by ``make handoff`` on the Release 1.1 layout (run
-``r11f``), and ``make check-handoff-case`` then ran on them. Every
-read-back passed and every case failed for its intended reason.
+The figures below come from the run on the 1.000 ns layout before
+release, with ``make handoff check-handoff check-handoff-case`` on the
+routed layout of that clock. The release figures will replace them.
 
 .. list-table::
    :header-rows: 1
@@ -308,236 +335,82 @@ read-back passed and every case failed for its intended reason.
      - read back
    * - ``tka.lef``
      - 1,112 signal pins, ``VDD`` and ``VSS``, outline of six vertices
-   * - ``tka_SS.lib``
-     - 838 setup, 838 hold and 362 clock-to-output arcs, slowest arc 1322.5 ps
-   * - ``tka_TT.lib``
-     - same arcs, slowest arc 891.1 ps
-   * - ``tka_FF.lib``
-     - same arcs, slowest arc 649.5 ps
+   * - ``tka_SS.lib``, ``tka_shift_SS.lib``
+     - 838 and 836 setup and hold arcs, 362 clock-to-output arcs, slowest arc 1374.5 ps
+   * - ``tka_TT.lib``, ``tka_shift_TT.lib``
+     - same arcs, slowest arc 917.1 ps
+   * - ``tka_FF.lib``, ``tka_shift_FF.lib``
+     - same arcs, slowest arc 660.8 ps
    * - ``tka.gds``
-     - top cell ``tka_top``, 256.5 x 171 um, the same bytes as ``final.gds``
+     - top cell ``tka_top``, 256.5 x 171 um
    * - ``tka.v``
-     - 56,038 instances, 58,465 nets
+     - 59,183 instances, 61,606 nets
    * - ``tka_*.spef``
      - every loaded driver annotated
-   * - ``tka_func.sdc``, ``tka_shift.sdc``
-     - clocks ``clk`` and ``hclk``, reference pins on one register of each clock
 
-The comparison with flat timing ran on the views of the Release 1.1
-layout (run ``r11f``), written by ``make handoff`` and checked by ``make
-check-handoff`` and ``make check-handoff-case``. Every corner passed. Each
-cell gives the flat figure in ps and, in parentheses, the model's figure
-less the flat one. On the closure layout of Release 1.0 the same
-comparison passed as well, with every difference within 6.5 ps.
+The read-back of the abstract, the six models and the GDS passed. Every
+case of ``make check-handoff-case`` failed for its intended reason.
+
+The comparison with flat timing did not pass. In both modes and at every
+corner 28 of the 30 group figures lie within the tolerance, and the
+setup of ``rst_n`` in the functional mode is listed with its cause. The
+remaining two figures, the AHB group's early clock-to-output and its
+output hold, are outside the 5 ps tolerance, with the model the more
+pessimistic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 10 17 17 18
 
-   * - group
-     - figure
-     - tolerance (ps)
+   * - mode
+     - corner
+     - largest difference within the tolerance (ps)
+     - AHB early clock-to-output, model less flat (ps)
+   * - functional
      - SS
+     - -5.5 (AHB input setup, tolerance 45)
+     - -14.3 (flat 403.7)
+   * -
      - TT
+     - -3.9 (AHB input setup)
+     - -8.8 (flat 283.3)
+   * -
      - FF
-   * - west
-     - input setup
-     - 16.8
-     - 172.8 (+0.0)
-     - 321.8 (-0.1)
-     - 401.6 (+0.0)
+     - -2.9 (AHB input setup)
+     - -5.6 (flat 213.8)
+   * - scan shift
+     - SS
+     - +3.1 (query input setup, tolerance 15)
+     - -14.3 (flat 403.7)
    * -
-     - input hold
-     - 5.0
-     - 61.7 (-0.1)
-     - 37.0 (-0.4)
-     - 19.5 (-0.3)
+     - TT
+     - +2.3 (query input setup)
+     - -8.8 (flat 283.3)
    * -
-     - output setup
-     - 16.8
-     - 168.3 (-0.7)
-     - 314.8 (-0.7)
-     - 396.4 (-0.2)
-   * -
-     - output hold
-     - 5.0
-     - 198.2 (-0.1)
-     - 133.0 (-0.1)
-     - 94.4 (-0.0)
-   * -
-     - clock-to-output, late
-     - 16.8
-     - 758.3 (+0.7)
-     - 548.3 (+0.7)
-     - 431.7 (+0.2)
-   * -
-     - clock-to-output, early
-     - 5.0
-     - 423.1 (-0.1)
-     - 305.1 (-0.1)
-     - 237.3 (-0.0)
-   * - query and results
-     - input setup
-     - 16.8
-     - 245.1 (+0.1)
-     - 353.3 (+0.1)
-     - 414.4 (-0.0)
-   * -
-     - input hold
-     - 5.0
-     - 55.1 (-0.1)
-     - 35.6 (-0.0)
-     - 20.6 (-0.1)
-   * -
-     - output setup
-     - 16.8
-     - 145.5 (-0.7)
-     - 287.1 (-0.4)
-     - 363.0 (-0.1)
-   * -
-     - output hold
-     - 5.0
-     - 166.4 (-0.0)
-     - 105.9 (+0.1)
-     - 71.5 (+0.1)
-   * -
-     - clock-to-output, late
-     - 16.8
-     - 721.1 (+0.7)
-     - 516.0 (+0.4)
-     - 405.1 (+0.1)
-   * -
-     - clock-to-output, early
-     - 5.0
-     - 391.3 (-0.0)
-     - 278.1 (+0.1)
-     - 214.3 (+0.1)
-   * - AXI
-     - input setup
-     - 16.8
-     - 156.9 (-0.0)
-     - 264.2 (+0.0)
-     - 321.0 (+0.0)
-   * -
-     - input hold
-     - 5.0
-     - 72.3 (-0.8)
-     - 40.4 (-0.1)
-     - 21.0 (-0.1)
-   * -
-     - output setup
-     - 16.8
-     - 216.5 (-0.7)
-     - 306.5 (-0.6)
-     - 357.4 (-0.2)
-   * -
-     - output hold
-     - 5.0
-     - 135.3 (-0.1)
-     - 86.3 (+0.0)
-     - 58.2 (+0.0)
-   * -
-     - clock-to-output, late
-     - 16.8
-     - 540.1 (+0.7)
-     - 386.6 (+0.6)
-     - 300.7 (+0.2)
-   * -
-     - clock-to-output, early
-     - 5.0
-     - 360.2 (-0.1)
-     - 258.5 (+0.0)
-     - 201.1 (+0.0)
-   * - AHB
-     - input setup
-     - 45.0
-     - 1354.8 (-7.7)
-     - 1505.7 (-5.2)
-     - 1589.9 (-4.3)
-   * -
-     - input hold
-     - 5.0
-     - 51.1 (-0.2)
-     - 32.2 (-0.1)
-     - 19.6 (-0.1)
-   * -
-     - output setup
-     - 45.0
-     - 1354.8 (-9.5)
-     - 1505.7 (-5.2)
-     - 1589.9 (-4.3)
-   * -
-     - output hold
-     - 5.0
-     - 170.3 (+0.1)
-     - 111.7 (+0.1)
-     - 77.1 (-0.0)
-   * -
-     - clock-to-output, late
-     - 45.0
-     - 1094.5 (+16.0)
-     - 741.0 (+11.2)
-     - 543.9 (+8.0)
-   * -
-     - clock-to-output, early
-     - 5.0
-     - 331.8 (+0.1)
-     - 236.0 (+0.1)
-     - 180.3 (-0.0)
-   * - test
-     - input setup
-     - 16.8
-     - 350.4 (-0.4)
-     - 454.3 (-0.1)
-     - 511.0 (-0.1)
-   * -
-     - input hold
-     - 5.0
-     - 61.4 (-0.1)
-     - 35.1 (+0.0)
-     - 20.0 (+0.0)
-   * -
-     - output setup
-     - 16.8
-     - 258.2 (-0.3)
-     - 383.0 (-0.3)
-     - 457.7 (-0.2)
-   * -
-     - output hold
-     - 5.0
-     - 158.0 (-0.1)
-     - 100.3 (+0.0)
-     - 67.9 (+0.0)
-   * -
-     - clock-to-output, late
-     - 16.8
-     - 668.4 (+0.3)
-     - 480.1 (+0.3)
-     - 370.5 (+0.2)
-   * -
-     - clock-to-output, early
-     - 5.0
-     - 382.9 (-0.1)
-     - 272.5 (+0.0)
-     - 210.8 (+0.0)
-   * - reset
-     - input setup
-     - listed
-     - 1144.2, model none
-     - 1152.4, model none
-     - 1159.4, model none
+     - FF
+     - +1.9 (query input setup)
+     - -5.6 (flat 213.8)
 
-A netlist session took 47 to 52 s and a model session about 6 s a corner,
-on 3 threads.
+The AHB miss is the same path in both timers, from ``u_regs.vec_base_lo[29]``
+through one ``AO32x1_ASAP7_75t_R`` to ``ahb_hrdata[29]``. Every cell of
+it agrees within 0.5 ps except the AO32, whose A2 and A3 inputs share
+one net. The layout tool's timer gives it 38.6 ps and OpenSTA 55.5 ps at
+SS. The cause of that difference was not found, so the miss is not
+listed. It makes the model up to 14.3 ps early for hold, which is safe
+for the chip. On the Release 1.1 layout this group agreed within 0.2 ps.
 
 The case ``handoff_shifted_setup.tcl`` shortens every setup check of the
-west inputs in a copy of ``tka_SS.lib`` by 40 ps. The check failed on it
-as intended::
+west inputs in a copy of ``tka_SS.lib`` by 40 ps, and
+``handoff_short_scan_hold.tcl`` shortens every hold check of the scan
+inputs in a copy of ``tka_shift_FF.lib`` by 20 ps. Each case is judged by
+the line of its own figure, so that the AHB miss cannot make it pass::
 
-  check_handoff_flat: SS west input setup: model 154.9, flat 113.8, difference +41.0, tolerance 16.8 ps, outside
-  check_handoff_flat: FAIL SS: outside the tolerance without a known cause: west input setup
+  check_handoff_flat: func SS west input setup: model 143.6, flat 105.1, difference +38.5, tolerance 15.0 ps, outside
+  check_handoff_flat: shift FF test input hold: model 41.2, flat 21.3, difference +19.9, tolerance 5.0 ps, outside
+
+A netlist session took about 55 s and a model session about 10 s, on 4
+threads.
 
 Not run: the views were not placed or timed in a chip-level design, the
-models were compared with flat timing in the functional mode only, and the
 copied GDS was not run through DRC or LVS again (sign-off checked
-``final.gds``).
+``final.gds``), and the shift timing of sign-off was not compared with
+these figures.
