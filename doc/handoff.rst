@@ -154,9 +154,9 @@ Read-back
    * - ``tka_*.lib`` against ``tka.v`` and ``tka_*.spef``
      - OpenSTA
      - every group figure of the model within the tolerance of flat
-       timing, or a listed miss with its cause (section *Models against
-       flat timing*)
-     - ``handoff_shifted_setup.tcl``
+       timing in each mode, or a listed miss with its cause (section
+       *Models against flat timing*)
+     - ``handoff_shifted_setup.tcl``, ``handoff_short_scan_hold.tcl``
 
 The abstract and the models are read in one session of the layout tool,
 and each mode's constraints in a session of OpenROAD of their own, the
@@ -165,7 +165,7 @@ net reaches nothing else (45 of them, such as unused inputs and unused
 SRAM read bits) have no wire and no parasitics, and they are not counted
 as unannotated. ``make check-handoff-case`` makes a copy of the views with
 one of them spoiled by a script of ``tests/cases`` and passes only when
-the read-back fails on it with the expected ``FAIL`` line.
+the read-back fails on it with the expected line.
 
 Models against flat timing
 --------------------------
@@ -392,7 +392,7 @@ pessimistic.
 
 The AHB miss is the same path in both timers, from ``u_regs.vec_base_lo[29]``
 through one ``AO32x1_ASAP7_75t_R`` to ``ahb_hrdata[29]``. Every cell of
-it agrees within 0.5 ps except the AO32, whose A2 and A3 inputs share
+it agrees within 0.6 ps except the AO32, whose A2 and A3 inputs share
 one net. The layout tool's timer gives it 38.6 ps and OpenSTA 55.5 ps at
 SS. The cause of that difference was not found, so the miss is not
 listed. It makes the model up to 14.3 ps early for hold, which is safe
