@@ -61,10 +61,11 @@ set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
 # setup repair (synthesis takes its own from block.mk). Each is the 90%
 # point of the stage's slack less the routed slack over the 200 worst
 # endpoints, on a layout built without it, rounded up to 5 ps and never
-# below 0.
-set guard_band_placement 30
-set guard_band_cts 35
-set guard_band_groute 5
+# below 0. At 1.000 ns the points were +24.1 ps at placement, -1.4 ps after
+# the clock tree and -0.7 ps at global route (run r12c).
+set guard_band_placement 25
+set guard_band_cts 0
+set guard_band_groute 0
 
 # Hold is repaired 15 ps above zero at the clock tree and at global route,
 # and the ECO stage repairs the routed layout to 10.5 ps, so that the block
