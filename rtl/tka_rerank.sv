@@ -308,10 +308,17 @@ module tka_rerank
   logic         skid_push;
   logic         skid_pop;
   logic         rready_q;
+  logic         ready_after_push;
+  logic         ready_without_push;
   logic         hold_gap;
 
   assign skid_push = axi_rvalid && rready_q;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+
+  // rvalid comes late from the port, so the next rready is formed for both
+  // of its values and rvalid only picks one at the last gate
+  assign ready_after_push = (skid_count + 2'd1 - 2'(skid_pop) != 2'd2) && !qv_hold;
+  assign ready_without_push = (skid_count - 2'(skid_pop) != 2'd2) && !qv_hold;
 
   // while rready is high the entry at the write pointer is free. it takes
   // rdata in every such cycle and only the pointer waits for rvalid, which
@@ -340,7 +347,7 @@ module tka_rerank
         skid_rptr <= !skid_rptr;
       end
       skid_count <= skid_count_next;
-      rready_q <= (skid_count_next != 2'd2) && !qv_hold;
+      rready_q <= skid_push ? ready_after_push : ready_without_push;
       hold_gap <= qv_hold;
     end
   end
