@@ -32,10 +32,12 @@ set memory_lead $macro_clock_lead
 set memory_buffer_delay $macro_clock_buffer_delay
 set memory_reach $macro_clock_reach
 set memory_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+# a net between the clock port and the clock gates, at the port's polarity
 proc ungated {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return [expr {$inverted % 2 == 0}]
     }
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -46,23 +48,32 @@ proc ungated {net} {
     if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return 0
     }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inverted
+    }
     set net [[$driver findITerm A] getNet]
   }
   return 0
 }
 
-proc tree_nets {block clock} {
+# Each buffer input of the tree above the clock gates is a place to tap,
+# with the clock's arrival there. A driver's output is not, because its
+# arrival leaves out the wire to the tap, which on a leaf net was tens of ps.
+proc tree_taps {block clock} {
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net] || [clock_source $net] ne $clock} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set pin [get_pins [[$iterm getInst] getName]/Y]
-        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-        lappend found $net [$iterm getInst] $arrival
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
       }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      lassign [$inst getLocation] x y
+      lappend found $net $x $y $arrival
     }
   }
   return $found
@@ -73,17 +84,17 @@ set ::clock_tree_built 1
 set candidates [dict create]
 foreach {inst clock} $memory_clocks {
   if {![dict exists $candidates $clock]} {
-    dict set candidates $clock [tree_nets $block $clock]
+    dict set candidates $clock [tree_taps $block $clock]
   }
-  set target [expr {[mean_clock_arrival $clock $corner] - $memory_lead - $memory_buffer_delay}]
+  set lead [expr {[dict exists $macro_clock_leads [$inst getName]] ? [dict get $macro_clock_leads [$inst getName]] : $memory_lead}]
+  set target [expr {[mean_clock_arrival $clock $corner] - $lead - $memory_buffer_delay}]
   set pin [$inst findITerm $macro_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
-  # a net beyond the reach is taken only when none lies within it, and
+  # a tap beyond the reach is taken only when none lies within it, and
   # then pays for its distance twice
   set best "NULL"
   set best_score 1e30
-  foreach {net driver arrival} [dict get $candidates $clock] {
-    lassign [$driver getLocation] x y
+  foreach {net x y arrival} [dict get $candidates $clock] {
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set miss [expr {abs($arrival - $target)}]
     set score [expr {max($miss - 10.0, 0.0) * 10.0 + $distance}]
@@ -93,8 +104,8 @@ foreach {inst clock} $memory_clocks {
     if {$score < $best_score} {
       set best $net
       set best_score $score
-      set best_text [format "%.1f um away, which the clock reaches %.0f ps before the registers' mean" \
-        $distance [expr {$target + $memory_lead + $memory_buffer_delay - $arrival}]]
+      set best_text [format "%.1f um from a tap that the clock reaches %.0f ps before the registers' mean, for a lead of %.0f ps" \
+        $distance [expr {$target + $lead + $memory_buffer_delay - $arrival}] $lead]
     }
   }
   if {$best eq "NULL"} {

@@ -78,10 +78,12 @@ foreach clock [get_clocks *] {
   set sum 0.0
   set register_arrivals {}
   set macro_arrivals {}
+  set macro_entries {}
   foreach entry $arrivals {
     set sum [expr {$sum + [lindex $entry 1]}]
     if {[lsearch -exact $macro_names [lindex $entry 0]] >= 0} {
       lappend macro_arrivals [lindex $entry 1]
+      lappend macro_entries $entry
     } else {
       lappend register_arrivals [lindex $entry 1]
     }
@@ -96,6 +98,16 @@ foreach clock [get_clocks *] {
     [llength $arrivals] $macros $minimum $mean $maximum $skew $register_skew $macro_range $latest $earliest]
   puts [format "%s: %s %s %d sinks (%d macros), insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, %.1f ps among registers, macros at %s ps" \
     $check $name $::env(CORNER) [llength $arrivals] $macros $minimum $maximum $mean $skew $register_skew $macro_range]
+
+  # each macro's lead on the registers' mean, positive when it is clocked first
+  if {[llength $register_arrivals] > 0} {
+    set register_mean [expr {[::tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    foreach entry [lsort -index 0 $macro_entries] {
+      lassign $entry sink arrival
+      puts [format "%s: %s %s macro %s at %.1f ps, lead %.1f ps on the registers' mean of %.1f ps" \
+        $check $name $::env(CORNER) $sink $arrival [expr {$register_mean - $arrival}] $register_mean]
+    }
+  }
 }
 close $out
 
