@@ -56,6 +56,7 @@ set count [dict create]
 set out [open $::env(CLASS_OUT) w]
 puts $out "class\tslack_ps\tdepth\tfanout\tskew_ps\tstartpoint\tendpoint"
 set rows 0
+set found {}
 foreach path_end $ends {
   if {[$path_end check_role] eq "recovery" || [get_name [$path_end target_clk]] ne "clk"} {
     continue
@@ -64,7 +65,8 @@ foreach path_end $ends {
   set start [get_full_name [get_property $path_end startpoint]]
   set depth 0
   set fanout 0
-  foreach pin [[$path_end path] pins] {
+  set pins [[$path_end path] pins]
+  foreach pin $pins {
     if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
       continue
     }
@@ -74,9 +76,24 @@ foreach path_end $ends {
     }
     set fanout [expr {max($fanout, [fanout_of $pin])}]
   }
-  set skew [expr {[$path_end clk_skew] * 1e12}]
-  puts $out [format "%s\t%.1f\t%d\t%d\t%.1f\t%s\t%s" [class_of $start $end] \
-    [expr {[$path_end slack] * 1e12}] $depth $fanout $skew $start $end]
+  # Skew is the capture clock's arrival at the end less the launch clock's
+  # at the start, and it is not given for a port. The launch arrival is read
+  # after the loop, because reading it here runs the timer again, which
+  # frees the path ends.
+  # the pins run from the end back through the clock tree, and the
+  # launching register's clock pin stands just behind its output
+  set launch ""
+  set at [lsearch -exact [lmap pin $pins { get_full_name $pin }] $start]
+  if {$at >= 0 && $at + 1 < [llength $pins] && ![[lindex $pins $at] is_top_level_port] && ![$path_end is_output_delay]} {
+    set launch [lindex $pins [expr {$at + 1}]]
+  }
+  lappend found [list [class_of $start $end] [expr {[$path_end slack] * 1e12}] $depth $fanout \
+    $launch [expr {[$path_end target_clk_delay] * 1e12}] $start $end]
+}
+foreach row $found {
+  lassign $row name slack depth fanout launch capture start end
+  set skew [expr {$launch eq "" ? "-" : [format %.1f [expr {$capture - [get_property $launch arrival_max_rise]}]]}]
+  puts $out [format "%s\t%.1f\t%d\t%d\t%s\t%s\t%s" $name $slack $depth $fanout $skew $start $end]
   incr rows
 }
 close $out
@@ -101,7 +118,7 @@ close $channel
 foreach entry $classes {
   set name [lindex $entry 0]
   if {[dict exists $summary $name]} {
-    puts [format "path_classes: %-18s %5d endpoints, worst %7.1f ps, depth %2d, fanout %3d, skew at the worst %6.1f ps" \
+    puts [format "path_classes: %-18s %5d endpoints, worst %7.1f ps, depth %2d, fanout %3d, skew at the worst %s ps" \
       $name [dict get $count $name] [dict get $summary $name worst] [dict get $summary $name depth] \
       [dict get $summary $name fanout] [dict get $summary $name skew]]
   }
