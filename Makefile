@@ -32,7 +32,7 @@ model:
 # views of the same layout
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k checks equiv scan-shift x-check handoff check-handoff timing-850
+	$(MAKE) -k checks path-classes ir-drop equiv scan-shift x-check handoff check-handoff timing-850
 
 # The same layout timed at the 850 MHz grade's core clock, timing only, from
 # copies of the constraints with that period, so that a chip can run the
