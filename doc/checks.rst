@@ -154,7 +154,7 @@ Unknowns after reset
 The netlist is simulated in four states and starts from unknown values in
 every flip-flop and memory. Both resets are asserted at time 0 and held for
 twice their least length (``rst_n`` 40 ``clk`` cycles, ``hresetn`` 12
-``hclk`` cycles). ``clk`` runs at 1.176 ns and ``hclk`` at 4 ns with an
+``hclk`` cycles). ``clk`` runs at 1.000 ns and ``hclk`` at 4 ns with an
 unrelated offset. The functional ports are idle: valid inputs low, ready
 inputs high, and data and sideband inputs unknown, as are the AHB address
 and control signals outside an address phase. ``scan_en`` and ``test_mode``
@@ -232,6 +232,34 @@ Limits
 * The unknown-value check drives one register sequence and no traffic, so
   it shows that the controls are known after reset, not in every state
   that traffic reaches.
+
+Testbench at 1.000 ns
+---------------------
+
+The testbench is that of Release 1.1 and is not changed for the 1.0 GHz
+grade. The sign-off run starts every testbench run with ``clk`` at the
+period of ``design.json`` (1.000 ns, ``+period_ns``), and ``make bench``
+does the same. ``hclk`` stays at 4.0 ns in every run but ``errors``, which
+sets ``+hclk_period_ns=4.02``. At exactly four ``clk`` periods to one
+``hclk`` period that run's repeated shard-done records fall into only 4 of
+its 16 ``hclk`` phase bins, and the run gives up after 200 tries (review
+case G1). With ``hclk`` 0.5% slow they reach all 16 in 62 tries. Timing is
+still judged with ``hclk`` at 4.0 ns.
+
+The ``errors`` run still fails at 1.000 ns, on a check of its own
+stimulus (review case G6). Its clear-under-errors step sends 60 beats of
+inactive records and expects them to last until its write of
+``ERR_CLEAR`` and the seven ``hclk`` cycles around it are over. The beats
+take 60 ns at one a cycle, and the write takes its four or five wait
+states (document *Interface*, section Registers), so in 15 of the 30
+tries the stream ends first and the run prints ``bench: the stream of
+inactive records ended before the clear was over``. The other eleven runs
+pass. The failure is listed in ``tb/pending``, together with the sign-off
+checks that need every run to pass: the netlist simulations of the same
+run, the coverage and the mutants, which are therefore not measured at
+this grade. At 1.176 ns the same runs gave 99.87% of lines and 99.75% of
+branches and caught 90% and 100% of the mutants (run record *Release
+1.1*).
 
 Mutants
 -------

@@ -6,8 +6,9 @@ working concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S4, and the mutant tests added S5. Each
 case below failed on the plan as first written. The plan was changed as stated, and every case is covered by
 a test or a run. Case S6 was found later by a testbench run on the RTL,
-which failed before the RTL was changed. Test names are the testbench's
-runs (``+test=NAME``).
+which failed before the RTL was changed. The 1.0 GHz grade was reviewed
+in the same way and added cases G1 to G5, and its sign-off run added G6.
+Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +104,33 @@ runs (``+test=NAME``).
      - ``hresetn`` fell while the synchronized enable was high and the core waited for its last busy slot to go idle before taking its configuration copy. The registers return to their reset values in the ``hclk`` edge that clears ``ENABLE``, two ``clk`` cycles before the synchronized enable falls (up to four in silicon). A slot that went idle in that window made the core copy the reset values, or a mix of old and reset bits, and a first beat was accepted on the copy, so the query ran on ``SHARDS`` 1 and vector base 0. A pulse of ``ENABLE`` shorter than the synchronizer, followed at once by new settings, did the same with the new values.
      - A copy is put in force only once the synchronized enable has stayed high for four ``clk`` cycles after it. A copy of values changed by the reset, or by a write that follows the clear of ``ENABLE``, is then dropped and taken again at the next rise.
      - Test ``enable``: an AHB reset at 14 offsets from the release of the busy slot, and 36 ``ENABLE`` pulses of one to three ``hclk`` cycles, 12 of them with ``hclk`` at 1.0 ns. On the RTL before the change it failed at offset 4 and at pulse 25.
+   * - G1
+     - high
+     - With ``hclk`` at exactly four ``clk`` periods, the repeated shard-done records of the ``errors`` run land in only 4 of its 16 ``hclk`` phase bins, and the run gives up after 200 tries.
+     - The ``errors`` run alone sets ``hclk`` to 4.02 ns, since asynchronous clocks never keep an exact ratio. The other runs keep 4.0 ns, and timing is judged at 4.0 ns.
+     - Sign-off bench at 1.000 ns: the ``errors`` run reaches all 16 bins in 62 tries (run record *Release 1.2*).
+   * - G2
+     - high
+     - Timed at 1.000 ns on its sign-off extraction, the Release 1.1 layout fails 2,362 ``clk`` endpoints, most of them on the ingress step into the broadcaster (1,104, -131.5 ps) and the candidate queue (1,001, -122.7 ps), and the worst in the dot product (-143.0 ps). The interface fixes the ingress step at one cycle.
+     - Classes taken from the sign-off extraction and closed in the existing stages. Synthesis and repair at the new period closed every class, with no logic restructured.
+     - Run record *Path classes at 1.000 ns*, and the release sign-off run, which finds no failing endpoint.
+   * - G3
+     - medium
+     - Port paths that clock skew cannot help: ``qry_ready`` from the core reset synchronizer (-30.1 ps), ``axi_rvalid`` into the read-ready register (-19.5 ps) and ``cand_ready`` (-7.3 ps). The port registers stay near the mean clock arrival, and the ready outputs must still fall with the reset.
+     - ``axi_rvalid`` enters the read-ready logic at its last gate. The reset paths to the ready outputs met at 1.000 ns without a change.
+     - Sign-off port timing at 1.000 ns, and the ``resets`` runs.
+   * - G4
+     - medium
+     - With the Release 1.1 clock leads, the node memory's read into the sibling distance misses by 33.5 ps and an ID memory's read into the re-rank job pointer by 30.8 ps, on a derated access from typical-only views. The second ID memory was clocked 44 ps after the registers' mean, not ahead of it.
+     - A lead planned for each memory: 85 ps for the node memory and 50 ps for the others, within the memory input paths' slack, taken from tree taps whose arrival counts their wire. Memory paths are marked as estimates.
+     - The clock report's lead of each memory and the sign-off slack at SS on the memory paths (run record *Release 1.2*).
+   * - G5
+     - medium
+     - A fallback that signs off at a slower period while the 1.0 GHz miss stays pending leaves a pending row under which nothing fails, which must be removed.
+     - A miss that three different attempts leave open stays listed with its best figure and cause, and the release goes on from the best 1.000 ns layout, not signed off.
+     - The release run's verdict and the pending lists.
+   * - G6
+     - high
+     - At 1.000 ns the ``errors`` run's stream of 60 inactive beats lasts 60 ns and ends before its ``ERR_CLEAR`` write, with four or five wait states, and the seven ``hclk`` cycles around it are over, in 15 of its 30 tries. The run fails on its own check of its stimulus.
+     - None in the design, since the interface fixes one beat a cycle and the transfer's wait states, and the testbench is that of Release 1.1. The run and the checks that need it are listed misses.
+     - The release sign-off run, and ``tb/pending``.

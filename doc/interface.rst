@@ -24,7 +24,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 850 MHz
+     - core clock, 1.0 GHz (850 MHz in the grade of Release 1.1)
    * - ``rst_n``
      - in
      - 1

@@ -10,7 +10,7 @@ reported, fetches the full vectors of the 32 survivors over AXI4, scores
 them against the query vector and returns the best 16 by exact score.
 
 It is one flat level named ``tka`` with top module ``tka_top``,
-implemented on ASAP7 at 850 MHz, with about 50,000 standard-cell instances
+implemented on ASAP7 at 1.0 GHz, with about 50,000 standard-cell instances
 and seven SRAM macros in an L-shaped outline. The ports, formats, registers
 and resets seen from outside are specified in the document *Interface*,
 which is part of this specification.
@@ -37,7 +37,7 @@ Requirements
    * - registers
      - 32-bit AHB-Lite on ``hclk``
    * - core clock
-     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C with OCV; uncertainty 35 ps setup and 8 ps hold; hold also met at FF
+     - 1.0 GHz (1.000 ns) at SS, 0.63 V, 100 C with OCV; uncertainty 35 ps setup and 8 ps hold; hold also met at FF. The 850 MHz grade (1.176 ns) is Release 1.1, with the same pins, outline and cycle timing
    * - register clock
      - 250 MHz (4.0 ns), asynchronous to the core; 120 ps setup uncertainty
    * - modes
@@ -307,7 +307,7 @@ Clocks, resets and modes
      - setup / hold uncertainty
      - domain
    * - ``clk``
-     - 1.176 ns
+     - 1.000 ns
      - 35 / 8 ps
      - everything but the register slave
    * - ``hclk``
@@ -432,7 +432,7 @@ registers, with ``BUFx4_ASAP7_75t_R`` drivers and 10 fF loads. The longest
 paths planned are the tree replay (five compares from a row read from three
 macros, over two cycles), the ingress filter (four 64-to-1 lookups and a
 16-bit compare in one cycle), the dot-product adder tree and the sorter's
-compare and insert, which are pipelined to fit 1.176 ns. The replay sets
+compare and insert, which were pipelined for 1.176 ns and meet 1.000 ns in the same stages. The replay sets
 the Vt mix and must close with SLVT under the 25% cap.
 
 Clock cells are LVT buffers and inverters of drive 4 and up. Hold is

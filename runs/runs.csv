@@ -60,3 +60,9 @@ r11f,2026-12-23,66c727a,signoff,0.033,,0.013,0,0,9214.8,56031,"SIGNOFF PASS with
 release_1_1,2026-12-23,9251e76,signoff,0.033,,0.013,0,0,9214.8,56031,"make signoff on a clean checkout: SIGNOFF PASS; record 26 of 26; DEF identical to r11f; both correlation checks and the hand-off checks passed"
 spare_eco_trial,2026-12-23,9324f0a,eco,0.028,0.000,0.012,,0,9208.7,56735,"trial, not released: spare buffer spare_b000_2 into the D input of u_dot.op_query[7][1]; 3 nets routed again, 0 router markers; slack on the layout tool's extraction"
 spare_eco_trial,2026-12-23,9324f0a,signoff,0.035,,0.011,0,0,9208.7,56735,"trial, not released: SIGNOFF PASS with its own configuration; frozen 0 cells added, removed, resized or moved, 3 nets rerouted"
+r12a,2026-12-23,99891ed,route,0.010,0.000,0.014,,0,9480.3,59176,"flow at 1.000 ns with the Release 1.1 table and guard bands; sign-off slack only: setup +19.3 ps SS, hold +14.0 ps FF; per-layer check 7.7% on M5 and M6"
+r12b,2026-12-23,99891ed,route,0.011,0.000,0.011,,,9378.9,57899,"as r12a with every guard band at 0 (a copy of the block's setup); per-layer check 7.3% on M6; basis of the refitted table with r12a"
+r12c,2026-12-23,b27d273,route,0.022,0.000,0.011,,,9308.7,57573,"table refitted on r12a and r12b, guard bands 0 (uncommitted); sign-off slack only: setup +22.9 ps, hold +10.6 ps; per-layer 3.6%; global-route slack worst -17.4 ps; guard-band basis (placement +24.1, clock tree -1.4, global route -0.7 ps)"
+r12d,2026-12-23,b27d273,route,0.033,0.000,0.012,,,9405.2,58598,"placement guard band 25 ps, clock tree and global route 0 (committed in 9545f5a); layout only"
+r12e,2026-12-23,b27d273,route,0.009,0.000,0.015,,0,9413.9,58909,"r12d from placement with the new memory clock taps (committed in 93da9b6); leads at SS: node 59.9 ps, distance 24.3 and 33.2 ps, the others -3.2 to +0.2 ps"
+r12f,2026-12-23,93da9b6,route,0.017,0.000,0.015,,0,9375.6,58109,"read-data skid change and memory taps; per-layer check 5.6% on M7; sign-off stopped after the function, slack and layout checks, bench errors run failed"
