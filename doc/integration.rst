@@ -5,17 +5,21 @@ Adour-TKA is delivered to the chip as one hard block, ``tka`` (top module
 ``tka_top``), on ASAP7. It is an L-shaped block of 256.5 x 171 um whose
 northeast quarter is left to the packet buffer. Its signal pins lie on the
 west and south edges only, its supplies come in on M8 and M9 stripes, and
-it runs on two asynchronous clocks, ``clk`` at 850 MHz and ``hclk`` at
-250 MHz. The ports, their protocols and the registers are specified in
+it runs on two asynchronous clocks, ``clk`` at 1.0 GHz and ``hclk`` at
+250 MHz. The 850 MHz grade of the same block is Release 1.1, and this
+layout also meets that clock (section Clocks). The ports, their protocols and the registers are specified in
 *Interface*.
 
-The figures below come from the Release 1.1 layout, built by the flow of
-commit 66c727a (run ``r11f`` in the run table), and from its full
+The figures below come from the Release 1.2 layout, built by the flow of
+the release commit (run ``r12g`` in the run table), and from its full
 sign-off run, which is recorded in the run table and in the run record
-*Release 1.1*. The clock insertion delays come
+*Release 1.2*. The clock insertion delays come
 from the project's clock report and the scan shift from its shift
-simulation, both on the same layout. The block passes the sign-off command
-and the project's own checks.
+simulation, both on the same layout. The sign-off command finds every
+check of the layout and its timing met, but the block is not signed off
+at this grade, because the testbench's ``errors`` run fails at 1.000 ns
+and the per-layer correlation misses by 5.1% (section Estimates and
+limits).
 
 Outline
 -------
@@ -157,24 +161,33 @@ M5 over each memory    macro grid on the memory's M4 pins     0.12        2.16
 =====================  =====================================  ==========  =========
 
 The sign-off run solved the static drop of each rail at the typical corner
-(0.7 V), with the power of the testbench's workload (47.4 mW, most of it
-in the memories) and with each net held ideal at its 12 M9
+(0.7 V), with the power of the testbench's workload (52.0 mW, 37.9 mW of
+it in the memories) and with each net held ideal at its 12 M9
 stripes.
 
 =====  =================  =====================================
 rail   worst drop         at
 =====  =================  =====================================
-VDD    7.39 mV (1.06%)    a leaf clock buffer, (95.1, 96.4)
-VSS    7.51 mV (1.07%)    a distance memory, (181.5, 53.3)
+VDD    8.66 mV (1.24%)    a clock gate, (44.2, 21.3)
+VSS    9.68 mV (1.38%)    the same clock gate, (44.2, 21.1)
 =====  =================  =====================================
 
 The requirement limits the static drop to 3% per rail, and the drops of
 the block and of the chip add. The block takes 1.5% of it per rail,
 counted from its M9 stripes with ideal supplies there, and leaves 1.5%
 to the chip, from the supply to the block's M9 stripes. Each share is
-10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.07%
-stays within the block's share with about 3 mV to spare, which covers part
-of the uncertainty of the power estimates. The analysis fed every one of
+10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.38%
+stays within the block's share with 0.8 mV to spare.
+
+The project's own drop run (``make ir-drop``) solves the routed grid with
+the requirement's memory power, 3 mW for each 256x128 and 2 mW for each
+64x256 memory, and again with that power scaled by 1.176 from 850 MHz to
+1.0 GHz. Its standard cells take the timer's default activity, 42.2 mW,
+three times the workload's 14.1 mW, so it reads higher than the sign-off
+run: 2.34% on VDD and 2.43% on VSS with the requirement's power, and
+2.35% and 2.44% with it scaled. Both stay within the 3% of the
+requirement but not within the block's share of 1.5%, which holds only for
+the workload's activity. The analysis fed every one of
 the 12 M9 stripes of each net, so the chip must connect to all of them.
 The block's sign-off configuration still checks its drop against the whole
 3%, so the 1.5% share is not held by the sign-off command.
@@ -188,7 +201,7 @@ Clocks
 ==========  ===========  ==================  =================================
 clock       pin          period              domain
 ==========  ===========  ==================  =================================
-``clk``     south, M5    1.176 ns (850 MHz)  everything but the register slave
+``clk``     south, M5    1.000 ns (1.0 GHz)  everything but the register slave
 ``hclk``    south, M5    4.0 ns (250 MHz)    register slave and ``irq``
 ==========  ===========  ==================  =================================
 
@@ -208,17 +221,17 @@ alone, and the largest distance of a port register's arrival from it.
 ==========  ======  ============  ==============  ==========================
 clock       corner  mean (ps)     port registers  largest distance (ps)
 ==========  ======  ============  ==============  ==========================
-``clk``     SS      236.2         1,361           9.9
-``clk``     TT      178.1         1,361           8.3
-``clk``     FF      146.0         1,361           8.5
-``hclk``    SS      164.6         121             3.9
-``hclk``    TT      124.6         121             3.1
-``hclk``    FF      102.0         121             2.8
+``clk``     SS      246.8         1,356           12.4
+``clk``     TT      185.2         1,356           10.3
+``clk``     FF      151.2         1,356           9.4
+``hclk``    SS      130.6         121             1.0
+``hclk``    TT      99.4          121             2.4
+``hclk``    FF      82.3          121             3.5
 ==========  ======  ============  ==============  ==========================
 
 The clock report gives the late arrival at every sink, memories included,
 with the 5% late derate of the constraints, on one extraction of the routed
-wires used at all three corners (``make check-clocks`` on the Release 1.1
+wires used at all three corners (``make check-clocks`` on the Release 1.2
 layout). Every sink of both clocks was reached at every corner.
 
 ==========  ======  ======  ================================  =========  ===========  ===============
@@ -226,24 +239,29 @@ clock       corner  sinks   insertion, min / mean / max (ps)  skew, all  skew am
                                                               (ps)       registers
                                                                          (ps)
 ==========  ======  ======  ================================  =========  ===========  ===============
-``clk``     SS      12,349  221.6 / 256.0 / 299.8             78.2       27.3         221.6 to 299.8
-``clk``     TT      12,349  167.9 / 192.5 / 226.5             58.6       21.4         167.9 to 226.5
-``clk``     FF      12,349  137.9 / 157.4 / 185.8             47.9       20.4         137.9 to 185.8
-``hclk``    SS      140     171.3 / 175.8 / 177.2             5.9        5.9          none
-``hclk``    TT      140     129.6 / 133.1 / 134.9             5.3        5.3          none
-``hclk``    FF      140     105.6 / 108.8 / 110.6             5.1        5.1          none
+``clk``     SS      12,347  200.2 / 267.4 / 280.1             79.9       29.8         200.2 to 272.0
+``clk``     TT      12,347  152.5 / 200.1 / 210.6             58.2       23.2         152.5 to 204.4
+``clk``     FF      12,347  126.4 / 163.0 / 172.8             46.4       20.8         126.4 to 166.4
+``hclk``    SS      140     139.5 / 140.7 / 141.6             2.1        2.1          none
+``hclk``    TT      140     104.2 / 106.9 / 108.2             3.9        3.9          none
+``hclk``    FF      140     84.5 / 88.4 / 89.8                5.3        5.3          none
 ==========  ======  ======  ================================  =========  ===========  ===============
 
-Each memory hangs on a clock buffer of its own, fed from the tree net that
-reaches it about 50 ps ahead of the registers' mean, for its hold time and
-read path. On this layout the first query-vector memory is the earliest
-sink, 34 ps ahead of the mean at SS. The second ID memory
-(``u_vid.u_mem1``) found no tree net within its reach that leads by the
-full amount and hangs on a leaf net. Its clock pin is the latest sink, 44
-ps after the mean at SS by the clock report, so the skew over all sinks of
-``clk`` is larger than among the registers. Its paths meet setup and hold
-at every corner in the sign-off run. The tree builder was given
+Each memory hangs on a clock buffer of its own, fed from a tap on the
+tree that leads the registers' mean, for its hold time and read path. The
+node memory is planned 85 ps ahead and the others 50 ps. On this layout
+the leads at SS are 67.2 ps for the node memory, 30.4 to 33.3 ps for the
+distance and query-vector memories, 22.3 ps for the first ID memory and
+-4.6 ps for the second, which is clocked just after the mean (document
+*Timing correlation*, section Clock trees). Every memory path meets setup
+and hold at every corner in the sign-off run. The tree builder was given
 a bound of 30 ps among registers.
+
+The same layout meets the 850 MHz grade's clock. Timed by the sign-off
+command with ``clk`` at 1.176 ns and every other constraint as here
+(``make timing-850``), its worst setup is +193.1 ps at SS in ``func`` and
++470.5 ps in ``shift``, and its worst hold +11.1 ps at FF in both modes,
+so a chip can run the block at either clock.
 
 Port budgets
 ------------
@@ -298,7 +316,7 @@ setup and 8 ps hold on ``clk``, 120 ps setup and 8 ps hold on ``hclk``.
 
 ``rst_n`` has no budget. It is asynchronous and reaches only the two
 flip-flops of its synchronizer, and its wire inside the block is bounded
-to 1.176 ns with no removal check. ``scan_en`` and ``test_mode`` are
+to one ``clk`` period with no removal check. ``scan_en`` and ``test_mode`` are
 constant 0 in functional mode, so their budget there times no path.
 
 In scan shift both clocks have a period of 10 ns, and every port has
@@ -318,8 +336,9 @@ after the 8 ps hold uncertainty, with RVT hold buffers. Flat timing of a
 block inside a chip has been seen to read hold inside the block 4 to 6 ps
 worse than the block alone, so the margin leaves at least 4 ps after that.
 The clock-tree and global-route stages repair to 15 ps on their estimates
-and the ECO stage to 10.5 ps on the extracted layout. On the Release 1.1
-layout the worst hold is +13.0 ps at FF and +25.8 ps at SS. The same flow
+and the ECO stage to 10.5 ps on the extracted layout. On the Release 1.2
+layout the worst hold is +11.1 ps at FF and +26.3 ps at SS, with 4,388
+hold buffers (374.3 um\ :sup:`2`). On the Release 1.1 layout the same flow
 with both margins at 0 read +6.7 ps at FF on the ECO stage's extraction,
 with 3,493 hold buffers
 (296.8 um\ :sup:`2`) against 4,133 (358.0 um\ :sup:`2`), so the margin
@@ -432,14 +451,21 @@ Estimates and limits
   SS, TT and FF with a derate of 10% in place of 5%. Setup and hold of
   every path that starts or ends at a memory rest on that view and are
   estimates.
-* The power of 47.4 mW and both drop figures rest on the memories' Liberty
+* The power of 52.0 mW and the drop figures rest on the memories' Liberty
   power and the requirement's estimates of 3 mW for each 256x128 and 2 mW
   for each 64x256 memory, and are estimates.
 * The memories have no layout in the kit and are black boxes in the GDS.
-  The sign-off DRC ran on 94 of the die's 468 windows, and 47,712 markers
-  in 15 rules that stock blocks also break were not judged. The kit has no
+  The sign-off DRC ran on 94 of the die's 468 windows, and 47,161 markers
+  in 16 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
 * Every figure here comes from the block's own routed DEF and sign-off run.
   The abstract and the timing models are read back by the hand-off check,
   which also compares the models with flat timing of the routed netlist
   (document *Hand-off views*), but the block was not timed inside a chip.
+* The block is not signed off at 1.0 GHz. The testbench of Release 1.1
+  fails its ``errors`` run at 1.000 ns on a check of its own stimulus, so
+  that run's netlist simulations, the coverage and the mutants are not
+  measured at this grade, and the pre-route per-layer capacitance of M6
+  lies 5.1% from extraction against a limit of 5%. Both are listed in
+  ``tb/pending`` and in the run record *Release 1.2*. Every check of the
+  layout and its timing passed.
