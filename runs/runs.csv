@@ -66,3 +66,5 @@ r12c,2026-12-23,b27d273,route,0.022,0.000,0.011,,,9308.7,57573,"table refitted o
 r12d,2026-12-23,b27d273,route,0.033,0.000,0.012,,,9405.2,58598,"placement guard band 25 ps, clock tree and global route 0 (committed in 9545f5a); layout only"
 r12e,2026-12-23,b27d273,route,0.009,0.000,0.015,,0,9413.9,58909,"r12d from placement with the new memory clock taps (committed in 93da9b6); leads at SS: node 59.9 ps, distance 24.3 and 33.2 ps, the others -3.2 to +0.2 ps"
 r12f,2026-12-23,93da9b6,route,0.017,0.000,0.015,,0,9375.6,58109,"read-data skid change and memory taps; per-layer check 5.6% on M7; sign-off stopped after the function, slack and layout checks, bench errors run failed"
+r12g,2026-12-23,cef4759,route,0.017,0.000,0.011,,0,9317.8,57026,"table pooled over four 1.000 ns layouts; per-layer check 5.1% on M6 (listed); global-route slack 0 outside, worst -20.2 ps; 86 spare clusters, every cell within 16.7 um; 4,388 hold buffers"
+r12g,2026-12-23,cef4759,signoff,0.017,,0.011,0,0,9317.8,57026,"sign-off with --record: every layout, timing, power and logic check passed; bench errors run, its netlist runs, coverage and mutants failed (listed); IR 1.38%; 850 MHz setup +193.1 ps"
