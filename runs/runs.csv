@@ -68,3 +68,4 @@ r12e,2026-12-23,b27d273,route,0.009,0.000,0.015,,0,9413.9,58909,"r12d from place
 r12f,2026-12-23,93da9b6,route,0.017,0.000,0.015,,0,9375.6,58109,"read-data skid change and memory taps; per-layer check 5.6% on M7; sign-off stopped after the function, slack and layout checks, bench errors run failed"
 r12g,2026-12-23,cef4759,route,0.017,0.000,0.011,,0,9317.8,57026,"table pooled over four 1.000 ns layouts; per-layer check 5.1% on M6 (listed); global-route slack 0 outside, worst -20.2 ps; 86 spare clusters, every cell within 16.7 um; 4,388 hold buffers"
 r12g,2026-12-23,cef4759,signoff,0.017,,0.011,0,0,9317.8,57026,"sign-off with --record: every layout, timing, power and logic check passed; bench errors run, its netlist runs, coverage and mutants failed (listed); IR 1.38%; 850 MHz setup +193.1 ps"
+release_1_2,2026-12-23,b647d13,signoff,0.017,,0.011,0,0,9317.8,57026,"make signoff on a clean checkout: SIGNOFF OPEN, the errors run and the checks that need it listed; record 26 of 26; DEF identical to r12g; per-layer check 5.1% on M6 (listed); hand-off checks and the 850 MHz run passed"
