@@ -77,11 +77,10 @@ foreach path_end $ends {
     set fanout [expr {max($fanout, [fanout_of $pin])}]
   }
   # Skew is the capture clock's arrival at the end less the launch clock's
-  # at the start, and it is not given for a port. The launch arrival is read
-  # after the loop, because reading it here runs the timer again, which
-  # frees the path ends.
-  # the pins run from the end back through the clock tree, and the
-  # launching register's clock pin stands just behind its output
+  # at the start, and it is not given for a port. The pins run from the end
+  # back through the clock tree, so the launching register's clock pin
+  # stands just behind its output. Its arrival is read after the loop,
+  # because reading it here runs the timer again, which frees the path ends.
   set launch ""
   set at [lsearch -exact [lmap pin $pins { get_full_name $pin }] $start]
   if {$at >= 0 && $at + 1 < [llength $pins] && ![[lindex $pins $at] is_top_level_port] && ![$path_end is_output_delay]} {
@@ -95,14 +94,9 @@ foreach row $found {
   set skew [expr {$launch eq "" ? "-" : [format %.1f [expr {$capture - [get_property $launch arrival_max_rise]}]]}]
   puts $out [format "%s\t%.1f\t%d\t%d\t%s\t%s\t%s" $name $slack $depth $fanout $skew $start $end]
   incr rows
-}
-close $out
 
-# one line a class, in the order of the list
-set channel [open $::env(CLASS_OUT) r]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name slack depth fanout skew
+  # the class's count, worst slack with its skew, depth and fanout
+  set slack [format %.1f $slack]
   if {![dict exists $summary $name]} {
     dict set summary $name [dict create worst $slack skew $skew depth 0 fanout 0]
   }
@@ -114,7 +108,9 @@ while {[gets $channel line] >= 0} {
   dict set summary $name depth [expr {max($depth, [dict get $summary $name depth])}]
   dict set summary $name fanout [expr {max($fanout, [dict get $summary $name fanout])}]
 }
-close $channel
+close $out
+
+# one line a class, in the order of the list
 foreach entry $classes {
   set name [lindex $entry 0]
   if {[dict exists $summary $name]} {
