@@ -156,7 +156,7 @@ Read-back
      - every group figure of the model within the tolerance of flat
        timing in each mode, or a listed miss with its cause (section
        *Models against flat timing*)
-     - ``handoff_shifted_setup.tcl``, ``handoff_short_scan_hold.tcl``
+     - ``handoff_short_checks.tcl``, twice
 
 The abstract and the models are read in one session of the layout tool,
 and each mode's constraints in a session of OpenROAD of their own, the
@@ -324,9 +324,13 @@ single AHB write-data hold checks were up to 8.3 ps optimistic at TT and
 Results
 -------
 
-The figures below come from the run on the 1.000 ns layout before
-release, with ``make handoff check-handoff check-handoff-case`` on the
-routed layout of that clock. The release figures will replace them.
+The figures below come from a run on a 1.000 ns layout before the
+release (run ``r12a``), with ``make handoff check-handoff
+check-handoff-case``. On the Release 1.2 layout (run ``r12g``) the release
+run's ``make check-handoff`` passed every corner of both modes with all
+30 figures within the tolerance, the AHB group included, and only the
+reset input setup listed in ``func`` (run record *Release 1.2*). The
+table was not renewed with that run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -398,10 +402,11 @@ SS. The cause of that difference was not found, so the miss is not
 listed. It makes the model up to 14.3 ps early for hold, which is safe
 for the chip. On the Release 1.1 layout this group agreed within 0.2 ps.
 
-The case ``handoff_shifted_setup.tcl`` shortens every setup check of the
-west inputs in a copy of ``tka_SS.lib`` by 40 ps, and
-``handoff_short_scan_hold.tcl`` shortens every hold check of the scan
-inputs in a copy of ``tka_shift_FF.lib`` by 20 ps. Each case is judged by
+The case script ``handoff_short_checks.tcl`` shortens the checks of one
+timing type on the pins that match its patterns. One case shortens every
+setup check of the west inputs in a copy of ``tka_SS.lib`` by 40 ps, and
+the other every hold check of the scan inputs in a copy of
+``tka_shift_FF.lib`` by 20 ps. Each case is judged by
 the line of its own figure, so that the AHB miss cannot make it pass::
 
   check_handoff_flat: func SS west input setup: model 143.6, flat 105.1, difference +38.5, tolerance 15.0 ps, outside

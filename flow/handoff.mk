@@ -133,7 +133,7 @@ define handoff_case
 rm -rf $(HANDOFF_CASES)/$(1)
 mkdir -p $(HANDOFF_CASES)/$(1) $(LOG_DIR)
 ln -s $(abspath $(filter-out %/$(2),$(HANDOFF_VIEWS))) $(HANDOFF_CASES)/$(1)
-tclsh tests/cases/handoff_$(3).tcl $(HANDOFF_DIR)/$(2) $(HANDOFF_CASES)/$(1)/$(2)
+tclsh tests/cases/handoff_$(3).tcl $(HANDOFF_DIR)/$(2) $(HANDOFF_CASES)/$(1)/$(2) $(4)
 endef
 
 # $(call handoff_must_fail,case,expected line,read-back)
@@ -162,9 +162,9 @@ check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_f
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),$(HANDOFF_CASES)/unannotated/$(HANDOFF_NAME)_SS.spef,$(call HANDOFF_VIEW,_func.sdc)))
 	$(call handoff_must_fail,sourced_sdc,^check_handoff_timing: FAIL handoff_sourced.sdc sources another file,\
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,tests/cases/handoff_sourced.sdc))
-	$(call handoff_case,shifted_model,$(HANDOFF_NAME)_SS.lib,shifted_setup)
+	$(call handoff_case,shifted_model,$(HANDOFF_NAME)_SS.lib,short_checks,setup_rising 40 cand_* bnd_*)
 	$(call handoff_must_fail,shifted_model,^check_handoff_flat: func SS west input setup: .*$(comma) outside$$,\
 	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,func,SS,model))
-	$(call handoff_case,short_scan_hold,$(HANDOFF_NAME)_shift_FF.lib,short_scan_hold)
+	$(call handoff_case,short_scan_hold,$(HANDOFF_NAME)_shift_FF.lib,short_checks,hold_rising 20 scan_in*)
 	$(call handoff_must_fail,short_scan_hold,^check_handoff_flat: shift FF test input hold: .*$(comma) outside$$,\
 	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/short_scan_hold,shift,FF,model))

@@ -196,6 +196,3 @@ Not checked and open
 * The memories have typical-only views, so their paths and power are
   estimates. Mutants 23 and 29 of Release 1.1 rest on invariants, not
   proofs.
-* Two bad-case scripts of the hand-off check
-  (``tests/cases/handoff_shifted_setup.tcl`` and
-  ``handoff_short_scan_hold.tcl``) repeat the same Liberty rewrite loop.
