@@ -1805,13 +1805,20 @@ module tka_tb;
     end
   end
 
+  // the clear is over at most 16 hclk cycles after the fourth beat is taken:
+  // 3, one to start the write, its address phase, five wait states, the end
+  // of its data phase, one to see it end, and 4. The stream lasts 20 of
+  // them, 4 to spare, after 8 beats for those that may have left the queue.
+
   task automatic clear_under_errors();
     bit [3:0] enables;
+    int beats;
     enables = irq_enable;
     set_irq_enable(1 << ERR_INACTIVE);
+    beats = 8 + int'($ceil(20.0 * hclk_period / clk_period));
     for (int trial = 0; trial < 30; trial++) begin
       longint unsigned taken;
-      for (int b = 0; b < 60; b++) begin
+      for (int b = 0; b < beats; b++) begin
         send_beat(candidate(50, 1, 1), candidate(51, 1, 2), candidate(52, 1, 3), candidate(53, 1, 4));
       end
       taken = cand_beats_taken;
