@@ -372,7 +372,7 @@ given in *Interface*, section Resets.
 reset          assertion              release                     minimum length
 =============  =====================  ==========================  ====================
 ``rst_n``      at any time            at any time                 20 ``clk`` cycles
-                                                                  (23.5 ns)
+                                                                  (20 ns)
 ``hresetn``    at any time            synchronous to ``hclk``,    4 ``hclk`` cycles
                                       within its 470 ps budget    (16 ns)
 =============  =====================  ==========================  ====================

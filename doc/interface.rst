@@ -597,7 +597,7 @@ later.
      - Both effects. The two resets may be asserted and released in any order.
 
 The minimum lengths cover the two-flop crossing of each reset into the
-other domain (``rst_n`` for 20 ``clk`` cycles is 23.5 ns, almost six
+other domain (``rst_n`` for 20 ``clk`` cycles is 20 ns at 1.000 ns, five
 ``hclk`` cycles) and every pipeline, which is reset synchronously while
 the synchronizer output is low.
 
