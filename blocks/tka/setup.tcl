@@ -67,6 +67,10 @@ set guard_band_placement 25
 set guard_band_cts 0
 set guard_band_groute 0
 
+# signal nets shorter than this, in um of pin span, are routed on M2 to M5
+set short_net_span 30.0
+set short_net_layers {M2 M5}
+
 # Hold is repaired 15 ps above zero at the clock tree and at global route,
 # and the ECO stage repairs the routed layout to 10.5 ps, so that the block
 # keeps at least 10 ps at FF for the hold that flat timing of a chip reads
