@@ -12,7 +12,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 CORR_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(FINAL_DEF)) CORR_SPEF=$(abspath $(CORR_SPEF))
 ROUTED_ENV = $(FLOW_ENV) CORR_DEF=$(abspath $(ROUTED_DEF)) CORR_SPEF=$(abspath $(ROUTED_SPEF))
 
-.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases congestion-map path-classes
+.PHONY: checks check-rc check-slack check-clocks check-vt guard-bands check-cases congestion-map path-classes memory-leads
 
 checks: check-rc check-slack check-clocks check-vt
 
@@ -77,6 +77,12 @@ check-clocks: $(CORR_SPEF)
 	$(call checked,clock_TT,$(CORR_ENV) CORNER=TT CORR_OUT=$(CORR_DIR)/clock_TT.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
 	$(call checked,clock_FF,$(CORR_ENV) CORNER=FF CORR_OUT=$(CORR_DIR)/clock_FF.tsv $(OPENROAD) scripts/clock_report.tcl,clock_report)
 
+# each memory's clock lead with the worst slack of its paths in and out,
+# setup at SS and hold at FF
+memory-leads: $(FINAL_DEF) $(CORR_SPEF) scripts/memory_leads.tcl scripts/read_routed.tcl
+	$(call checked,memory_SS,$(CORR_ENV) CORNER=SS CORR_OUT=$(abspath $(CORR_DIR)/memory_SS.tsv) $(OPENROAD) scripts/memory_leads.tcl,memory_leads)
+	$(call checked,memory_FF,$(CORR_ENV) CORNER=FF CORR_OUT=$(abspath $(CORR_DIR)/memory_FF.tsv) $(OPENROAD) scripts/memory_leads.tcl,memory_leads)
+
 # failing clk setup endpoints by class, on the final layout's extraction
 path-classes: $(FINAL_DEF) $(CORR_SPEF) scripts/path_classes.tcl scripts/read_routed.tcl
 	$(call checked,path_classes,$(CORR_ENV) CLASS_OUT=$(abspath $(CORR_DIR)/path_classes.tsv) $(OPENROAD) scripts/path_classes.tcl,path_classes)
@@ -126,6 +132,11 @@ check-cases: $(CORR_DIR)/wire_lengths.tsv $(ROUTED_SPEF) $(CORR_SPEF) $(CORR_DIR
 	  $(OPENROAD) tests/cases/macro_clock_open.tcl > $(CASE_DIR)/macro_clock_open_make.log 2>&1
 	$(call must_fail,clock_macro_open,$(FLOW_ENV) CORR_DEF=$(abspath $(CASE_DIR)/macro_clock_open.def) \
 	  CORR_SPEF=$(abspath $(CORR_SPEF)) CORNER=SS CORR_OUT=$(CASE_DIR)/clock_macro_open.tsv $(OPENROAD) scripts/clock_report.tcl,^clock_report: FAIL.*without a clock)
+	rm -rf $(CASE_DIR)/memory_block
+	cp -r $(BLOCK_DIR) $(CASE_DIR)/memory_block
+	sed -i 's/^set memory_setup_margin .*/set memory_setup_margin 100.0/' $(CASE_DIR)/memory_block/setup.tcl
+	$(call must_fail,memory_margin,$(CORR_ENV) BLOCK_DIR=$(abspath $(CASE_DIR)/memory_block) CORNER=SS \
+	  CORR_OUT=$(CASE_DIR)/memory_margin.tsv $(OPENROAD) scripts/memory_leads.tcl,^memory_leads: FAIL SS lead outside its setup window of 100.0 ps on u_insert.u_node)
 	$(call must_fail,vt_over,tclsh scripts/vt_share.tcl $(KIT_TCL) tests/cases/slvt_heavy.v $(SLVT_LIMIT_PCT),^vt_share: FAIL SLVT 50.00%)
 
 # first-route overflow of the clock-tree stage against the replay cone, the

@@ -67,6 +67,12 @@ set guard_band_placement 25
 set guard_band_cts 0
 set guard_band_groute 0
 
+# Every memory path keeps this much slack, setup at SS and hold at FF.
+# The memories have only a typical view, derated by 10%. The setup margin
+# allows their SS access to be another 20% slower (about 45 ps).
+set memory_setup_margin 50.0
+set memory_hold_margin 10.0
+
 # signal nets shorter than this, in um of pin span, are routed on M2 to M5
 set short_net_span 30.0
 set short_net_layers {M2 M5}
