@@ -17,6 +17,8 @@ set macro_clock_buffer_delay 40.0
 set macro_clock_reach 40.0
 
 # The node memory feeds the tree replay's sibling compare, the longest
-# read path at 1.000 ns, so it leads by 35 ps more. Its input paths keep
-# about 30 ps of the 68 ps they had at the common lead.
-set macro_clock_leads {u_insert.u_node.u_macro 85.0}
+# read path at 1.000 ns, so it asks for 60 ps more. Routed taps land about
+# 20 ps short of the lead asked, and its read path needs about 65 ps of
+# lead to keep the memories' setup margin, while its input paths have
+# over 200 ps.
+set macro_clock_leads {u_insert.u_node.u_macro 110.0}
