@@ -17,8 +17,7 @@ set macro_clock_buffer_delay 40.0
 set macro_clock_reach 40.0
 
 # The node memory feeds the tree replay's sibling compare, the longest
-# read path at 1.000 ns, so it asks for 60 ps more. Routed taps land about
-# 20 ps short of the lead asked, and its read path needs about 65 ps of
-# lead to keep the memories' setup margin, while its input paths have
-# over 200 ps.
-set macro_clock_leads {u_insert.u_node.u_macro 110.0}
+# read path at 1.000 ns. Its read path needed about 100 ps of lead on run
+# r13d to keep the memories' setup margin, and its input paths have over
+# 180 ps, so it asks for a tap well up the tree.
+set macro_clock_leads {u_insert.u_node.u_macro 160.0}
