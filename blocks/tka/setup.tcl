@@ -58,13 +58,14 @@ set synchronizer_first_stage *stage1_q*
 set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
 
 # Setup guard bands by stage, in ps, taken as the margin of each stage's
-# setup repair (synthesis takes its own from block.mk). Each is the 90%
-# point of the stage's slack less the routed slack over the 200 worst
-# endpoints, on a layout built without it, rounded up to 5 ps and never
-# below 0. At 1.000 ns the points were +24.1 ps at placement, -1.4 ps after
-# the clock tree and -0.7 ps at global route (run r12c).
-set guard_band_placement 25
-set guard_band_cts 0
+# setup repair (synthesis takes its own from block.mk). Each is the largest
+# 90% point of the stage's slack less the routed slack over the 200 worst
+# endpoints, on layouts built without bands, rounded up to 5 ps and never
+# below 0. Over runs r12c, r13b, r13d and r13f the largest points were
+# +39.2 ps at placement (r13b), +14.0 ps after the clock tree (r13f) and
+# -0.2 ps at global route (r13f).
+set guard_band_placement 40
+set guard_band_cts 15
 set guard_band_groute 0
 
 # Every memory path keeps this much slack, setup at SS and hold at FF.
