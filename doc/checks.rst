@@ -236,30 +236,84 @@ Limits
 Testbench at 1.000 ns
 ---------------------
 
-The testbench is that of Release 1.1 and is not changed for the 1.0 GHz
-grade. The sign-off run starts every testbench run with ``clk`` at the
-period of ``design.json`` (1.000 ns, ``+period_ns``), and ``make bench``
-does the same. ``hclk`` stays at 4.0 ns in every run but ``errors``, which
-sets ``+hclk_period_ns=4.02``. At exactly four ``clk`` periods to one
-``hclk`` period that run's repeated shard-done records fall into only 4 of
-its 16 ``hclk`` phase bins, and the run gives up after 200 tries (review
-case G1). With ``hclk`` 0.5% slow they reach all 16 in 62 tries. Timing is
-still judged with ``hclk`` at 4.0 ns.
+The sign-off run starts every testbench run with ``clk`` at the period of
+``design.json`` (1.000 ns, ``+period_ns``), and ``make bench`` does the
+same. ``hclk`` stays at 4.0 ns in every run but ``errors``, which sets
+``+hclk_period_ns=4.02``. At exactly four ``clk`` periods to one ``hclk``
+period that run's repeated shard-done records fall into only 4 of its 16
+``hclk`` phase bins, and the run gives up after 200 tries (review case
+G1). With ``hclk`` 0.5% slow they reach all 16 in 38 to 78 tries over six
+seeds. Timing is still judged with ``hclk`` at 4.0 ns.
 
-The ``errors`` run still fails at 1.000 ns, on a check of its own
-stimulus (review case G6). Its clear-under-errors step sends 60 beats of
-inactive records and expects them to last until its write of
-``ERR_CLEAR`` and the seven ``hclk`` cycles around it are over. The beats
-take 60 ns at one a cycle, and the write takes its four or five wait
-states (document *Interface*, section Registers), so in 15 of the 30
-tries the stream ends first and the run prints ``bench: the stream of
-inactive records ended before the clear was over``. The other eleven runs
-pass. The failure is listed in ``tb/pending``, together with the sign-off
-checks that need every run to pass: the netlist simulations of the same
-run, the coverage and the mutants, which are therefore not measured at
-this grade. At 1.176 ns the same runs gave 99.87% of lines and 99.75% of
-branches and caught 90% and 100% of the mutants (run record *Release
-1.1*).
+The testbench is that of Release 1.1 with one change (review case G6).
+The clear-under-errors step of the ``errors`` run sends a stream of
+inactive records and checks that it lasts until its ``ERR_CLEAR`` write
+is over. The write ends at most 16 ``hclk`` cycles after the fourth beat
+of the stream is taken: 3 cycles, one to start the write, its address
+phase, five wait states, the end of its data phase, one cycle to see it
+end and 4 more. The stream had 60 beats, 60 ns at 1.000 ns, and ran out
+first in 15 of the 30 tries, so the run failed on its own check. It now
+lasts 20 ``hclk`` cycles at the run's two periods, after 8 beats for
+those that may already have left the queue (89 beats at 1.000 and 4.02
+ns, 77 at 1.176 and 4.0 ns), and at least 27 beats were left when the
+check ran. The check still fires: with a stream of 10 ``hclk`` cycles it
+fails 20 tries with ``bench: the stream of inactive records ended before
+the clear was over``, and the Release 1.2 testbench fails 15 tries at
+1.000 ns, its failing input.
+
+The rest of the testbench was read for other ``clk`` counts held against
+``hclk`` times, and for ``hclk`` counts held against ``clk`` activity.
+Each place and its margin at 1.000 ns, with ``hclk`` at 4.0 and 4.02 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What is raced
+     - Margin at 4.0 / 4.02 ns
+   * - ``clear_under_errors``
+     - the stream of inactive beats against the clear
+     - 17 / 18 beats at worst, 27 measured (60 beats: -11, fixed)
+   * - ``done_error_phases``
+     - repeated dones against the 16 ``hclk`` phase bins
+     - no count helps at a ratio of exactly 4 (case G1), 16 bins at 4.02
+   * - ``clear_against_error``
+     - a sweep of 0 to 23 ``clk`` offsets across the clear
+     - the flag's outcome changes at offset 9 or 10, 9 offsets below and
+       14 above
+   * - ``clear_against_error``
+     - the flag set one cycle after the record against the ``STATUS``
+       read 12 cycles later
+     - 15 ns
+   * - ``status_transfer_resets``
+     - a transfer's end against 6 ``hclk`` cycles
+     - 3.0 / 3.02 ns, 4.0 / 4.12 ns measured
+   * - ``status_transfer_resets``
+     - a core reset 0 to 15 cycles into a status read
+     - both outcomes still reached
+   * - ``test_config``
+     - a ``SHARDS`` write one ``hclk`` cycle after ``CTRL`` is cleared
+     - one ``hclk`` cycle, whatever the ``clk`` period
+   * - ``wait_status`` and its callers
+     - 20 to 400 register reads against synchronized ``clk`` events
+     - at least 218 ns
+   * - ``ahb_wait``
+     - 200 ``hclk`` cycles against a status transfer
+     - about 190 ``hclk`` cycles
+   * - flag and ``irq`` checks
+     - ``hclk`` waits after a clear or a flag
+     - at least 2 ``hclk`` cycles
+   * - core reset length
+     - 20 ``clk`` cycles against the reset's ``hclk`` synchronizer
+     - about 18 ns
+   * - watchdog
+     - 400,000 ``clk`` cycles against the longest run
+     - 340,742 cycles (``random``, seed 2)
+
+Every other wait in the testbench counts in the clock of what it waits
+for. All 12 runs pass at 1.000 ns on the RTL. The sign-off function check
+gives 99.87% of lines (778 of 779) and 99.49% of branches (393 of 395),
+and the mutants below.
 
 Mutants
 -------
@@ -267,7 +321,9 @@ Mutants
 The function check of the sign-off run draws 30 mutants over all modules
 and 20 more in control logic, and runs every testbench run on each. On the
 RTL of commit 6d403ff it caught 27 of the 30 and all 20 (``signoff run
-signoff/tka.toml --only lock,design,bench,mutants,coverage``). The three
+signoff/tka.toml --only lock,design,bench,mutants,coverage``), and at
+1.000 ns on the RTL of Release 1.3 the same 27 and 20, with the same three
+survivors (17, 23 and 29). The three
 survivors change no output of ``tka_top`` for any input from reset, for
 the reasons below, so no testbench run can catch them. Each reason rests
 on a condition inside the design, which an assertion in ``tb/invariants/``

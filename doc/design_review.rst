@@ -122,8 +122,8 @@ Test names are the testbench's runs (``+test=NAME``).
    * - G4
      - medium
      - With the Release 1.1 clock leads, the node memory's read into the sibling distance misses by 33.5 ps and an ID memory's read into the re-rank job pointer by 30.8 ps, on a derated access from typical-only views. The second ID memory was clocked 44 ps after the registers' mean, not ahead of it.
-     - A lead planned for each memory: 85 ps for the node memory and 50 ps for the others, within the memory input paths' slack, taken from tree taps whose arrival counts their wire. Memory paths are marked as estimates.
-     - The clock report's lead of each memory and the sign-off slack at SS on the memory paths (run record *Release 1.2*).
+     - A lead for each memory within the window in which its paths in and out keep 50 ps of setup at SS, for the typical-only views, and 10 ps of hold at FF, taken from tree taps whose arrival counts their wire. The taps ask for 160 ps for the node memory and 90 ps for the others, since routed taps land later than the clock-tree stage estimates. Memory paths are marked as estimates.
+     - ``make memory-leads``, which fails on a lead outside its window, and the sign-off slack at SS on the memory paths (run record *Release 1.3*).
    * - G5
      - medium
      - A fallback that signs off at a slower period while the 1.0 GHz miss stays pending leaves a pending row under which nothing fails, which must be removed.
@@ -132,5 +132,5 @@ Test names are the testbench's runs (``+test=NAME``).
    * - G6
      - high
      - At 1.000 ns the ``errors`` run's stream of 60 inactive beats lasts 60 ns and ends before its ``ERR_CLEAR`` write, with four or five wait states, and the seven ``hclk`` cycles around it are over, in 15 of its 30 tries. The run fails on its own check of its stimulus.
-     - None in the design, since the interface fixes one beat a cycle and the transfer's wait states, and the testbench is that of Release 1.1. The run and the checks that need it are listed misses.
-     - The release sign-off run, and ``tb/pending``.
+     - None in the design, since the interface fixes one beat a cycle and the transfer's wait states. The testbench's stream lasts 20 ``hclk`` cycles at the run's two periods, after 8 beats, with the same check. The rest of the testbench was read for other ``clk`` counts held against ``hclk`` times, and none was short (document *Netlist checks*, section Testbench at 1.000 ns).
+     - The ``errors`` run at 1.000 ns on the RTL and both netlists in the Release 1.3 sign-off run, coverage and mutants at 1.000 ns, and the Release 1.2 testbench failing 15 of 30 tries as the check's failing input (run record *Release 1.3*).
