@@ -57,7 +57,8 @@ values.
        margin
    * - ``groute``
      - ``flow/groute.tcl``
-     - global routes, repair on their estimates with the global-route
+     - signal nets with a pin span under the block's limit kept on M2 to
+       M5, global routes, repair on their estimates with the global-route
        guard band and the hold margin
    * - ``route``
      - ``flow/route.tcl``
@@ -241,7 +242,8 @@ Block files
        target and placement density, pin sides, signal layers, scan
        enable and chain plan, macro power for the drop estimate, the
        guard bands of placement, clock tree and global route, the hold
-       margin and the spare-cell plan
+       margin, the memories' setup and hold margins, the span under which
+       signal nets stay below M6, and the spare-cell plan
    * - ``floorplan.tcl``
      - macro placement from the data flow, keep-outs and row cuts, pin
        regions by interface, taps and the power grid
