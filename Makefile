@@ -4,6 +4,7 @@ include flow/handoff.mk
 include tools/netlist_checks.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/activity.mk
 
 # the bench runs the core clock at the period that design.json gives it
 BENCH_PERIOD := 1.0
@@ -32,7 +33,7 @@ model:
 # views of the same layout
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k checks path-classes ir-drop equiv scan-shift x-check handoff check-handoff timing-850
+	$(MAKE) -k checks memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check handoff check-handoff timing-850
 
 # The same layout timed at the 850 MHz grade's core clock, timing only, from
 # copies of the constraints with that period, so that a chip can run the

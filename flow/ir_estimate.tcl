@@ -19,6 +19,42 @@ foreach inst [$block getInsts] {
 puts "ir_estimate: $stage layout, macro power scaled by $macro_scale"
 
 set report_dir $design_dir/reports/ir_${stage}_x$macro_scale
+
+# IR_ACTIVITY names a simulation's activity file and the instance path of the
+# block in it. Without it the timer's default activity stands.
+if {[info exists ::env(IR_ACTIVITY)]} {
+  lassign $::env(IR_ACTIVITY) activity_file activity_scope
+  if {$activity_file eq "" || $activity_scope eq ""} {
+    error "ir_estimate: IR_ACTIVITY must give the activity file and its scope"
+  }
+  if {![file isfile $activity_file] || [file size $activity_file] == 0} {
+    error "ir_estimate: activity file $activity_file is missing or empty"
+  }
+  switch [file extension $activity_file] {
+    .saif {read_saif -scope $activity_scope $activity_file}
+    .vcd {read_vcd -scope $activity_scope $activity_file}
+    default {error "ir_estimate: $activity_file is neither SAIF nor VCD"}
+  }
+
+  utl::teeStringBegin
+  report_activity_annotation
+  set annotation [utl::teeStringEnd]
+  set annotated 0
+  set pins 0
+  foreach {line origin count} [regexp -all -inline -line {^(vcd|saif|input|unannotated) +([0-9]+)$} $annotation] {
+    if {$origin in {vcd saif}} {
+      incr annotated $count
+    }
+    incr pins $count
+  }
+  if {$annotated == 0} {
+    error "ir_estimate: no pin annotated from $activity_file at scope $activity_scope"
+  }
+  puts [format "ir_estimate: activity of %s at %s on %d of %d pins (%.1f%%)" \
+    $activity_file $activity_scope $annotated $pins [expr {100.0 * $annotated / $pins}]]
+  append report_dir _[file rootname [file tail $activity_file]]
+}
+
 file mkdir $report_dir
 report_power > $report_dir/power.txt
 
