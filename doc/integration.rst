@@ -10,16 +10,12 @@ it runs on two asynchronous clocks, ``clk`` at 1.0 GHz and ``hclk`` at
 layout also meets that clock (section Clocks). The ports, their protocols and the registers are specified in
 *Interface*.
 
-The figures below come from the Release 1.2 layout, built by the flow of
-the release commit (run ``r12g`` in the run table), and from its full
-sign-off run, which is recorded in the run table and in the run record
-*Release 1.2*. The clock insertion delays come
-from the project's clock report and the scan shift from its shift
-simulation, both on the same layout. The sign-off command finds every
-check of the layout and its timing met, but the block is not signed off
-at this grade, because the testbench's ``errors`` run fails at 1.000 ns
-and the per-layer correlation misses by 5.1% (section Estimates and
-limits).
+The figures below come from the Release 1.3 layout, built by the flow of
+the release (run ``r13h`` in the run table), and from its full sign-off
+run, which gave ``SIGNOFF PASS`` and is recorded in the run table and in
+the run record *Release 1.3*. The clock insertion delays come from the
+project's clock report and the scan shift from its shift simulation, both
+on the same layout.
 
 Outline
 -------
@@ -161,36 +157,52 @@ M5 over each memory    macro grid on the memory's M4 pins     0.12        2.16
 =====================  =====================================  ==========  =========
 
 The sign-off run solved the static drop of each rail at the typical corner
-(0.7 V), with the power of the testbench's workload (52.0 mW, 37.9 mW of
-it in the memories) and with each net held ideal at its 12 M9
-stripes.
+(0.7 V), with the power of the testbench's workload on the final netlist
+(52.0 mW, 38.0 mW of it in the memories' Liberty power) and with each net
+held ideal at its 12 M9 stripes.
 
-=====  =================  =====================================
+=====  =================  ==================================================
 rail   worst drop         at
-=====  =================  =====================================
-VDD    8.66 mV (1.24%)    a clock gate, (44.2, 21.3)
-VSS    9.68 mV (1.38%)    the same clock gate, (44.2, 21.1)
-=====  =================  =====================================
+=====  =================  ==================================================
+VDD    7.26 mV (1.04%)    the first ID memory's clock buffer, (95.4, 165.5)
+VSS    8.17 mV (1.17%)    the first distance memory, (181.5, 53.3)
+=====  =================  ==================================================
 
 The requirement limits the static drop to 3% per rail, and the drops of
 the block and of the chip add. The block takes 1.5% of it per rail,
 counted from its M9 stripes with ideal supplies there, and leaves 1.5%
 to the chip, from the supply to the block's M9 stripes. Each share is
-10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V). The measured 1.38%
-stays within the block's share with 0.8 mV to spare.
+10.5 mV at TT (0.7 V) and 9.45 mV at SS (0.63 V).
 
-The project's own drop run (``make ir-drop``) solves the routed grid with
-the requirement's memory power, 3 mW for each 256x128 and 2 mW for each
-64x256 memory, and again with that power scaled by 1.176 from 850 MHz to
-1.0 GHz. Its standard cells take the timer's default activity, 42.2 mW,
-three times the workload's 14.1 mW, so it reads higher than the sign-off
-run: 2.34% on VDD and 2.43% on VSS with the requirement's power, and
-2.35% and 2.44% with it scaled. Both stay within the 3% of the
-requirement but not within the block's share of 1.5%, which holds only for
-the workload's activity. The analysis fed every one of
+The project's own drop run solves the routed grid with the requirement's
+memory power, 3 mW for each 256x128 and 2 mW for each 64x256 memory, and
+again with that power scaled by 1.176 from 850 MHz to 1.0 GHz, once with
+the timer's default activity (``make ir-drop``) and once with the
+switching activity of the workload run simulated on the final netlist
+(``make ir-drop-activity``, every pin annotated). On the Release 1.3
+layout:
+
+==========================  ==============  ============  ============
+run                         cell power      VDD           VSS
+==========================  ==============  ============  ============
+sign-off, workload          14.1 mW         1.04%         1.17%
+own, default activity, x1   43.1 mW         2.43%         2.44%
+own, default, x1.176        43.1 mW         2.43%         2.45%
+own, workload, x1           13.4 mW         0.85%         0.92%
+own, workload, x1.176       13.4 mW         0.89%         0.94%
+==========================  ==============  ============  ============
+
+The default activity puts three times the workload's power into the
+standard cells, a toggle rate that the block's function does not reach,
+so that run bounds the drop from above. With the workload's activity the
+two runs differ in the memories' power: the sign-off run takes their
+Liberty power (38.0 mW), the own run the requirement's estimates (18 mW,
+or 21.2 mW scaled). A chip should budget the higher workload figure, the
+sign-off run's 1.17% (8.17 mV), which stays within the block's share of
+1.5% with 2.3 mV to spare. The analysis fed every one of
 the 12 M9 stripes of each net, so the chip must connect to all of them.
-The block's sign-off configuration still checks its drop against the whole
-3%, so the 1.5% share is not held by the sign-off command.
+The block's sign-off configuration checks its drop against the whole 3%,
+so the 1.5% share is held by these runs and not by the sign-off command.
 
 The block has no signal wire on M8 or M9 (wire length 0 on both in the
 sign-off run). It uses M1 to M7 for signals over its whole area.
@@ -221,17 +233,17 @@ alone, and the largest distance of a port register's arrival from it.
 ==========  ======  ============  ==============  ==========================
 clock       corner  mean (ps)     port registers  largest distance (ps)
 ==========  ======  ============  ==============  ==========================
-``clk``     SS      246.8         1,356           12.4
-``clk``     TT      185.2         1,356           10.3
-``clk``     FF      151.2         1,356           9.4
-``hclk``    SS      130.6         121             1.0
-``hclk``    TT      99.4          121             2.4
-``hclk``    FF      82.3          121             3.5
+``clk``     SS      254.5         1,355           13.8
+``clk``     TT      187.9         1,355           9.2
+``clk``     FF      151.5         1,355           6.9
+``hclk``    SS      128.9         122             1.8
+``hclk``    TT      93.8          122             1.7
+``hclk``    FF      74.4          122             1.7
 ==========  ======  ============  ==============  ==========================
 
 The clock report gives the late arrival at every sink, memories included,
 with the 5% late derate of the constraints, on one extraction of the routed
-wires used at all three corners (``make check-clocks`` on the Release 1.2
+wires used at all three corners (``make check-clocks`` on the Release 1.3
 layout). Every sink of both clocks was reached at every corner.
 
 ==========  ======  ======  ================================  =========  ===========  ===============
@@ -239,28 +251,32 @@ clock       corner  sinks   insertion, min / mean / max (ps)  skew, all  skew am
                                                               (ps)       registers
                                                                          (ps)
 ==========  ======  ======  ================================  =========  ===========  ===============
-``clk``     SS      12,347  200.2 / 267.4 / 280.1             79.9       29.8         200.2 to 272.0
-``clk``     TT      12,347  152.5 / 200.1 / 210.6             58.2       23.2         152.5 to 204.4
-``clk``     FF      12,347  126.4 / 163.0 / 172.8             46.4       20.8         126.4 to 166.4
-``hclk``    SS      140     139.5 / 140.7 / 141.6             2.1        2.1          none
-``hclk``    TT      140     104.2 / 106.9 / 108.2             3.9        3.9          none
-``hclk``    FF      140     84.5 / 88.4 / 89.8                5.3        5.3          none
+``clk``     SS      12,347  78.7 / 276.0 / 296.2              217.5      33.7         78.7 to 246.5
+``clk``     TT      12,347  54.8 / 203.3 / 219.6              164.7      26.7         54.8 to 182.7
+``clk``     FF      12,347  42.4 / 163.5 / 178.6              136.2      24.7         42.4 to 148.4
+``hclk``    SS      140     137.6 / 138.4 / 140.2             2.5        2.5          none
+``hclk``    TT      140     99.8 / 100.7 / 102.3              2.6        2.6          none
+``hclk``    FF      140     78.8 / 79.7 / 81.5                2.7        2.7          none
 ==========  ======  ======  ================================  =========  ===========  ===============
 
 Each memory hangs on a clock buffer of its own, fed from a tap on the
-tree that leads the registers' mean, for its hold time and read path. The
-node memory is planned 85 ps ahead and the others 50 ps. On this layout
-the leads at SS are 67.2 ps for the node memory, 30.4 to 33.3 ps for the
-distance and query-vector memories, 22.3 ps for the first ID memory and
--4.6 ps for the second, which is clocked just after the mean (document
-*Timing correlation*, section Clock trees). Every memory path meets setup
-and hold at every corner in the sign-off run. The tree builder was given
-a bound of 30 ps among registers.
+tree that leads the registers' mean, for its hold time and read path. A
+memory's lead is planned as the window in which its paths in and out
+keep 50 ps of setup at SS and 10 ps of hold at FF, and ``make
+memory-leads`` checks it. On this layout the leads at SS are 197.4 ps
+for the node memory, whose read path into the tree replay is the longest
+memory path, 76.4 and 76.8 ps for the distance memories, 38.0 and 38.1
+ps for the query-vector memories and 29.6 and 29.8 ps for the ID
+memories, each inside its window (document *Timing correlation*, section
+Clock trees). The node memory's clock therefore arrives first of all
+sinks, which is why the spread over all sinks is far larger than among
+the registers. The tree builder was given a bound of 30 ps among
+registers.
 
 The same layout meets the 850 MHz grade's clock. Timed by the sign-off
 command with ``clk`` at 1.176 ns and every other constraint as here
-(``make timing-850``), its worst setup is +193.1 ps at SS in ``func`` and
-+470.5 ps in ``shift``, and its worst hold +11.1 ps at FF in both modes,
+(``make timing-850``), its worst setup is +188.2 ps at SS in ``func`` and
++467.1 ps in ``shift``, and its worst hold +11.5 ps at FF in both modes,
 so a chip can run the block at either clock.
 
 Port budgets
@@ -324,9 +340,9 @@ In scan shift both clocks have a period of 10 ns, and every port has
 are then ``hresetn``, ``ahb_*``, ``irq`` and chain 15, and all others are
 on ``clk``.
 
-With these budgets the sign-off run of the Release 1.1 layout had a worst
-setup slack of +33.0 ps at SS and a worst hold slack of +13.0 ps at FF in
-functional mode, and +389.3 ps and +13.0 ps in scan shift.
+With these budgets the sign-off run of the Release 1.3 layout had a worst
+setup slack of +12.2 ps at SS and a worst hold slack of +11.5 ps at FF in
+functional mode, and +291.1 ps and +11.5 ps in scan shift.
 
 Hold margin
 -----------
@@ -336,9 +352,9 @@ after the 8 ps hold uncertainty, with RVT hold buffers. Flat timing of a
 block inside a chip has been seen to read hold inside the block 4 to 6 ps
 worse than the block alone, so the margin leaves at least 4 ps after that.
 The clock-tree and global-route stages repair to 15 ps on their estimates
-and the ECO stage to 10.5 ps on the extracted layout. On the Release 1.2
-layout the worst hold is +11.1 ps at FF and +26.3 ps at SS, with 4,388
-hold buffers (374.3 um\ :sup:`2`). On the Release 1.1 layout the same flow
+and the ECO stage to 10.5 ps on the extracted layout. On the Release 1.3
+layout the worst hold is +11.5 ps at FF and +30.6 ps at SS, with 4,733
+hold buffers. On the Release 1.1 layout the same flow
 with both margins at 0 read +6.7 ps at FF on the ECO stage's extraction,
 with 3,493 hold buffers
 (296.8 um\ :sup:`2`) against 4,133 (358.0 um\ :sup:`2`), so the margin
@@ -455,17 +471,14 @@ Estimates and limits
   power and the requirement's estimates of 3 mW for each 256x128 and 2 mW
   for each 64x256 memory, and are estimates.
 * The memories have no layout in the kit and are black boxes in the GDS.
-  The sign-off DRC ran on 94 of the die's 468 windows, and 47,161 markers
+  The sign-off DRC ran on 94 of the die's 468 windows, and 45,715 markers
   in 16 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
 * Every figure here comes from the block's own routed DEF and sign-off run.
   The abstract and the timing models are read back by the hand-off check,
   which also compares the models with flat timing of the routed netlist
   (document *Hand-off views*), but the block was not timed inside a chip.
-* The block is not signed off at 1.0 GHz. The testbench of Release 1.1
-  fails its ``errors`` run at 1.000 ns on a check of its own stimulus, so
-  that run's netlist simulations, the coverage and the mutants are not
-  measured at this grade, and the pre-route per-layer capacitance of M6
-  lies 5.1% from extraction against a limit of 5%. Both are listed in
-  ``tb/pending`` and in the run record *Release 1.2*. Every check of the
-  layout and its timing passed.
+* The own drop run with the timer's default activity reads 2.45% on VSS,
+  above the block's share of 1.5%, and the workload figures that a chip
+  should budget come from one workload run (section Supplies and IR
+  drop).

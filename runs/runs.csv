@@ -69,3 +69,15 @@ r12f,2026-12-23,93da9b6,route,0.017,0.000,0.015,,0,9375.6,58109,"read-data skid 
 r12g,2026-12-23,cef4759,route,0.017,0.000,0.011,,0,9317.8,57026,"table pooled over four 1.000 ns layouts; per-layer check 5.1% on M6 (listed); global-route slack 0 outside, worst -20.2 ps; 86 spare clusters, every cell within 16.7 um; 4,388 hold buffers"
 r12g,2026-12-23,cef4759,signoff,0.017,,0.011,0,0,9317.8,57026,"sign-off with --record: every layout, timing, power and logic check passed; bench errors run, its netlist runs, coverage and mutants failed (listed); IR 1.38%; 850 MHz setup +193.1 ps"
 release_1_2,2026-12-23,b647d13,signoff,0.017,,0.011,0,0,9317.8,57026,"make signoff on a clean checkout: SIGNOFF OPEN, the errors run and the checks that need it listed; record 26 of 26; DEF identical to r12g; per-layer check 5.1% on M6 (listed); hand-off checks and the 850 MHz run passed"
+r11f_rebuilt,2026-12-23,66c727a,route,,,,,0,,,"Release 1.1 flow rebuilt for the capacitance breakdown; per-layer check 2.2% as recorded"
+r12a_rebuilt,2026-12-23,99891ed,route,,,,,0,,,"rebuilt for the capacitance breakdown; per-layer check 7.7% on M5 and M6 as recorded"
+r12c_rebuilt,2026-12-23,b27d273+wt,route,,,,,0,,,"rebuilt with every guard band at 0 as recorded, for the breakdown and the guard-band basis; per-layer check 3.6%; placement 90% point +24.1 ps"
+r12g_rebuilt,2026-12-23,dcc9258,route,0.017,0.000,0.011,0,0,9317.8,57026,"Release 1.2 layout rebuilt byte for byte; per-layer check 5.1% on M6; memory leads inside their windows (node 67.2 ps in 63.8 to 222.4 ps)"
+r13a,2026-12-23,4ae6900,groute,0.022,0.000,0.015,0,0,9307.6,56974,"short nets (pin span under 30 um) kept on M2 to M5, Release 1.2 table; routed per-layer check 6.2% on M7; 53115 nets kept low"
+r13b,2026-12-23,4ae6900+wt,route,0.015,0.000,0.013,0,0,9341.7,57371,"as r13a with every guard band at 0; per-layer check 5.9% on M7, within 1% of r13a on every layer; guard-band basis (placement +39.2 ps)"
+r13d,2026-12-23,74d0f06+wt,route,0.019,0.000,0.011,0,0,9310.3,57122,"table fitted on r13a and r13b, guard bands 0, node memory lead asked 110 ps; per-layer check 5.2% on M6; node memory read path 35.3 ps, outside its window; global-route slack worst -40.0 ps"
+r13f,2026-12-23,1ef185b+wt,route,0.018,0.000,0.012,0,0,9358.3,57745,"table pooled over r13a, r13b and r13d, guard bands 0; per-layer check 1.9%; guard-band basis (placement +35.8 ps, clock tree +14.0 ps)"
+r13e,2026-12-23,2f01899+wt,route,-0.007,-0.017,0.015,0,0,9562.2,60085,"pooled table, bands 40/5/0, node memory lead 197.4 ps; per-layer check 2.8%; routed hold 7.9 ps at the AXI read-data skid, ECO stage added 1535 hold buffers and left -7.4 ps of setup on its own extraction"
+r13g,2026-12-23,cb0e7f8,route,0.009,0.000,0.015,0,0,9526.4,59834,"bands 40/15/0; per-layer check 2.8%; six memories clocked 4 to 13 ps after the mean; second query-vector memory input hold 7.3 ps, ECO stage added 1496 hold buffers; sign-off stopped after its first checks"
+r13h,2026-12-23,8f6a42a,route,0.009,0.000,0.012,0,0,9327.6,57310,"memories ask 90 ps of lead: leads 29.6 to 197.4 ps at SS, every memory inside its windows; ECO stage changed nothing; per-layer check 2.5%; global-route slack worst -20.7 ps; the same routed DEF at 6 and 8 threads"
+r13h,2026-12-24,8f6a42a,signoff,0.012,,0.0115,0,0,9327.6,57310,"SIGNOFF PASS with --record: 28 checks passed; setup +12.2 ps SS, hold +11.5 ps FF in both modes; IR 1.17% (VSS); coverage 99.87/99.49%; mutants 90/100%; 850 MHz setup +188.2 ps"
