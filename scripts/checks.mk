@@ -132,11 +132,12 @@ check-cases: $(CORR_DIR)/wire_lengths.tsv $(ROUTED_SPEF) $(CORR_SPEF) $(CORR_DIR
 	  $(OPENROAD) tests/cases/macro_clock_open.tcl > $(CASE_DIR)/macro_clock_open_make.log 2>&1
 	$(call must_fail,clock_macro_open,$(FLOW_ENV) CORR_DEF=$(abspath $(CASE_DIR)/macro_clock_open.def) \
 	  CORR_SPEF=$(abspath $(CORR_SPEF)) CORNER=SS CORR_OUT=$(CASE_DIR)/clock_macro_open.tsv $(OPENROAD) scripts/clock_report.tcl,^clock_report: FAIL.*without a clock)
+	# a setup margin above the slack of the node memory's paths both in and out
 	rm -rf $(CASE_DIR)/memory_block
 	cp -r $(BLOCK_DIR) $(CASE_DIR)/memory_block
-	sed -i 's/^set memory_setup_margin .*/set memory_setup_margin 100.0/' $(CASE_DIR)/memory_block/setup.tcl
+	sed -i 's/^set memory_setup_margin .*/set memory_setup_margin 300.0/' $(CASE_DIR)/memory_block/setup.tcl
 	$(call must_fail,memory_margin,$(CORR_ENV) BLOCK_DIR=$(abspath $(CASE_DIR)/memory_block) CORNER=SS \
-	  CORR_OUT=$(CASE_DIR)/memory_margin.tsv $(OPENROAD) scripts/memory_leads.tcl,^memory_leads: FAIL SS lead outside its setup window of 100.0 ps on u_insert.u_node)
+	  CORR_OUT=$(CASE_DIR)/memory_margin.tsv $(OPENROAD) scripts/memory_leads.tcl,^memory_leads: FAIL SS lead outside its setup window of 300.0 ps on .*u_insert.u_node)
 	$(call must_fail,vt_over,tclsh scripts/vt_share.tcl $(KIT_TCL) tests/cases/slvt_heavy.v $(SLVT_LIMIT_PCT),^vt_share: FAIL SLVT 50.00%)
 
 # first-route overflow of the clock-tree stage against the replay cone, the
