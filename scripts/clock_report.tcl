@@ -13,17 +13,7 @@ foreach name {CORNER CORR_OUT} {
 source [file join [file dirname [file normalize [info script]]] read_routed.tcl]
 
 # macro clock pins, which need not count as registers
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    if {[get_property $pin is_register_clock]} {
-      lappend macro_clock_pins $pin
-    }
-  }
-}
+set macro_clock_pins [lmap {name pin} [macro_clock_pins] {set pin}]
 if {[llength $macro_clock_pins] == 0} {
   fail "no macro clock pin found"
 }

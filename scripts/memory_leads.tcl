@@ -24,16 +24,9 @@ proc worst_slack {kind args} {
 # takes it
 set macros [dict create]
 set macro_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    if {[get_property $pin is_register_clock]} {
-      dict set macros [$inst getName] [list $pin [get_property $pin arrival_max_rise]]
-      lappend macro_pins [get_full_name $pin]
-    }
-  }
+foreach {name pin} [macro_clock_pins] {
+  dict set macros $name [list $pin [get_property $pin arrival_max_rise]]
+  lappend macro_pins [get_full_name $pin]
 }
 set register_arrivals {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {

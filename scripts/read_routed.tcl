@@ -36,3 +36,19 @@ read_constraints $sdc_file
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
+
+# each macro's clock pin, as a list of instance name and pin
+proc macro_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend found [$inst getName] $pin
+      }
+    }
+  }
+  return $found
+}
