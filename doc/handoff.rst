@@ -329,8 +329,12 @@ release (run ``r12a``), with ``make handoff check-handoff
 check-handoff-case``. On the Release 1.2 layout (run ``r12g``) the release
 run's ``make check-handoff`` passed every corner of both modes with all
 30 figures within the tolerance, the AHB group included, and only the
-reset input setup listed in ``func`` (run record *Release 1.2*). The
-table was not renewed with that run's figures.
+reset input setup listed in ``func`` (run record *Release 1.2*). On the
+Release 1.3 layout (run ``r13h``) the release run's ``make
+check-handoff`` passed in the same way, every corner of both modes with
+all 30 figures within the tolerance and only the reset input setup listed
+in ``func`` (run record *Release 1.3*). The table was not renewed with
+either run's figures.
 
 .. list-table::
    :header-rows: 1

@@ -81,3 +81,4 @@ r13e,2026-12-23,2f01899+wt,route,-0.007,-0.017,0.015,0,0,9562.2,60085,"pooled ta
 r13g,2026-12-23,cb0e7f8,route,0.009,0.000,0.015,0,0,9526.4,59834,"bands 40/15/0; per-layer check 2.8%; six memories clocked 4 to 13 ps after the mean; second query-vector memory input hold 7.3 ps, ECO stage added 1496 hold buffers; sign-off stopped after its first checks"
 r13h,2026-12-23,8f6a42a,route,0.009,0.000,0.012,0,0,9327.6,57310,"memories ask 90 ps of lead: leads 29.6 to 197.4 ps at SS, every memory inside its windows; ECO stage changed nothing; per-layer check 2.5%; global-route slack worst -20.7 ps; the same routed DEF at 6 and 8 threads"
 r13h,2026-12-24,8f6a42a,signoff,0.012,,0.0115,0,0,9327.6,57310,"SIGNOFF PASS with --record: 28 checks passed; setup +12.2 ps SS, hold +11.5 ps FF in both modes; IR 1.17% (VSS); coverage 99.87/99.49%; mutants 90/100%; 850 MHz setup +188.2 ps"
+release_1_3,2026-12-24,081c7b2,signoff,0.012,,0.0115,0,0,9327.6,57310,"make signoff on a clean checkout: SIGNOFF PASS, 28 checks passed, record 26 of 26, tb/pending empty; DEF identical to r13h; per-layer check 2.5%; global-route slack worst -20.7 ps; hand-off checks in both modes and the 850 MHz timing run passed; 76 min 29 s"
