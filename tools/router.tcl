@@ -7,6 +7,7 @@ set detailed_route_options {-no_timing}
 # router moves half of the nets to another layer of the same direction,
 # mostly a lower one, whose capacitance and resistance per um differ from
 # those that the estimate of the global route took.
+source [file join [file dirname [file normalize [info script]]] net_layers.tcl]
 proc keep_route_layers {net_name low high} {
-  set_net_routing -layers $low-$high $net_name
+  limit_net_layers [list $net_name] $low $high
 }
