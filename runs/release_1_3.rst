@@ -274,7 +274,10 @@ inside a 100 ps window and that bad case passed; at 300 ps it fails on
 every memory, the node memory among them, and ``make check-cases``
 passes. Commit 6ee6722 moved the memories' clock-pin lookup of the
 clock report and the memory-lead check into one procedure, and both gave
-the same lines and tables at SS on the release layout. Nothing else of
+the same lines and tables at SS on the release layout. Commit a9bdd64
+has the route stage's layer-range hook call the one that the global-route
+stage uses, and the route and ECO stages rebuilt from the release global
+route gave the same routed and final DEF byte for byte. Nothing else of
 the flow or checks changed.
 
 Not checked and open
