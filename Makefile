@@ -5,6 +5,7 @@ include tools/netlist_checks.mk
 include tb/bench.mk
 include scripts/checks.mk
 include scripts/activity.mk
+include eco/eco.mk
 
 # the bench runs the core clock at the period that design.json gives it
 BENCH_PERIOD := 1.0
