@@ -4,6 +4,7 @@ ACTIVITY_NETLIST := $(DESIGN_DIR)/final.v
 ACTIVITY_RUN := +test=workload
 ACTIVITY_PERIOD = $(BENCH_PERIOD)
 ACTIVITY_SCOPE := tka_tb/dut
+ACTIVITY_TB ?= tb/tka_tb.sv
 IR_ACTIVITY_FILE ?= $(ACTIVITY_DIR)/workload.saif
 
 ACTIVITY_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
@@ -20,7 +21,7 @@ $(ACTIVITY_SIM)/netlist.v: $(ACTIVITY_NETLIST) scripts/sim_netlist.py
 
 # Verilator stops with an internal error when it traces the bench's own
 # tasks, so tracing is turned off in the bench after the design's instance.
-$(ACTIVITY_SIM)/trace.vlt: tb/tka_tb.sv
+$(ACTIVITY_SIM)/trace.vlt: $(ACTIVITY_TB)
 	mkdir -p $(@D)
 	awk '/^ *tka_top +dut *\(/ {start = NR} start && !stop && /^ *\);/ {stop = NR} \
 	  END {if (!stop) exit 1; print "`verilator_config"; printf "tracing_off -file \"*/tka_tb.sv\" -lines %d-%d\n", stop + 1, NR}' \

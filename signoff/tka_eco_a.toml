@@ -7,7 +7,7 @@ design = "$eco_design"
 # constraints to its own copies.
 [vars]
 eco_design = "build/eco_a/design.json"
-synth = "build/eco_a/synth/synth.v"
+synth = "build/eco_a/tka/synth.v"
 layout = "build/eco_a/tka"
 constraints = "constraints"
 
