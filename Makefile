@@ -5,7 +5,6 @@ include tools/netlist_checks.mk
 include tb/bench.mk
 include scripts/checks.mk
 include scripts/activity.mk
-include eco/eco.mk
 
 # the bench runs the core clock at the period that design.json gives it
 BENCH_PERIOD := 1.0
@@ -14,7 +13,7 @@ BENCH_PERIOD := 1.0
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci
 
-.PHONY: all test ci ci-function ci-early model signoff spare-eco-trial timing-850
+.PHONY: all test ci ci-function ci-early model signoff release-checks spare-eco-trial timing-850
 
 all: layout
 
@@ -30,11 +29,16 @@ ci-early: $(DESIGN_DIR)/placed.def
 model:
 	$(MAKE) -C model
 
-# the sign-off command, then the project's own checks and the hand-off
-# views of the same layout
+# The sign-off command on the released layout, then two sequences side by
+# side: the project's own checks and hand-off views of that layout, and
+# ECO A, signed off by its own configuration and checked in the same way.
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k checks memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check handoff check-handoff timing-850
+	$(MAKE) -k -j 2 release-checks eco-a-release
+
+release-checks:
+	$(MAKE) -k checks memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check handoff check-handoff \
+	  timing-850 eco-paths
 
 # The same layout timed at the 850 MHz grade's core clock, timing only, from
 # copies of the constraints with that period, so that a chip can run the
@@ -60,3 +64,5 @@ spare-eco-trial: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef $(DESIGN_DIR)/
 	$(MAKE) DESIGN_DIR=$(SPARE_TRIAL_DIR) ECO_FILE=tests/cases/spare_eco_trial.tcl \
 	  -o $(SPARE_TRIAL_DIR)/route.odb -o $(SPARE_TRIAL_DIR)/route.spef -o $(KIT_TCL) eco finish gds
 	signoff run signoff/tka_spare_trial.toml -j $(THREADS) --out build/signoff_spare_trial
+
+include eco/eco.mk

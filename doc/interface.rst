@@ -354,8 +354,9 @@ Re-rank and results
 
 Completed queries are re-ranked in order of completion. For each survivor,
 one read is issued with ``arid`` 0, ``arlen`` 3, ``arsize`` 5 (32 bytes),
-``arburst`` INCR, ``arlock`` 0, ``arcache`` 0b0010, ``arprot`` 0b000, and
-``araddr`` as given in `Vectors`_. Reads are issued in survivor order and
+``arburst`` INCR, ``arlock`` 0, ``arcache`` 0b0010, ``arprot`` 0b010
+(unprivileged, non-secure, data; 0b000 before Release 1.4, see `ECO A`_),
+and ``araddr`` as given in `Vectors`_. Reads are issued in survivor order and
 up to 32 are outstanding, which holds the re-rank rate of 128/``LANES``
 cycles per survivor for a fabric latency of up to 120 cycles.
 ``axi_rready`` is normally high; it is held low while the two-beat skid is
@@ -422,7 +423,7 @@ writes.
    * - 0x018
      - ``STATUS``
      - RO
-     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bits 11:8, error flag *n* in bit 8 + *n*; other bits read as zero
+     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bit 2 ``IRQ``: the level of ``irq`` (from Release 1.4, see `ECO A`_; zero in earlier releases); bits 11:8, error flag *n* in bit 8 + *n*; other bits read as zero
    * - 0x01C
      - ``ERR_CLEAR``
      - W1C
@@ -466,8 +467,13 @@ The error flags are numbered as follows.
 
 Error flags and counters live in the ``clk`` domain. The flags are sticky,
 cross to ``hclk`` as levels through two-flop synchronizers, and show in
-``STATUS`` a few cycles after they are set or cleared. ``irq`` is high
-while any flag with its enable set shows in ``STATUS``. A write to
+``STATUS`` a few cycles after they are set or cleared. ``irq`` is
+registered on ``hclk`` and is high from the cycle after any flag with its
+enable set shows in ``STATUS``. From Release 1.4, ``STATUS.IRQ`` returns
+the level that ``irq`` has in the read's data phase. It therefore follows
+a change of the flags or of ``IRQ_ENABLE`` one ``hclk`` cycle later, as
+``irq`` does, and a ``STATUS`` read whose data phase directly follows an
+``IRQ_ENABLE`` write returns the level from before that write. A write to
 ``ERR_CLEAR`` is carried to the core by the status transfer, and an error
 that occurs in the same ``clk`` cycle as the clear of its flag leaves the
 flag set.
@@ -617,3 +623,31 @@ reset synchronizers, and ``scan_en`` opens every clock gate. Sixteen scan
 chains connect ``scan_in[i]`` to ``scan_out[i]``. Each holds flip-flops of
 one clock domain only, and chain lengths are balanced. The reset
 synchronizers are not in any chain.
+
+ECO A
+-----
+
+Release 1.4 is the Release 1.3 layout changed in metal only. The change,
+ECO A, alters two things at the ports and registers, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - what a driver or the fabric sees
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - ``axi_arprot`` of every vector read
+     - 0b000 (unprivileged, secure, data)
+     - 0b010 (unprivileged, non-secure, data)
+   * - ``STATUS`` bit 2
+     - reads as zero
+     - ``IRQ``, the level of ``irq``
+
+With ``STATUS.IRQ`` a driver on a shared interrupt line can tell with one
+read whether this block raised the line. The block has no version
+register, so a driver that must also run on earlier releases can still
+derive the same answer from the flags in ``STATUS`` and from
+``IRQ_ENABLE``, as before. The vector reads now reach only memory that the
+fabric opens to non-secure accesses.
+
