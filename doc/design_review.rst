@@ -8,6 +8,8 @@ case below failed on the plan as first written. The plan was changed as stated, 
 a test or a run. Case S6 was found later by a testbench run on the RTL,
 which failed before the RTL was changed. The 1.0 GHz grade was reviewed
 in the same way and added cases G1 to G5, and its sign-off run added G6.
+The plan of functional ECO A was reviewed in the same way and added cases
+E1 to E3.
 Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -134,3 +136,18 @@ Test names are the testbench's runs (``+test=NAME``).
      - At 1.000 ns the ``errors`` run's stream of 60 inactive beats lasts 60 ns and ends before its ``ERR_CLEAR`` write, with four or five wait states, and the seven ``hclk`` cycles around it are over, in 15 of its 30 tries. The run fails on its own check of its stimulus.
      - None in the design, since the interface fixes one beat a cycle and the transfer's wait states. The testbench's stream lasts 20 ``hclk`` cycles at the run's two periods, after 8 beats, with the same check. The rest of the testbench was read for other ``clk`` counts held against ``hclk`` times, and none was short (document *Netlist checks*, section Testbench at 1.000 ns).
      - The ``errors`` run at 1.000 ns on the RTL and both netlists in the Release 1.3 sign-off run, coverage and mutants at 1.000 ns, and the Release 1.2 testbench failing 15 of 30 tries as the check's failing input (run record *Release 1.3*).
+   * - E1
+     - high
+     - ``axi_arprot[1]`` must go high, but every spare tie cell is a tie-low, the released tie cells drive other constant ports, and the ECO procedure moves instance pins, never a port. The register slave's spare clusters lie about 60 um from the AXI pins.
+     - A spare inverter whose input stays on its cluster's tie-low net drives the port, from the cluster nearest the AXI pins (``spare_b062``, 11 um from the port's buffer). The released netlist was read first: the port has an output buffer of its own (``_081828_``), whose input shares the tie net ``net7595`` with the buffers of ``axi_arsize[1]`` and ``axi_arprot[2]``. The edit moves that buffer's input to the inverter, so no port moves and the procedure needs no port move.
+     - The ECO's list of reconnected pins and its log line on the port's buffer, the sign-off run's structure and equivalence checks, and ``axi_arprot`` checked as 0b010 in every request by the patched testbench on the changed netlists (run record *Release 1.4*).
+   * - E2
+     - medium
+     - The DRC deck checks a fifth of the die's 10 um windows, and on the spare-cell trial no draw held the whole edit, so ``SIGNOFF PASS`` alone does not show the new metal checked.
+     - Further draws with other seeds until every window over a reconnected cell or net, or over a wire that the router changed elsewhere, has been checked by a passed draw. The seeds are named in the make file and each window is listed against its draws.
+     - ``make eco-a-drc`` with ``eco/drc_windows.py``, its failing case ``make eco-a-drc-case``, and the window table in the run record *Release 1.4*.
+   * - E3
+     - low
+     - The released spare-cell map counts a cell as spare by its name, so it would still report the spares that the edit used, and changing its script reruns the released finish stage.
+     - The ECO file counts used and remaining spares by type and leg from its own list of reconnected pins (``reports/eco_spares.txt``). The released script is unchanged.
+     - The ECO's spare report in the run record *Release 1.4*.

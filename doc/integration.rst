@@ -364,8 +364,12 @@ costs 640 buffers and 61.2 um\ :sup:`2`, 0.7% of the standard-cell area
 Vector read fabric
 ------------------
 
-The vector read master issues every read with ``arid`` 0 and ``arlen`` 3
-and matches read data to its reads by counting beats, four to a read, in
+The vector read master issues every read with ``arid`` 0 and ``arlen`` 3,
+and from Release 1.4 with ``arprot`` 0b010, a non-secure access (ECO A,
+document *Interface*, section ECO A; 0b000 before). The fabric and any
+memory firewall on the path must therefore open the vector region to
+non-secure reads, or the reads fail with an error response, which removes
+every survivor and sets ``ERR_READ``. The master matches read data to its reads by counting beats, four to a read, in
 issue order. It does not examine ``rid`` or ``rlast``. The fabric must
 therefore return exactly four beats for every read, in the order in which
 the reads were issued, as AXI4 requires for reads of one ID. A burst of

@@ -81,7 +81,10 @@ eco-a-bench-release-case: $(ECO_A_DIR)/release.json
 	if signoff run signoff/tka_eco_a.toml -D eco_design=$(ECO_A_DIR)/release.json -D synth=$(DESIGN_DIR)/synth.v \
 	  -D layout=$(DESIGN_DIR) --only bench,gatesim -j $(THREADS) --out $(ECO_A_RELEASE_OUT) > $(ECO_A_DIR)/release_case.log 2>&1; then \
 	  echo "eco-a-bench-release-case: FAIL the patched bench passed on Release 1.3"; exit 1; fi
-	grep "FAIL\|PASS" $(ECO_A_DIR)/release_case.log
+	grep "^FAIL\|^PASS\|^ERROR" $(ECO_A_DIR)/release_case.log
+	grep -q "^FAIL  bench" $(ECO_A_DIR)/release_case.log && grep -q "^FAIL  gatesim" $(ECO_A_DIR)/release_case.log \
+	  || { echo "eco-a-bench-release-case: FAIL the bench and the netlist runs did not both fail"; exit 1; }
+	@echo "eco-a-bench-release-case: PASS the patched bench failed on the released RTL and netlists"
 
 # The DRC deck checks a fifth of the die's windows in each draw. The default
 # draw of the sign-off run and the draws of these seeds check, between them,
@@ -132,3 +135,9 @@ eco-a-release: eco-a
 .PHONY: eco-a-rest
 eco-a-rest:
 	$(MAKE) -k eco-a-timing-850 eco-a-drc-case eco-a-bench-release-case
+
+# CI: the patched bench of ECO A on the patched RTL, in which every run
+# sees the change
+.PHONY: ci-eco-a
+ci-eco-a: $(ECO_A_DIR)/design.json
+	signoff run signoff/tka_eco_a.toml --only design,bench --out $(CI_DIR)/eco_a
