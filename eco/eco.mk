@@ -84,7 +84,15 @@ eco-a-bench-release-case: $(ECO_A_DIR)/release.json
 	grep "^FAIL\|^PASS\|^ERROR" $(ECO_A_DIR)/release_case.log
 	grep -q "^FAIL  bench" $(ECO_A_DIR)/release_case.log && grep -q "^FAIL  gatesim" $(ECO_A_DIR)/release_case.log \
 	  || { echo "eco-a-bench-release-case: FAIL the bench and the netlist runs did not both fail"; exit 1; }
-	@echo "eco-a-bench-release-case: PASS the patched bench failed on the released RTL and netlists"
+	for run in bench gatesim/synth gatesim/final; do \
+	  for seen in "read request with prot 000" "STATUS reads"; do \
+	    grep -q "BENCH FAIL: cycle [0-9]*: $$seen" $(ECO_A_RELEASE_OUT)/$$run/run*.log \
+	      || { echo "eco-a-bench-release-case: FAIL no '$$seen' failure in $$run"; exit 1; }; \
+	  done; \
+	  echo "$$run: $$(grep -l 'BENCH FAIL: cycle [0-9]*: read request with prot 000' $(ECO_A_RELEASE_OUT)/$$run/run*.log | wc -l) logs fail on arprot," \
+	    "$$(grep -l 'BENCH FAIL: cycle [0-9]*: STATUS reads' $(ECO_A_RELEASE_OUT)/$$run/run*.log | wc -l) on STATUS bit 2"; \
+	done
+	@echo "eco-a-bench-release-case: PASS the patched bench failed on the released RTL and netlists, on both changes"
 
 # The DRC deck checks a fifth of the die's windows in each draw. The default
 # draw of the sign-off run and the draws of these seeds check, between them,

@@ -23,6 +23,30 @@ tka,setup_slack_ns,0.012193
 tka,synth_cells,46192
 tka,timed_endpoints,53574
 tka,wire_length_um,528823
+tka_eco_a,bench_cycles,19234
+tka_eco_a,bench_cycles_per_insert,2
+tka_eco_a,bench_cycles_per_insert_alone,2
+tka_eco_a,bench_cycles_per_insert_rerank,2
+tka_eco_a,bench_ingress_cycles_per_beat,1
+tka_eco_a,bench_lanes,32
+tka_eco_a,bench_rerank_cycles_per_survivor,4
+tka_eco_a,bench_rerank_cycles_per_survivor_l100,4
+tka_eco_a,bench_rerank_cycles_per_survivor_l120,4
+tka_eco_a,bench_rerank_cycles_per_survivor_l64,4
+tka_eco_a,cell_area_um2,9327.61
+tka_eco_a,core_area_um2,42919.9
+tka_eco_a,die_area_um2,43861.5
+tka_eco_a,excepted_endpoints,538
+tka_eco_a,exceptions,37
+tka_eco_a,hold_slack_ns,0.011505
+tka_eco_a,max_delays_ns,1
+tka_eco_a,period_ns,1
+tka_eco_a,power_mw,52.0257
+tka_eco_a,rerank_cycles_times_lanes,128
+tka_eco_a,setup_slack_ns,0.012193
+tka_eco_a,synth_cells,45978
+tka_eco_a,timed_endpoints,53574
+tka_eco_a,wire_length_um,528851
 tka_spare_trial,bench_cycles,19110
 tka_spare_trial,bench_cycles_per_insert,2
 tka_spare_trial,bench_cycles_per_insert_alone,2
