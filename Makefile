@@ -36,7 +36,8 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) -k -j 2 release-checks eco-a-release
 
-release-checks:
+# eco-paths reads the ECO's list of reconnected pins
+release-checks: eco-a
 	$(MAKE) -k checks memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check handoff check-handoff \
 	  timing-850 eco-paths
 
