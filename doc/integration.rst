@@ -10,10 +10,16 @@ it runs on two asynchronous clocks, ``clk`` at 1.0 GHz and ``hclk`` at
 layout also meets that clock (section Clocks). The ports, their protocols and the registers are specified in
 *Interface*.
 
-The figures below come from the Release 1.3 layout, built by the flow of
-the release (run ``r13h`` in the run table), and from its full sign-off
-run, which gave ``SIGNOFF PASS`` and is recorded in the run table and in
-the run record *Release 1.3*. The clock insertion delays come from the
+Release 1.4 is the Release 1.3 layout with ECO A, which changes the
+vector reads' protection and the ``STATUS`` read in metal only (document
+*Interface*, section ECO A). Its outline, pins, cells, clock tree and
+supply grid are those of Release 1.3, so the abstract, the pin table and
+the grid below serve both. The figures below come from the Release 1.3
+layout, built by the flow of the release (run ``r13h`` in the run table),
+and from its full sign-off run, which gave ``SIGNOFF PASS`` and is recorded
+in the run table and in the run record *Release 1.3*. The ECO A layout
+gave the same timing, power and drop figures in its own sign-off run (run
+record *Release 1.4*). The clock insertion delays come from the
 project's clock report and the scan shift from its shift simulation, both
 on the same layout.
 

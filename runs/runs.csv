@@ -82,3 +82,6 @@ r13g,2026-12-23,cb0e7f8,route,0.009,0.000,0.015,0,0,9526.4,59834,"bands 40/15/0;
 r13h,2026-12-23,8f6a42a,route,0.009,0.000,0.012,0,0,9327.6,57310,"memories ask 90 ps of lead: leads 29.6 to 197.4 ps at SS, every memory inside its windows; ECO stage changed nothing; per-layer check 2.5%; global-route slack worst -20.7 ps; the same routed DEF at 6 and 8 threads"
 r13h,2026-12-24,8f6a42a,signoff,0.012,,0.0115,0,0,9327.6,57310,"SIGNOFF PASS with --record: 28 checks passed; setup +12.2 ps SS, hold +11.5 ps FF in both modes; IR 1.17% (VSS); coverage 99.87/99.49%; mutants 90/100%; 850 MHz setup +188.2 ps"
 release_1_3,2026-12-24,081c7b2,signoff,0.012,,0.0115,0,0,9327.6,57310,"make signoff on a clean checkout: SIGNOFF PASS, 28 checks passed, record 26 of 26, tb/pending empty; DEF identical to r13h; per-layer check 2.5%; global-route slack worst -20.7 ps; hand-off checks in both modes and the 850 MHz timing run passed; 76 min 29 s"
+eco_a1,2026-12-24,9e74508,eco,-0.001,-0.002,0.012,0,0,9327.6,57310,"ECO A on a copy of the r13h routed database: 10 pins reconnected, 3 spares used (AO22 and inverter in spare_b053, inverter in spare_b062), 0 cells changed; slack on the layout tool's own extraction; the router also re-laid pieces of clknet_leaf_41_clk, clknet_leaf_55_clk and net8506"
+eco_a1,2026-12-24,9e74508,signoff,0.012,,0.0115,0,0,9327.6,57310,"tka_eco_a: SIGNOFF PASS with --record, 29 checks passed; frozen 11 of 11, cells added, removed, resized and moved 0, nets rerouted 13; setup +12.2 ps SS, hold +11.5 ps FF in both modes; IR 1.17% (VSS); coverage 99.87/99.49%; mutants 90/100%; 850 MHz setup +188.2 ps; DRC draws default, seed 14 and seed 17 checked all 17 windows over the edit"
+release_1_4,2026-12-24,9e74508,signoff,0.012,,0.0115,0,0,9327.6,57310,"make signoff on a clean checkout: SIGNOFF PASS for tka (DEF identical to r13h, record 26 of 26) and tka_eco_a (29 checks, frozen 11 of 11, 0 cells changed, 13 nets rerouted, record 26 of 26); every DRC window over the edit checked by the default draw and seeds 14 and 17; patched bench failed on the Release 1.3 RTL and both netlists; hand-off models against flat timing on the ECO layout 9.4 ps off at SS and 5.2 ps at TT on the AHB outputs' early clock-to-output (listed); exit 2 on that alone; 1 h 50 min 52 s"
