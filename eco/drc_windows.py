@@ -99,7 +99,7 @@ def piece_box(piece):
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 
 
-def clipped_window(path, columns, rows, step_x, step_y):
+def clipped_window(path, step_x, step_y):
     """The window that a clipped layout holds, or None where it can't be told.
 
     Wires that cross the window are kept whole, and cells that touch its
@@ -150,8 +150,10 @@ def main():
         fail(f"{changes_txt} lists no reconnected pin")
 
     # shapes over the edit: boxes in DEF units, each with what it belongs to
+    changed_other = sorted(name for name in set(start_nets) | set(edited_nets)
+                           if name not in reconnected and start_nets.get(name) != edited_nets.get(name))
     shapes = []
-    for name in sorted(set(start_nets) | set(edited_nets)):
+    for name in sorted(reconnected) + changed_other:
         before = pieces(start_nets.get(name, ""))
         after = pieces(edited_nets.get(name, ""))
         if name in reconnected:
@@ -160,8 +162,6 @@ def main():
             kept = sorted(set(after) - set(before)) + sorted(set(before) - set(after))
         for piece in kept:
             shapes.append((piece_box(piece), f"net {name}"))
-    changed_other = sorted(name for name in set(start_nets) | set(edited_nets)
-                           if name not in reconnected and start_nets.get(name) != edited_nets.get(name))
     for name in sorted(cells):
         escaped = next((key for key in components if key.replace("\\", "") == name), None)
         if escaped is None:
@@ -214,7 +214,7 @@ def main():
         draw = f"seed {seed.group(1)}" if seed else "default draw"
         unknown = 0
         for path in files:
-            window = clipped_window(path, columns, rows, step_x, step_y)
+            window = clipped_window(path, step_x, step_y)
             if window is None:
                 unknown += 1
                 continue
