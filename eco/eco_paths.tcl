@@ -14,12 +14,9 @@ foreach name {CORNER ECO_CHANGES ECO_PORTS CORR_OUT} {
 }
 source [file join [file dirname [file normalize [info script]]] .. scripts read_routed.tcl]
 
-proc worst_slack {kind args} {
-  set ends [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args]
-  if {[llength $ends] == 0} {
-    return none
-  }
-  return [format %.1f [expr {1e12 * [[lindex $ends 0] slack]}]]
+proc slack_ps {kind args} {
+  set slack [worst_path_slack $kind {*}$args]
+  return [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
 }
 
 # reconnected pins, as the edit lists them
@@ -44,14 +41,14 @@ foreach name [lsort -unique $pins] {
   if {[llength $pin] != 1} {
     fail "no pin $name"
   }
-  puts $out "$name\t$::env(CORNER)\t[worst_slack max -through $pin]\t[worst_slack min -through $pin]"
+  puts $out "$name\t$::env(CORNER)\t[slack_ps max -through $pin]\t[slack_ps min -through $pin]"
 }
 foreach name $::env(ECO_PORTS) {
   set port [get_ports -quiet $name]
   if {[llength $port] != 1} {
     fail "no port $name"
   }
-  puts $out "$name\t$::env(CORNER)\t[worst_slack max -to $port]\t[worst_slack min -to $port]"
+  puts $out "$name\t$::env(CORNER)\t[slack_ps max -to $port]\t[slack_ps min -to $port]"
 }
 close $out
 puts "$check: REPORT [llength [lsort -unique $pins]] pins and [llength $::env(ECO_PORTS)] ports at $::env(CORNER) in $::env(CORR_OUT)"

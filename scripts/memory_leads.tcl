@@ -12,14 +12,6 @@ foreach name {CORNER CORR_OUT} {
 }
 source [file join [file dirname [file normalize [info script]]] read_routed.tcl]
 
-proc worst_slack {kind args} {
-  set ends [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args]
-  if {[llength $ends] == 0} {
-    return ""
-  }
-  return [expr {1e12 * [[lindex $ends 0] slack]}]
-}
-
 # memory clock pins, and the registers' mean arrival as the clock report
 # takes it
 set macros [dict create]
@@ -60,7 +52,7 @@ dict for {name entry} $macros {
   }
   set figures [list [expr {$register_mean - $arrival}]]
   foreach kind {max min} {
-    lappend figures [worst_slack $kind -to $data_inputs] [worst_slack $kind -from $clock_pin]
+    lappend figures [worst_path_slack $kind -to $data_inputs] [worst_path_slack $kind -from $clock_pin]
   }
   foreach figure [lrange $figures 1 end] {
     if {$figure eq ""} {

@@ -52,3 +52,13 @@ proc macro_clock_pins {} {
   }
   return $found
 }
+
+# Worst slack in ps of the paths that the options select, empty where none.
+# It is named apart from the timer's own worst_slack, which it would hide.
+proc worst_path_slack {kind args} {
+  set ends [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [expr {1e12 * [[lindex $ends 0] slack]}]
+}
