@@ -18,7 +18,7 @@ CI_DIR := build/ci
 all: layout
 
 # what CI runs on every landing
-test ci: tools-check ci-function ci-eco-a ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
+test ci: tools-check ci-function ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -29,17 +29,15 @@ ci-early: $(DESIGN_DIR)/placed.def
 model:
 	$(MAKE) -C model
 
-# The sign-off command on the released layout, then two sequences side by
-# side: the project's own checks and hand-off views of that layout, and
-# ECO A, signed off by its own configuration and checked in the same way.
+# the sign-off command on the layout, then the project's own checks and
+# the hand-off views
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k -j 2 release-checks eco-a-release
+	$(MAKE) release-checks
 
-# eco-paths reads the ECO's list of reconnected pins
-release-checks: eco-a
+release-checks:
 	$(MAKE) -k checks memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check handoff check-handoff \
-	  timing-850 eco-paths
+	  timing-850
 
 # The same layout timed at the 850 MHz grade's core clock, timing only, from
 # copies of the constraints with that period, so that a chip can run the
@@ -66,4 +64,3 @@ spare-eco-trial: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef $(DESIGN_DIR)/
 	  -o $(SPARE_TRIAL_DIR)/route.odb -o $(SPARE_TRIAL_DIR)/route.spef -o $(KIT_TCL) eco finish gds
 	signoff run signoff/tka_spare_trial.toml -j $(THREADS) --out build/signoff_spare_trial
 
-include eco/eco.mk

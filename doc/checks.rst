@@ -415,52 +415,23 @@ met with them (26 of 30 are required).
 ECO A
 -----
 
-ECO A changes the function of the Release 1.3 layout in metal only
-(document *Interface*, section ECO A). Its testbench is the released one
-with ``eco/eco_a_tb.patch`` applied to a copy, and the project's checks
-run on the changed layout against the patched RTL as they run on the
-released one (``make eco-a-checks``). Three checks belong to the ECO.
+The testbench checks the two behaviours of *Interface*, section Changes
+between releases. The AXI memory model requires ``axi_arprot`` to be
+0b010 in every cycle in which ``axi_arvalid`` is high, and the AHB master
+requires bit 2 of every ``STATUS`` read to equal ``irq`` at the edge that
+samples the read data. Directed reads in the ``errors`` run read
+``STATUS`` with each error flag alone under each enable, so with ``irq``
+high and low, after a flag's clear, and as the first access after
+``hresetn`` and after ``rst_n``. The ``config`` run and the error-flag run
+expect bit 2 in their whole-word checks. These checks run on the RTL and
+on both netlists of every layout.
 
-Patched testbench on the released design
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The patch changes the testbench for the two changes and nothing else. The
-AXI memory model requires ``axi_arprot`` to be 0b010 in every cycle in
-which ``axi_arvalid`` is high, and the AHB master requires bit 2 of every
-``STATUS`` read to equal ``irq`` at the edge that samples the read data.
-Directed reads in the ``errors`` run read ``STATUS`` with each error flag
-alone under each enable, so with ``irq`` high and low, after a flag's
-clear, and as the first access after ``hresetn`` and after ``rst_n``. The
-``config`` run and the error-flag run expect bit 2 in their whole-word
-checks. ``make eco-a-bench-release-case`` runs the patched testbench on
-the released RTL and on both released netlists, and fails unless the
-sign-off command fails them. Every run fails on the released RTL, eleven
-first on the protection check and ``random`` seed 4 first on the ``STATUS``
-check (``STATUS reads 00000503 with irq 1``).
-
-DRC windows of an ECO
-~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off DRC deck checks 94 of the die's 468 windows, which divide the
-die's bounding box into 26 by 18. Each draw of ``--seed`` takes others,
-and the same seed takes the same windows on any layout of this die.
-``eco/drc_windows.py`` lists every window over the edit: windows that meet
-a cell with a reconnected pin, any wire or via of a reconnected net, or a
-wire or via that the router changed on another net. It reads the windows
-that each passed draw checked from the clipped layouts that the draw left
-(the box of its vias V1 to V8, whose centre names the window; a window
-without vias is credited to no draw), writes the table of windows and
-draws, and fails when a window over the edit was checked by no draw.
-``make eco-a-drc`` runs the draws of ``ECO_A_DRC_SEEDS`` beside the
-default draw of the sign-off run and then this check.
-``make eco-a-drc-case`` gives it the default draw alone, which leaves
-windows over the edit unchecked, and the check must fail.
-
-Slack through the edit
-~~~~~~~~~~~~~~~~~~~~~~
-
-``make eco-paths`` reports the worst setup slack at SS and hold slack at
-FF through every reconnected pin and to the changed ports, on the layout
-of ``DESIGN_DIR`` with the project's extraction. It runs on both layouts,
-so that the changed paths can be compared. It is a report and has no bar,
-since the sign-off run judges every path.
+Release 1.4 made the change in metal only on the Release 1.3 layout, with
+the RTL and testbench changes as patches applied to a copy, an edit script
+on the released routed database, its own sign-off configuration, a DRC
+window check over the edit and a slack report through it. All of these are
+at the Release 1.4 commit, which builds that release (README, section
+Use). On that commit the patched testbench failed every run on the
+Release 1.3 RTL and on both Release 1.3 netlists, eleven runs first on the
+protection check and ``random`` seed 4 first on the ``STATUS`` check
+(``STATUS reads 00000503 with irq 1``).

@@ -230,36 +230,21 @@ Functional ECO
 --------------
 
 A function change of a released layout is made as a metal-only ECO in
-which spare cells take the new logic. The checkout keeps the release's
-RTL, scripts and testbench, so that make still rebuilds the released
-database byte for byte and ``tb/`` stays equal to its locked copy. The
-RTL and testbench changes are patches in ``eco/`` (``eco_a_rtl.patch``
-and ``eco_a_tb.patch`` for ECO A). ``make eco-a-source`` applies them to
-copies in ``build/eco_a`` and writes two design files there:
-``design.json`` with the patched RTL and testbench, and ``release.json``
-with the released RTL and the patched testbench.
+which spare cells take the new logic. The checkout keeps the release's RTL,
+scripts and testbench, so that make still rebuilds the released database
+byte for byte and ``tb/`` stays equal to its locked copy. The RTL and
+testbench changes are patches that make applies to a copy, the changed
+RTL is synthesized as the reference of the ECO's equivalence checks, and
+the edit is an ECO file run by the ECO stage on a copy of the released
+routed database and its extraction, which the finish and GDS stages then
+complete. The ECO file holds each net that it reads to the cell that
+drives it in the released layout, and stops on any other layout. The ECO
+has its own sign-off configuration with a ``[frozen]`` table.
 
-The patched RTL is synthesized into ``build/eco_a/tka/synth.v`` by the
-flow's synthesis step. That netlist is the reference for the ECO's
-equivalence checks, since the released one no longer has the function.
-The edit is an ECO file, ``eco/eco_a.tcl``, run by the ECO stage on a copy
-of the released routed database and its extraction in ``build/eco_a/tka``,
-which the finish and GDS stages then complete. The released ECO stage
-changed nothing in its routed database, so the copy is the released layout
-before its fill. The ECO file holds each net that it reads to the cell
-that drives it in the released layout, and stops on any other layout. It
-writes ``reports/eco_spares.txt``, the spares used and left by cell type
-and leg, counted from its own list of reconnected pins, because the
-finish stage's spare-cell map counts a cell as spare by its name.
-
-``make eco-a`` builds the changed layout and the synthesized netlist.
-Its sign-off configuration, ``signoff/tka_eco_a.toml``, keeps the items of
-the table above but ``logic``, since the function changes, and takes the
-patched design file, the patched synthesis and the changed layout through
-its variables. ``make eco-a-signoff`` runs it, ``make eco-a-checks`` runs
-the project's checks on the changed layout against the patched RTL and
-testbench, and ``make eco-a-drc`` runs the extra DRC draws (document
-*Netlist checks*, section DRC windows of an ECO).
+ECO A of Release 1.4 was made this way, and its patches, edit and
+configuration stay at the Release 1.4 commit (README, section Status). The
+next full layout takes such a change into the RTL and testbench, and the
+ECO's files leave the checkout.
 
 Block files
 -----------

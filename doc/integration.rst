@@ -10,9 +10,10 @@ it runs on two asynchronous clocks, ``clk`` at 1.0 GHz and ``hclk`` at
 layout also meets that clock (section Clocks). The ports, their protocols and the registers are specified in
 *Interface*.
 
-Release 1.4 is the Release 1.3 layout with ECO A, which changes the
-vector reads' protection and the ``STATUS`` read in metal only (document
-*Interface*, section ECO A). Its outline, pins, cells, clock tree and
+Release 1.4 is the Release 1.3 layout with ECO A, which changed the
+vector reads' protection and the ``STATUS`` read in metal only. From
+Release 1.5 both are in the RTL (document *Interface*, section Changes
+between releases). Release 1.4's outline, pins, cells, clock tree and
 supply grid are those of Release 1.3, so the abstract, the pin table and
 the grid below serve both. The figures below come from the Release 1.3
 layout, built by the flow of the release (run ``r13h`` in the run table),
@@ -370,9 +371,9 @@ costs 640 buffers and 61.2 um\ :sup:`2`, 0.7% of the standard-cell area
 Vector read fabric
 ------------------
 
-The vector read master issues every read with ``arid`` 0 and ``arlen`` 3,
-and from Release 1.4 with ``arprot`` 0b010, a non-secure access (ECO A,
-document *Interface*, section ECO A; 0b000 before). The fabric and any
+The vector read master issues every read with ``arid`` 0, ``arlen`` 3 and
+``arprot`` 0b010, a non-secure access. Releases 1.0 to 1.3 issued
+``arprot`` 0b000 (document *Interface*, section Changes between releases). The fabric and any
 memory firewall on the path must therefore open the vector region to
 non-secure reads, or the reads fail with an error response, which removes
 every survivor and sets ``ERR_READ``. The master matches read data to its reads by counting beats, four to a read, in

@@ -355,7 +355,7 @@ Re-rank and results
 Completed queries are re-ranked in order of completion. For each survivor,
 one read is issued with ``arid`` 0, ``arlen`` 3, ``arsize`` 5 (32 bytes),
 ``arburst`` INCR, ``arlock`` 0, ``arcache`` 0b0010, ``arprot`` 0b010
-(unprivileged, non-secure, data; 0b000 before Release 1.4, see `ECO A`_),
+(unprivileged, non-secure, data; see `Changes between releases`_),
 and ``araddr`` as given in `Vectors`_. Reads are issued in survivor order and
 up to 32 are outstanding, which holds the re-rank rate of 128/``LANES``
 cycles per survivor for a fabric latency of up to 120 cycles.
@@ -423,7 +423,7 @@ writes.
    * - 0x018
      - ``STATUS``
      - RO
-     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bit 2 ``IRQ``: the level of ``irq`` (from Release 1.4, see `ECO A`_; zero in earlier releases); bits 11:8, error flag *n* in bit 8 + *n*; other bits read as zero
+     - bit 0 ``ENABLE_SEEN``: the core's synchronized enable; bit 1 ``CONFIG_TAKEN``: the core holds a copy of the configuration taken since the enable last rose; bit 2 ``IRQ``: the level of ``irq`` (zero before Release 1.4, see `Changes between releases`_); bits 11:8, error flag *n* in bit 8 + *n*; other bits read as zero
    * - 0x01C
      - ``ERR_CLEAR``
      - W1C
@@ -469,7 +469,7 @@ Error flags and counters live in the ``clk`` domain. The flags are sticky,
 cross to ``hclk`` as levels through two-flop synchronizers, and show in
 ``STATUS`` a few cycles after they are set or cleared. ``irq`` is
 registered on ``hclk`` and is high from the cycle after any flag with its
-enable set shows in ``STATUS``. From Release 1.4, ``STATUS.IRQ`` returns
+enable set shows in ``STATUS``. ``STATUS.IRQ`` returns
 the level that ``irq`` has in the read's data phase. It therefore follows
 a change of the flags or of ``IRQ_ENABLE`` one ``hclk`` cycle later, as
 ``irq`` does, and a ``STATUS`` read whose data phase directly follows an
@@ -624,11 +624,13 @@ chains connect ``scan_in[i]`` to ``scan_out[i]``. Each holds flip-flops of
 one clock domain only, and chain lengths are balanced. The reset
 synchronizers are not in any chain.
 
-ECO A
------
+Changes between releases
+------------------------
 
-Release 1.4 is the Release 1.3 layout changed in metal only. The change,
-ECO A, alters two things at the ports and registers, and nothing else.
+Two behaviours at the ports and registers changed in Release 1.4. There
+they were made in metal only on the Release 1.3 layout, as functional
+ECO A. From Release 1.5 they are part of the RTL, and the block behaves as
+this document states.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +638,7 @@ ECO A, alters two things at the ports and registers, and nothing else.
 
    * - what a driver or the fabric sees
      - Releases 1.0 to 1.3
-     - Release 1.4
+     - Release 1.4 and later
    * - ``axi_arprot`` of every vector read
      - 0b000 (unprivileged, secure, data)
      - 0b010 (unprivileged, non-secure, data)
@@ -648,6 +650,5 @@ With ``STATUS.IRQ`` a driver on a shared interrupt line can tell with one
 read whether this block raised the line. The block has no version
 register, so a driver that must also run on earlier releases can still
 derive the same answer from the flags in ``STATUS`` and from
-``IRQ_ENABLE``, as before. The vector reads now reach only memory that the
-fabric opens to non-secure accesses.
-
+``IRQ_ENABLE``. The vector reads reach only memory that the fabric opens
+to non-secure accesses.

@@ -199,6 +199,7 @@ module tka_regs
       ADDR_STATUS[11:2]: begin
         ahb_hrdata[0] = enable_seen;
         ahb_hrdata[1] = config_taken;
+        ahb_hrdata[2] = irq;
         ahb_hrdata[8 +: ERR_FLAGS] = err_flags;
       end
       default: begin

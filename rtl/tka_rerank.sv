@@ -270,7 +270,7 @@ module tka_rerank
   assign axi_arburst = 2'd1;
   assign axi_arlock = 1'b0;
   assign axi_arcache = 4'b0010;
-  assign axi_arprot = 3'd0;
+  assign axi_arprot = 3'b010;
 
   // reads in flight, in issue order
   always_ff @(posedge clk) begin

@@ -103,11 +103,16 @@ module tka_axi_memory
       ar_held = axi_arvalid && !axi_arready;
       ar_payload = ar_payload_now;
 
+      // protection of every request
+      if (axi_arvalid && axi_arprot !== 3'b010) begin
+        fail($sformatf("read request with prot %03b, expected 010", axi_arprot));
+      end
+
       if (axi_arvalid && axi_arready) begin
         if (axi_arid != 0 || axi_arlen != 3 || axi_arsize != 5 || axi_arburst != 2'b01 || axi_arlock != 0 ||
-            axi_arcache != 4'b0010 || axi_arprot != 0) begin
-          fail($sformatf("read request fields id %0d len %0d size %0d burst %0d lock %0d cache %04b prot %03b",
-                         axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arlock, axi_arcache, axi_arprot));
+            axi_arcache != 4'b0010) begin
+          fail($sformatf("read request fields id %0d len %0d size %0d burst %0d lock %0d cache %04b",
+                         axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arlock, axi_arcache));
         end
         if (axi_araddr[6:0] != 0) begin
           fail($sformatf("read address %010h is not vector aligned", axi_araddr));
