@@ -431,7 +431,7 @@ the RTL and testbench changes as patches applied to a copy, an edit script
 on the released routed database, its own sign-off configuration, a DRC
 window check over the edit and a slack report through it. All of these are
 at the Release 1.4 commit, which builds that release (README, section
-Use). On that commit the patched testbench failed every run on the
+Status). On that commit the patched testbench failed every run on the
 Release 1.3 RTL and on both Release 1.3 netlists, eleven runs first on the
 protection check and ``random`` seed 4 first on the ``STATUS`` check
 (``STATUS reads 00000503 with irq 1``).
