@@ -147,3 +147,51 @@ congestion-map: $(DESIGN_DIR)/cts.odb scripts/congestion_map.tcl scripts/congest
 	  MAP_DEF=$(abspath $(DESIGN_DIR)/cts.def) MAP_OUT=$(abspath $(CORR_DIR)/congestion) \
 	  $(OPENROAD) scripts/congestion_map.tcl,congestion_map)
 	$(PYTHON_EXE) scripts/congestion_picture.py $(CORR_DIR)/congestion $(CORR_DIR)/congestion.png
+
+# Standard-cell power by class at TT on the workload's activity, against
+# sign-off's groups, and the registers behind each clock gate. The
+# activity rules are read after this file, so the activity file is named
+# here for the prerequisite.
+.PHONY: power-split power-split-case
+ACTIVITY_DIR ?= build/activity
+POWER_ACTIVITY_FILE ?= $(ACTIVITY_DIR)/workload.saif
+POWER_SIGNOFF ?= build/signoff/$(BLOCK)/report.json
+POWER_ENV = $(CORR_ENV) CORNER=TT POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF))
+
+power-split: $(FINAL_DEF) $(CORR_SPEF) $(POWER_ACTIVITY_FILE) scripts/power_split.tcl scripts/read_routed.tcl
+	$(call checked,power_split,$(POWER_ENV) POWER_ACTIVITY="$(abspath $(POWER_ACTIVITY_FILE)) $(ACTIVITY_SCOPE)" \
+	  POWER_OUT=$(abspath $(CORR_DIR)/power_split.tsv) $(OPENROAD) scripts/power_split.tcl,power_split)
+
+# an empty activity file, and the workload's under a scope that is not in it
+power-split-case: $(FINAL_DEF) $(CORR_SPEF) $(POWER_ACTIVITY_FILE)
+	mkdir -p $(CASE_DIR)
+	: > $(CASE_DIR)/power_empty.saif
+	$(call must_fail,power_empty,$(POWER_ENV) POWER_ACTIVITY="$(abspath $(CASE_DIR)/power_empty.saif) $(ACTIVITY_SCOPE)" \
+	  POWER_OUT=$(abspath $(CASE_DIR)/power_empty.tsv) $(OPENROAD) scripts/power_split.tcl,^power_split: FAIL activity file .* is missing or empty)
+	$(call must_fail,power_scope,$(POWER_ENV) POWER_ACTIVITY="$(abspath $(POWER_ACTIVITY_FILE)) tka_tb/no_dut" \
+	  POWER_OUT=$(abspath $(CASE_DIR)/power_scope.tsv) $(OPENROAD) scripts/power_split.tcl,^power_split: FAIL no pin annotated .* at scope tka_tb/no_dut)
+
+# Recovery targets of the layout: hold buffers by the class of path that
+# they repair, at FF on the final layout's extraction, and the standard
+# cells' area with fill, taps and spares left out.
+.PHONY: hold-buffers cell-area recovery-cases extraction-gap
+HOLD_BUFFER_LIMIT ?= 2400
+CELL_AREA_LIMIT ?= 8876
+
+hold-buffers: $(FINAL_DEF) $(CORR_SPEF) scripts/hold_buffers.tcl scripts/read_routed.tcl
+	$(call checked,hold_buffers,$(CORR_ENV) CORNER=FF HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) \
+	  CORR_OUT=$(abspath $(CORR_DIR)/hold_buffers.tsv) $(OPENROAD) scripts/hold_buffers.tcl,hold_buffers)
+
+cell-area: $(FINAL_DEF) scripts/cell_area.tcl
+	$(call checked,cell_area,tclsh scripts/cell_area.tcl $(KIT_TCL) $(FINAL_DEF) $(CELL_AREA_LIMIT),cell_area)
+
+# both must fail under a limit that the layout cannot meet
+recovery-cases: $(FINAL_DEF) $(CORR_SPEF)
+	$(call must_fail,cell_area_over,tclsh scripts/cell_area.tcl $(KIT_TCL) $(FINAL_DEF) 1000,^cell_area: FAIL .* over 1000 um2)
+	$(call must_fail,hold_buffers_over,$(CORR_ENV) CORNER=FF HOLD_BUFFER_LIMIT=100 \
+	  CORR_OUT=$(abspath $(CASE_DIR)/hold_buffers.tsv) $(OPENROAD) scripts/hold_buffers.tcl,^hold_buffers: FAIL .* over 100)
+
+# the layout tool's own extraction of the routed layout against the flow's
+extraction-gap: $(ROUTED_DEF) $(ROUTED_SPEF) scripts/extraction_gap.tcl scripts/layer_rc.tcl $(FLOW_SETTINGS)
+	$(call checked,extraction_gap,$(ROUTED_ENV) GAP_SPEF=$(abspath $(CORR_DIR)/route_layout_tool.spef) \
+	  $(LAYOUT) scripts/extraction_gap.tcl,extraction_gap)

@@ -1,0 +1,87 @@
+# tclsh scripts/cell_area.tcl KIT DEF [LIMIT_UM2]
+# standard-cell area of a layout with fill, taps and spare cells apart
+set check cell_area
+proc fail {message} {
+  puts "$::check: FAIL $message"
+  exit 1
+}
+if {[llength $argv] ni {2 3}} {
+  fail "usage: cell_area.tcl KIT DEF \[LIMIT_UM2\]"
+}
+lassign $argv kit_file def_file limit
+foreach path [list $kit_file $def_file] {
+  if {![file readable $path]} {
+    fail "no file $path"
+  }
+}
+source $kit_file
+
+# size and class of every cell in the layout views
+foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+  set channel [open $lef r]
+  set macro ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      continue
+    }
+    if {$macro eq ""} {
+      continue
+    }
+    if {[regexp {^\s*CLASS\s+([A-Z ]+?)\s*;} $line -> kind]} {
+      set class($macro) $kind
+    }
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set area($macro) [expr {$width * $height}]
+    }
+    if {[regexp "^\\s*END\\s+$macro\\s*\$" $line]} {
+      set macro ""
+    }
+  }
+  close $channel
+}
+if {[array size area] < 500} {
+  fail "only [array size area] cell sizes read from the layout views"
+}
+
+set channel [open $def_file r]
+set text [read $channel]
+close $channel
+set start [string first "\nCOMPONENTS " $text]
+set end [string first "\nEND COMPONENTS" $text]
+if {$start < 0 || $end < 0} {
+  fail "$def_file has no COMPONENTS section"
+}
+foreach group {logic spare fill tap} {
+  set count($group) 0
+  set sum($group) 0.0
+}
+foreach {match name master} [regexp -all -inline {\n\s*-\s+(\S+)\s+(\S+)} [string range $text $start $end]] {
+  if {![info exists area($master)]} {
+    fail "no size for $master of $name"
+  }
+  switch -glob -- $class($master) {
+    BLOCK* {continue}
+    "CORE WELLTAP" {set group tap}
+    "CORE SPACER" {set group fill}
+    default {set group [expr {[string match spare_* $name] ? "spare" : "logic"}]}
+  }
+  incr count($group)
+  set sum($group) [expr {$sum($group) + $area($master)}]
+}
+if {$count(logic) == 0} {
+  fail "no standard cell in $def_file"
+}
+foreach group {logic spare fill tap} {
+  puts [format "%s: %-6s %7d cells %10.1f um2" $check $group $count($group) $sum($group)]
+}
+set spare_count_pct [expr {100.0 * $count(spare) / $count(logic)}]
+set spare_area_pct [expr {100.0 * $sum(spare) / $sum(logic)}]
+puts [format "%s: spares %.2f%% of the other cells by count and %.2f%% by area" $check $spare_count_pct $spare_area_pct]
+set figure [format "%.1f um2 in %d cells, fill, taps and spares left out" $sum(logic) $count(logic)]
+if {$limit eq ""} {
+  puts "$check: REPORT $figure"
+} elseif {$sum(logic) > $limit} {
+  fail "$figure, over $limit um2"
+} else {
+  puts "$check: PASS $figure, limit $limit um2"
+}
