@@ -127,6 +127,8 @@ foreach {inst clock} $memory_clocks {
   $pin connect $net
   puts "cts: [$inst getName] clocked through clkbuf_$name from [$best getName], $best_text"
 }
+
+source [file join $flow_dir scan_reorder.tcl]
 global_connect
 detailed_placement
 

@@ -29,33 +29,42 @@ proc scan_successor {net index} {
   return $found
 }
 
-# One line per chain, traced from scan_in[i] to scan_out[i]:
-# index, domain, length, inversions and the flip-flops in shift order.
-# SDFH has only QN, so every flip-flop inverts, and so does every inverter
-# that repair puts on the chain.
+# a chain's flip-flops in shift order and its inversions, traced from
+# scan_in[i] to scan_out[i]
+proc trace_scan_chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set inversions 0
+  while 1 {
+    set found [scan_successor $net $index]
+    if {[llength $found] != 1} {
+      error "scan chain $index branches or stops after [llength $flops] flip-flops"
+    }
+    lassign [lindex $found 0] next inverters
+    incr inversions $inverters
+    if {$next eq "port"} {
+      break
+    }
+    set inst [$next getInst]
+    lappend flops [$inst getName]
+    incr inversions
+    set net [[$inst findITerm QN] getNet]
+  }
+  return [list $flops $inversions]
+}
+
+# One line per chain: index, domain, length, inversions and the
+# flip-flops in shift order. SDFH has only QN, so every flip-flop inverts,
+# and so does every inverter that repair puts on the chain.
 proc write_scan_chains {block file_name domains} {
   set out [open $file_name w]
   set chains 0
   for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set flops {}
-    set inversions 0
-    while 1 {
-      set found [scan_successor $net $index]
-      if {[llength $found] != 1} {
-        close $out
-        error "scan chain $index branches or stops after [llength $flops] flip-flops"
-      }
-      lassign [lindex $found 0] next inverters
-      incr inversions $inverters
-      if {$next eq "port"} {
-        break
-      }
-      set inst [$next getInst]
-      lappend flops [$inst getName]
-      incr inversions
-      set net [[$inst findITerm QN] getNet]
+    if {[catch {trace_scan_chain $block $index} traced]} {
+      close $out
+      error $traced
     }
+    lassign $traced flops inversions
     set domain [dict get $domains [lindex $flops 0]]
     foreach flop $flops {
       if {[dict get $domains $flop] ne $domain} {
