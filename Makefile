@@ -56,11 +56,11 @@ timing-850: $(CONSTRAINTS_850)/tka_func.sdc $(CONSTRAINTS_850)/tka_shift.sdc $(D
 # routed database and extraction are taken as they are, so the sub-make
 # must not remake them. The edit is a trial and is not released.
 SPARE_TRIAL_DIR := build/spare_trial/tka
-spare-eco-trial: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef $(DESIGN_DIR)/final.odb
+spare-eco-trial: $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.spef $(DESIGN_DIR)/final.odb
 	rm -rf $(SPARE_TRIAL_DIR)
 	mkdir -p $(SPARE_TRIAL_DIR)
-	cp $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.def $(DESIGN_DIR)/route.spef $(SPARE_TRIAL_DIR)
+	cp $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.def $(DESIGN_DIR)/recover.spef $(SPARE_TRIAL_DIR)
 	$(MAKE) DESIGN_DIR=$(SPARE_TRIAL_DIR) ECO_FILE=tests/cases/spare_eco_trial.tcl \
-	  -o $(SPARE_TRIAL_DIR)/route.odb -o $(SPARE_TRIAL_DIR)/route.spef -o $(KIT_TCL) eco finish gds
+	  -o $(SPARE_TRIAL_DIR)/recover.odb -o $(SPARE_TRIAL_DIR)/recover.spef -o $(KIT_TCL) eco finish gds
 	signoff run signoff/tka_spare_trial.toml -j $(THREADS) --out build/signoff_spare_trial
 

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir timing_reports.tcl]
 source [file join $flow_dir .. tools router.tcl]
-read_db $design_dir/route.odb
+read_db $design_dir/recover.odb
 source [file join $flow_dir wire_rc.tcl]
 set_dont_use $kit(dont_use)
 
@@ -23,9 +23,11 @@ proc cell_masters {block} {
 }
 set before [cell_masters $block]
 
-# The routed layout comes with sign-off's extraction (ECO_SPEF). After a
-# repair the layout tool extracts again with the same rules and the
-# platform's via resistance, which sign-off's extraction also takes.
+# The recovered layout comes with sign-off's extraction (ECO_SPEF). After a
+# repair or an edit the layout is extracted again as sign-off extracts it,
+# by scripts/extract.tcl in the open tool (ECO_EXTRACT). The layout tool's
+# own extraction reads 8% more capacitance on the same wires, and about
+# 11 ps less setup at SS on the Release 1.3 layout.
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -36,17 +38,12 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
-set check eco
-source [file join $flow_dir .. scripts layer_rc.tcl]
-set ohm_unit [lindex [liberty_units [lindex $kit(libs,SS) 0]] 0]
-dict for {via ohms} [kit_via_ohms $::env(KIT) $kit(set_rc) $ohm_unit] {
-  [[ord::get_db_tech] findLayer $via] setResistance $ohms
-}
 proc extract {} {
-  global kit corners design_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit(rcx_rules)
-  write_spef $design_dir/eco.spef
+  global corners design_dir flow_dir
+  write_def $design_dir/eco.def
+  file mkdir $design_dir/logs
+  exec env CORR_DEF=$design_dir/eco.def CORR_SPEF=$design_dir/eco.spef {*}$::env(ECO_EXTRACT) \
+    [file join $flow_dir .. scripts extract.tcl] > $design_dir/logs/eco_extract.log 2>@1
   foreach corner $corners {
     read_spef -corner $corner $design_dir/eco.spef
   }
@@ -136,7 +133,7 @@ if {[llength $eco_nets] > 0} {
   detailed_route {*}$detailed_route_options -output_drc $report_dir/eco_drc.rpt -verbose 1
   extract
   set found [misses]
-  puts "eco: metal-only edit on [llength $eco_nets] nets, extracted by the layout tool, $found"
+  puts "eco: metal-only edit on [llength $eco_nets] nets, extracted again, $found"
 }
 
 # Repair, then route again what it changed. The decap cells give way to
@@ -157,7 +154,7 @@ if {[llength $eco_nets] == 0 && [missed $found]} {
   detailed_route {*}$detailed_route_options -output_drc $report_dir/eco_drc.rpt -verbose 1
   extract
   set found [misses]
-  puts "eco: repaired layout, extracted by the layout tool, $found"
+  puts "eco: repaired layout, extracted again, $found"
 }
 
 # what the repair changed, cell by cell

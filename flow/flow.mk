@@ -18,7 +18,7 @@ mkdir -p $(LOG_DIR)
 $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: kit synth floorplan scan global-place stitch place cts groute route eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases check-eco-case ci-flow ir-drop
+.PHONY: kit synth floorplan scan global-place stitch place cts groute route recover eco finish gds picture layout ir-estimate check-floorplan check-floorplan-case check-kit-case check-layout-cases check-eco-case ci-flow ir-drop
 
 kit: $(KIT_TCL)
 $(KIT_TCL): flow/kit_setup.tcl
@@ -56,7 +56,7 @@ $(DESIGN_DIR)/placed.def: $(DESIGN_DIR)/stitched.odb flow/place.tcl flow/spare_c
 
 # from the clock tree on, setup is repaired at SS and hold at FF in one session
 TWO_CORNERS = CORNERS="SS FF"
-STAGE_SCRIPTS := flow/timing_reports.tcl flow/scan_trace.tcl
+STAGE_SCRIPTS := flow/timing_reports.tcl flow/scan_trace.tcl flow/scan_reorder.tcl
 
 cts: $(DESIGN_DIR)/cts.odb
 $(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/placed.def flow/cts.tcl $(BLOCK_DIR)/clock.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
@@ -79,14 +79,38 @@ $(DESIGN_DIR)/route.spef: $(DESIGN_DIR)/route.odb scripts/extract.tcl scripts/la
 	$(call logged,route_extract,env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(DESIGN_DIR)/route.def CORR_SPEF=$@ \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/extract.tcl)
 
+# Threshold and hold-buffer recovery on the routed layout in two passes,
+# each timed on the sign-off extraction of the layout before it. The
+# second pass takes hold buffers that the first pass's guard kept.
+EXTRACT = env KIT=$(abspath $(KIT_TCL)) CORR_DEF=$(1) CORR_SPEF=$(2) openroad -threads $(THREADS) -no_init -no_splash -exit \
+  scripts/extract.tcl
+RECOVER = $(FLOW_ENV) $(TWO_CORNERS) RECOVER_FROM=$(1) RECOVER_TO=$(2) RECOVER_SPEF=$(abspath $(DESIGN_DIR)/$(1).spef) \
+  $(LAYOUT) flow/recover.tcl
+
+recover: $(DESIGN_DIR)/recover.odb
+$(DESIGN_DIR)/recover_1.odb: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef flow/recover.tcl tools/router.tcl $(FLOW_SETTINGS)
+	$(call logged,recover_1,$(call RECOVER,route,recover_1))
+	grep "^recover:" $(LOG_DIR)/recover_1.log
+
+$(DESIGN_DIR)/recover_1.spef: $(DESIGN_DIR)/recover_1.odb scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	$(call logged,recover_1_extract,$(call EXTRACT,$(DESIGN_DIR)/recover_1.def,$@))
+
+$(DESIGN_DIR)/recover.odb: $(DESIGN_DIR)/recover_1.odb $(DESIGN_DIR)/recover_1.spef
+	$(call logged,recover,$(call RECOVER,recover_1,recover))
+	grep "^recover:" $(LOG_DIR)/recover.log
+
+$(DESIGN_DIR)/recover.spef: $(DESIGN_DIR)/recover.odb scripts/extract.tcl scripts/layer_rc.tcl $(KIT_TCL)
+	$(call logged,recover_extract,$(call EXTRACT,$(DESIGN_DIR)/recover.def,$@))
+
 # repair on extracted wires, routed again where it changed anything, with
 # the block's edits or those of another ECO file
 ECO_FILE ?= $(BLOCK_DIR)/eco.tcl
+ECO_EXTRACT = openroad -threads $(THREADS) -no_init -no_splash -exit
 eco: $(DESIGN_DIR)/eco.odb
-$(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef flow/eco.tcl $(ECO_FILE) \
-  tools/router.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
-	$(call logged,eco,$(FLOW_ENV) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/route.spef) ECO_FILE=$(abspath $(ECO_FILE)) \
-	  $(LAYOUT) flow/eco.tcl)
+$(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.spef flow/eco.tcl $(ECO_FILE) \
+  tools/router.tcl scripts/extract.tcl scripts/layer_rc.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+	$(call logged,eco,$(FLOW_ENV) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/recover.spef) ECO_FILE=$(abspath $(ECO_FILE)) \
+	  ECO_EXTRACT="$(ECO_EXTRACT)" $(LAYOUT) flow/eco.tcl)
 	grep "^eco:" $(LOG_DIR)/eco.log
 	cat $(DESIGN_DIR)/reports/eco_changes.txt
 
@@ -155,11 +179,11 @@ check-layout-cases: $(DESIGN_DIR)/final.odb
 
 # the ECO stage must stop on a metal-only edit that also swaps a cell
 ECO_CASE_DIR := $(DESIGN_DIR)/cases/eco
-check-eco-case: $(DESIGN_DIR)/route.odb $(DESIGN_DIR)/route.spef
+check-eco-case: $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.spef
 	mkdir -p $(ECO_CASE_DIR)
-	ln -sf $(abspath $(DESIGN_DIR)/route.odb) $(ECO_CASE_DIR)/route.odb
-	if $(FLOW_ENV) DESIGN_DIR=$(abspath $(ECO_CASE_DIR)) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/route.spef) \
-	  ECO_FILE=$(abspath tests/cases/spare_eco_resized.tcl) $(LAYOUT) flow/eco.tcl > $(LOG_DIR)/case_spare_eco_resized.log 2>&1; then \
+	ln -sf $(abspath $(DESIGN_DIR)/recover.odb) $(ECO_CASE_DIR)/recover.odb
+	if $(FLOW_ENV) DESIGN_DIR=$(abspath $(ECO_CASE_DIR)) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/recover.spef) \
+	  ECO_EXTRACT="$(ECO_EXTRACT)" ECO_FILE=$(abspath tests/cases/spare_eco_resized.tcl) $(LAYOUT) flow/eco.tcl > $(LOG_DIR)/case_spare_eco_resized.log 2>&1; then \
 	  echo "the ECO stage passed a metal-only edit with a swapped cell"; exit 1; fi
 	grep "eco.tcl: the metal-only edit changed 1 cells$$" $(LOG_DIR)/case_spare_eco_resized.log
 

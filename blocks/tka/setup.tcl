@@ -84,6 +84,16 @@ set short_net_layers {M2 M5}
 # worse than the block alone.
 set hold_margin 15
 
+# Recovery on the routed layout, timed on sign-off's extraction. An SLVT
+# cell with this much setup slack through it is tried in LVT, and a batch
+# of such swaps stands only while setup keeps the floor. A hold buffer goes
+# where its path keeps the ECO stage's hold margin without it, plus a guard
+# for the wire that routing its net again changes.
+set recover_lvt_slack 40.0
+set recover_setup_floor 10.0
+set recover_hold_margin 10.5
+set recover_hold_guard 1.5
+
 # Spare cells for metal-only fixes: a cluster among the cells of every 22 um
 # square that holds 12 or more of them, so that every cell has one within
 # about 20 um, and a second cluster where a square holds 100 or more cells of

@@ -1,0 +1,231 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir .. tools router.tcl]
+# a pass reads one stage's database and writes the next
+set from [expr {[info exists ::env(RECOVER_FROM)] ? $::env(RECOVER_FROM) : "route"}]
+set to [expr {[info exists ::env(RECOVER_TO)] ? $::env(RECOVER_TO) : "recover"}]
+read_db $design_dir/$from.odb
+source [file join $flow_dir wire_rc.tcl]
+set_dont_use $kit(dont_use)
+
+set block [ord::get_db_block]
+set report_dir $design_dir/reports
+file mkdir $report_dir
+
+# Recovery is timed on sign-off's extraction of the routed layout
+# (RECOVER_SPEF), setup at SS and hold at FF in one session.
+foreach corner $corners {
+  read_spef -corner $corner $::env(RECOVER_SPEF)
+}
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set slow [lindex $corners 0]
+set fast [lindex $corners end]
+
+proc worst_setup_ps {} {
+  expr {1e12 * [sta::worst_slack_cmd max]}
+}
+proc worst_hold_ps {} {
+  expr {1e12 * [sta::worst_slack_cmd min]}
+}
+set start_setup [worst_setup_ps]
+set start_hold [worst_hold_ps]
+puts [format "recover: routed layout setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
+
+# SLVT cells to LVT where setup allows, in batches by the slack through
+# them. The twins share footprint and pins, so no wire changes. A batch
+# that takes setup below the floor is put back and halved.
+proc lvt_twin {master_name} {
+  if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+    return ""
+  }
+  return $twin
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [lvt_twin [$master getName]]
+  if {$twin eq "" || [$inst isDoNotTouch] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    continue
+  }
+  # the clock network keeps its cells, since its arrivals set the skew
+  set output "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set slack 1e30
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "INF" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack >= $recover_lvt_slack} {
+    lappend candidates [list $slack $inst $twin]
+  }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+set swapped 0
+set batch [expr {max(1, [llength $candidates] / 8)}]
+set position 0
+while {$position < [llength $candidates]} {
+  set group [lrange $candidates $position [expr {$position + $batch - 1}]]
+  set undo {}
+  foreach entry $group {
+    lassign $entry slack inst twin
+    lappend undo $inst [[$inst getMaster] getName]
+    replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells */$twin]
+  }
+  if {[worst_setup_ps] < $recover_setup_floor} {
+    foreach {inst master} $undo {
+      replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells */$master]
+    }
+    if {$batch == 1} {
+      incr position
+    } else {
+      set batch [expr {max(1, $batch / 2)}]
+    }
+    continue
+  }
+  incr swapped [llength $group]
+  incr position [llength $group]
+}
+puts [format "recover: %d of %d SLVT cells with %.0f ps of setup taken to LVT, setup %.1f ps, hold %.1f ps" \
+  $swapped [llength $candidates] $recover_lvt_slack [worst_setup_ps] [worst_hold_ps]]
+
+# Hold buffers that their paths can spare: a buffer goes where its path
+# keeps the routed hold margin at FF without it, with a guard for the wire
+# that routing its net again changes. Any path that then reads short is
+# repaired again by the ECO stage.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]] || [[$inst getMaster] getName] ni $kit(hold_buffers)} {
+    continue
+  }
+  if {[[$inst findITerm A] getNet] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+    lappend hold_buffers $inst
+  }
+}
+
+# register and port ends in the fan-out of a net, through logic
+proc fanout_ends {net} {
+  set ends {}
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ends [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend ends [$inst getName]
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend pending [$term getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+# The buffers are taken in order of the slack they leave. Each end keeps
+# the delay already taken from the paths into it, and a buffer goes only
+# where its own path keeps the margin after all that its ends have lost,
+# as if every loss lay on that one path.
+set offers {}
+foreach inst $hold_buffers {
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {$slack eq "INF"} {
+    continue
+  }
+  # the early arrivals are those of the fast corner
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge] \
+      - [get_property [get_pins $name/A] arrival_min_$edge])}]
+  }
+  set left [expr {$slack - $delay - $recover_hold_guard}]
+  if {$left >= $recover_hold_margin} {
+    lappend offers [list $left $inst $delay]
+  }
+}
+set chosen {}
+set taken [dict create]
+foreach offer [lsort -real -decreasing -index 0 $offers] {
+  lassign $offer left inst delay
+  set ends [fanout_ends [[$inst findITerm Y] getNet]]
+  set lost 0.0
+  foreach end $ends {
+    if {[dict exists $taken $end]} {
+      set lost [expr {max($lost, [dict get $taken $end])}]
+    }
+  }
+  if {$left - $lost < $recover_hold_margin} {
+    continue
+  }
+  foreach end $ends {
+    dict set taken $end [expr {$lost + $delay}]
+  }
+  lappend chosen [$inst getName]
+}
+set changed_nets {}
+foreach name $chosen {
+  lappend changed_nets [[[[$block findInst $name] findITerm A] getNet] getName]
+}
+
+# removal and routing of the nets that it joins
+if {[llength $chosen] > 0} {
+  remove_fillers
+  set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+  global_route -start_incremental
+  remove_buffers {*}$chosen
+  # a net between two removed buffers goes with them
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  filler_placement -prefix DECAP_ [gap_cells]
+  check_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route {*}$detailed_route_options -output_drc $report_dir/${to}_drc.rpt -verbose 1
+  set report [open $report_dir/${to}_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  set left 0
+  foreach name $chosen {
+    if {[$block findInst $name] ne "NULL"} {
+      incr left
+    }
+  }
+  if {$left > 0} {
+    error "recover.tcl: $left of the hold buffers chosen were not removed"
+  }
+  puts "recover: [llength $chosen] hold buffers removed and their nets routed again, $markers router markers left"
+}
+
+write_db $design_dir/$to.odb
+write_def $design_dir/$to.def
