@@ -51,7 +51,7 @@ set end [string first "\nEND COMPONENTS" $text]
 if {$start < 0 || $end < 0} {
   fail "$def_file has no COMPONENTS section"
 }
-foreach group {logic spare fill tap} {
+foreach group {logic spare tie fill tap} {
   set count($group) 0
   set sum($group) 0.0
 }
@@ -63,7 +63,14 @@ foreach {match name master} [regexp -all -inline {\n\s*-\s+(\S+)\s+(\S+)} [strin
     BLOCK* {continue}
     "CORE WELLTAP" {set group tap}
     "CORE SPACER" {set group fill}
-    default {set group [expr {[string match spare_* $name] ? "spare" : "logic"}]}
+    default {
+      set group logic
+      if {[string match spare_*_tie* $name]} {
+        set group tie
+      } elseif {[string match spare_* $name]} {
+        set group spare
+      }
+    }
   }
   incr count($group)
   set sum($group) [expr {$sum($group) + $area($master)}]
@@ -71,13 +78,13 @@ foreach {match name master} [regexp -all -inline {\n\s*-\s+(\S+)\s+(\S+)} [strin
 if {$count(logic) == 0} {
   fail "no standard cell in $def_file"
 }
-foreach group {logic spare fill tap} {
+foreach group {logic spare tie fill tap} {
   puts [format "%s: %-6s %7d cells %10.1f um2" $check $group $count($group) $sum($group)]
 }
 set spare_count_pct [expr {100.0 * $count(spare) / $count(logic)}]
 set spare_area_pct [expr {100.0 * $sum(spare) / $sum(logic)}]
 puts [format "%s: spares %.2f%% of the other cells by count and %.2f%% by area" $check $spare_count_pct $spare_area_pct]
-set figure [format "%.1f um2 in %d cells, fill, taps and spares left out" $sum(logic) $count(logic)]
+set figure [format "%.1f um2 in %d cells, fill, taps, spares and their ties left out" $sum(logic) $count(logic)]
 if {$limit eq ""} {
   puts "$check: REPORT $figure"
 } elseif {$sum(logic) > $limit} {
