@@ -153,10 +153,10 @@ Read-back
      - ``handoff_sourced.sdc``
    * - ``tka_*.lib`` against ``tka.v`` and ``tka_*.spef``
      - OpenSTA
-     - every group figure of the model within the tolerance of flat
+     - every port's figures of the model within the tolerance of flat
        timing in each mode, or a listed miss with its cause (section
        *Models against flat timing*)
-     - ``handoff_short_checks.tcl``, twice
+     - ``handoff_short_checks.tcl``, three times
 
 The abstract and the models are read in one session of the layout tool,
 and each mode's constraints in a session of OpenROAD of their own, the
@@ -215,10 +215,11 @@ its clock. Before this measure the shift comparison missed by up to
 519 ps, always with the model the more pessimistic. A chip that times
 the netlist view in shift with OpenSTA needs the same measure.
 
-The figures are taken for each interface group of
-``blocks/tka/setup.tcl``, the groups that the constraints give budgets.
-The clock ports are left out, and the ports that case analysis holds
-constant have no paths.
+Every port is compared, and the ports are reported by the interface
+groups of ``blocks/tka/setup.tcl``, the groups that the constraints give
+budgets. The clock ports are left out. An input that reaches no endpoint
+(an input that the logic does not read, or one that case analysis holds
+constant) has no figure in either view.
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +240,36 @@ constant have no paths.
    * - reset
      - ``rst_n``
 
-Each group has six figures. The input setup and input hold figures are the
-worst slack of the paths that start at the group's inputs, and the output
-setup and output hold figures the worst slack of the paths that end at
-its outputs. The late and early clock-to-output are the latest and the
-earliest arrival at the group's outputs from the clock edge at the top's
-clock port, with the paths from inputs cut.
+Each input has up to four figures, the worst setup and hold slack of the
+paths that start at it, for a rising and for a falling edge at the port.
+Each output has up to four, the latest and the earliest arrival at it
+from the clock edge at the top's clock port, rising and falling, with the
+paths from inputs cut. The input figures are the timer's slacks at the
+port pins. The timer also gives a slack to the pin of an input that
+reaches no endpoint, so such inputs are skipped, and the check stops
+unless the worst pin slack of each group equals the worst slack of the
+group's paths.
+
+The netlist session writes the figures to ``flat_MODE_CORNER.tsv`` in
+``build/tka/handoff_work/flat``, and the model session writes the
+comparison of every figure to ``compare_MODE_CORNER.tsv`` beside it.
+The log has one line a group, with the ports and figures compared, the
+figure nearest its tolerance and the count outside, and one line for
+each figure outside the tolerance or listed::
+
+  check_handoff_flat: func SS ahb: 81 of 88 ports, 324 figures, worst ahb_hrdata[12] clock-to-output early fall -18.9 ps of 5.0, 22 outside
+  check_handoff_flat: func SS ahb ahb_hrdata[30] clock-to-output early fall: model 415.5, flat 424.9, difference -9.4, tolerance 5.0 ps, outside
+
+Until Release 1.3 the check compared one figure a group, its worst, so a
+port that was wrong but not the group's worst went unseen.
 
 Tolerance
 ~~~~~~~~~
 
 A figure of the model must lie within 5 ps of the flat figure. Setup
 figures (setup slack and late clock-to-output) are allowed another 1% of
-the period of the group's fastest clock, so 15.0 ps on ``clk`` and 45 ps
-on ``hclk``.
+the period of the fastest clock of the port's group, so 15.0 ps on
+``clk`` and 45 ps on ``hclk``.
 
 The two views differ in three ways that a group figure can see. The model
 interpolates its tables, whose points lie 40 ps apart in transition and
@@ -294,7 +311,7 @@ than 5.9 ns of setup slack in shift.
 Misses with a known cause
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist session times the groups twice, with the top constraints
+The netlist session times the ports twice, with the top constraints
 alone and then with the exceptions inside the block. A slack figure that
 misses the tolerance, or that only one view has, is listed with its cause
 when the first of the two agrees with the model, because then the
@@ -314,12 +331,94 @@ of the groups' slack figures passes a memory at SS or FF (looked up once
 on this layout with the timer's path reports), so these figures rest on
 each corner's own cell libraries.
 
-The check compares group figures, as a chip sees the block. Port by port
-the agreement is looser. In an exploratory port-by-port run on the same
-views, outside the check, the AHB read data's early clock-to-output was
-up to 24 ps earlier in the SS model than flat (pessimistic for hold), and
-single AHB write-data hold checks were up to 8.3 ps optimistic at TT and
-6.6 ps at FF, on ports with 75 ps or more of hold slack.
+Inputs that share a net
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool's timer, which writes the models, takes the inputs of a
+gate that share one net as switching together by default. OpenSTA, the
+flat session and sign-off take them one at a time. Two inputs that
+switch together pass an edge faster, so every early arc and hold check
+whose path passes such a gate is earlier in the model than flat. Late
+arcs through such gates move as well, but on the Release 1.3 layout by
+no more than 14.7 ps (``ahb_hreadyout`` at SS), within the 45 ps of
+``hclk``.
+
+The early clock-to-output of ``ahb_hrdata[30]`` shows it. On the
+Release 1.3 layout the flat session's earliest path starts at
+``u_status_xfer.src_rdata[30]`` and passes B1 of the AO32
+``_048833_``. The layout tool's earliest path starts at
+``u_regs.vec_base_lo[30]`` and passes A2 of the same AO32, whose A2 and
+A3 share a net, and that stage takes 45.6 ps against 57.6 ps through B1
+at SS. With the shared inputs timed one at a time, the layout tool finds
+the path through B1 and 424.8 ps, as the flat session does (424.9 ps).
+The output load (10 fF and the pin), the clock pin's transition (50 ps)
+and the table's range (0 to 303 ps and 0.9 to 92 fF) are the same in
+both views, and the early table of the port is 11.5 ps lower at every
+point than the one written with the inputs timed apart. The same cause
+puts the early clock-to-output of 21 AHB read data outputs 8.3 to
+18.9 ps early and 93 hold figures of 89 west inputs 6.6 to 17.3 ps low
+at SS.
+
+The models are therefore written with inputs that share a net timed one
+at a time, as sign-off times them, by a setting of the layout tool in
+``tools/handoff_model.tcl``. Written with it, the Release 1.3
+models agreed with flat timing within the tolerance at every port but
+one, and no late figure differed by more than 4.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - inputs timed together: figures outside
+     - ``ahb_hrdata[30]`` early fall, model less flat (ps)
+     - inputs timed apart: figures outside, worst
+     - ``ahb_hrdata[30]`` (ps)
+   * - functional
+     - SS
+     - 116 of 4,073
+     - -9.4
+     - none, -3.2 (``axi_rdata[12]`` hold)
+     - +1.6
+   * -
+     - TT
+     - 113
+     - -5.2
+     - none, -3.8 (``qry_slot[4]`` hold)
+     - +1.7
+   * -
+     - FF
+     - 105
+     - -2.6
+     - none, -3.6 (``qry_slot[4]`` hold)
+     - +2.1
+   * - scan shift
+     - SS
+     - 23 of 4,068
+     - -9.4
+     - 1, +5.8 (``res_valid`` early fall)
+     - +1.6
+   * -
+     - TT
+     - 20
+     - -5.2
+     - none, +4.7 (``res_valid`` early fall)
+     - +1.7
+   * -
+     - FF
+     - 12
+     - -2.6
+     - none, +4.1 (``res_valid`` early fall)
+     - +2.1
+
+In scan shift the early fall of ``res_valid`` is later in the model than
+flat by 5.8 ps at SS. Its last gate before the output buffer is a NOR2
+whose other input comes from the reset bypass and is held at 0 in shift
+through ``test_mode``. The layout tool takes the output's transition from the
+live input alone (45.0 ps), while OpenSTA keeps the faster transition of
+the held input's arc (30.7 ps), and the output buffer is 3.4 ps faster
+in OpenSTA. The model is the optimistic one here, so the miss is not
+listed. Its cause in the timers is known, but it has no fix yet.
 
 Results
 -------
@@ -402,19 +501,24 @@ The AHB miss is the same path in both timers, from ``u_regs.vec_base_lo[29]``
 through one ``AO32x1_ASAP7_75t_R`` to ``ahb_hrdata[29]``. Every cell of
 it agrees within 0.6 ps except the AO32, whose A2 and A3 inputs share
 one net. The layout tool's timer gives it 38.6 ps and OpenSTA 55.5 ps at
-SS. The cause of that difference was not found, so the miss is not
-listed. It makes the model up to 14.3 ps early for hold, which is safe
+SS. The miss was not listed. It fits the timing of shared inputs that
+was found later on the Release 1.3 layout (section *Inputs that share a
+net*). It makes the model up to 14.3 ps early for hold, which is safe
 for the chip. On the Release 1.1 layout this group agreed within 0.2 ps.
 
-The case script ``handoff_short_checks.tcl`` shortens the checks of one
-timing type on the pins that match its patterns. One case shortens every
-setup check of the west inputs in a copy of ``tka_SS.lib`` by 40 ps, and
-the other every hold check of the scan inputs in a copy of
-``tka_shift_FF.lib`` by 20 ps. Each case is judged by
-the line of its own figure, so that the AHB miss cannot make it pass::
+The case script ``handoff_short_checks.tcl`` shortens the checks or arcs
+of one timing type on the pins that match its patterns, and can take the
+early or the late arcs alone. One case shortens every setup check of the
+west inputs in a copy of ``tka_SS.lib`` by 40 ps, one every hold check
+of the scan inputs in a copy of ``tka_shift_FF.lib`` by 20 ps, and one
+makes the early clock-to-output of ``bnd_data[6]`` alone 6 ps longer in
+a copy of ``tka_FF.lib``. Each case is judged by a line of its own
+ports, so that another miss cannot make it pass. Lines of a run on the
+Release 1.3 layout, with the per-port comparison::
 
-  check_handoff_flat: func SS west input setup: model 143.6, flat 105.1, difference +38.5, tolerance 15.0 ps, outside
-  check_handoff_flat: shift FF test input hold: model 41.2, flat 21.3, difference +19.9, tolerance 5.0 ps, outside
+  check_handoff_flat: func SS west cand_data[0] input setup rise: model 299.5, flat 257.2, difference +42.4, tolerance 15.0 ps, outside
+  check_handoff_flat: shift FF test scan_in[9] input hold fall: model 36.1, flat 19.6, difference +16.5, tolerance 5.0 ps, outside
+  check_handoff_flat: func FF west bnd_data[6] clock-to-output early fall: model 276.1, flat 267.6, difference +8.5, tolerance 5.0 ps, outside
 
 A netlist session took about 55 s and a model session about 10 s, on 4
 threads.

@@ -53,13 +53,13 @@ $(HANDOFF_WORK)/model_%.sdc: constraints/$(HANDOFF_NAME)_%.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 $(call HANDOFF_MODELS,func): $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef \
-  $(HANDOFF_WORK)/model_func.sdc $(DESIGN_DIR)/final.odb flow/handoff_model.tcl $(FLOW_SETTINGS)
+  $(HANDOFF_WORK)/model_func.sdc $(DESIGN_DIR)/final.odb flow/handoff_model.tcl tools/handoff_model.tcl $(FLOW_SETTINGS)
 	$(call logged,handoff_model_$*,$(FLOW_ENV) SDC=$(abspath $(HANDOFF_WORK)/model_func.sdc) CORNER=$* \
 	  HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) $(LAYOUT) flow/handoff_model.tcl)
 	grep "^handoff_model:" $(LOG_DIR)/handoff_model_$*.log
 
 $(call HANDOFF_MODELS,shift): $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef \
-  $(HANDOFF_WORK)/model_shift.sdc $(DESIGN_DIR)/final.odb flow/handoff_model.tcl $(FLOW_SETTINGS)
+  $(HANDOFF_WORK)/model_shift.sdc $(DESIGN_DIR)/final.odb flow/handoff_model.tcl tools/handoff_model.tcl $(FLOW_SETTINGS)
 	$(call logged,handoff_model_shift_$*,$(FLOW_ENV) SDC=$(abspath $(HANDOFF_WORK)/model_shift.sdc) CORNER=$* \
 	  HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) $(LAYOUT) flow/handoff_model.tcl)
 	grep "^handoff_model:" $(LOG_DIR)/handoff_model_shift_$*.log
@@ -90,15 +90,17 @@ HANDOFF_CHECKS := scripts/check_handoff.tcl scripts/check_handoff_timing.tcl scr
   scripts/check_handoff_flat.tcl
 
 # Models against flat timing: a top holds the block once as the routed
-# netlist with its parasitics, which also writes the top's constraints,
-# and once as the mode's model at the corner. Both modes take their
-# setup tolerance from the functional clock periods.
-# $(call HANDOFF_FLAT,views,mode,corner,view)
+# netlist with its parasitics, which also writes the top's constraints
+# and each port's figures, and once as the mode's model at the corner,
+# which is compared port by port. Both modes take their setup tolerance
+# from the functional clock periods. The table of a model goes to
+# compare_MODE_CORNER.tsv beside the flat figures, or to the file given.
+# $(call HANDOFF_FLAT,views,mode,corner,view[,table])
 HANDOFF_COMPARE := $(HANDOFF_WORK)/flat
 HANDOFF_STA = sta -threads $(THREADS) -no_init -no_splash -exit
 HANDOFF_FLAT = env KIT=$(abspath $(KIT_TCL)) BLOCK_DIR=$(abspath $(BLOCK_DIR)) HANDOFF_DIR=$(abspath $(1)) \
   HANDOFF_NAME=$(HANDOFF_NAME) MODE=$(2) CORNER=$(3) COMPARE_VIEW=$(4) COMPARE_DIR=$(abspath $(HANDOFF_COMPARE)) \
-  $(HANDOFF_STA) scripts/check_handoff_flat.tcl
+  $(if $(5),COMPARE_TABLE=$(abspath $(5))) $(HANDOFF_STA) scripts/check_handoff_flat.tcl
 HANDOFF_FLAT_FIGURES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/flat_$(mode)_$(corner).tsv))
 HANDOFF_FLAT_INPUTS := $(call HANDOFF_VIEW,.v) $(call HANDOFF_VIEW,_func.sdc) scripts/check_handoff_flat.tcl \
   $(BLOCK_DIR)/setup.tcl $(KIT_TCL)
@@ -143,8 +145,8 @@ if $(3) > $(LOG_DIR)/case_$(1).log 2>&1; then echo "$(1): the read-back passed a
 grep "$(2)" $(LOG_DIR)/case_$(1).log || { echo "$(1): the read-back failed for another reason, see $(LOG_DIR)/case_$(1).log"; exit 1; }
 endef
 
-check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_func_SS.tsv $(HANDOFF_COMPARE)/flat_shift_FF.tsv \
-  $(wildcard tests/cases/handoff_*)
+check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_func_SS.tsv $(HANDOFF_COMPARE)/flat_func_FF.tsv \
+  $(HANDOFF_COMPARE)/flat_shift_FF.tsv $(wildcard tests/cases/handoff_*)
 	$(call handoff_case,box_outline,$(HANDOFF_NAME).lef,box_outline)
 	$(call handoff_must_fail,box_outline,^check_handoff: FAIL $(HANDOFF_NAME).lef has an outline that is a plain rectangle$$,\
 	  $(call HANDOFF_ABSTRACT,$(HANDOFF_CASES)/box_outline))
@@ -163,8 +165,11 @@ check-handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_COMPARE)/flat_f
 	$(call handoff_must_fail,sourced_sdc,^check_handoff_timing: FAIL handoff_sourced.sdc sources another file,\
 	  $(call HANDOFF_TIMING,$(call HANDOFF_VIEW,.v),,tests/cases/handoff_sourced.sdc))
 	$(call handoff_case,shifted_model,$(HANDOFF_NAME)_SS.lib,short_checks,setup_rising 40 cand_* bnd_*)
-	$(call handoff_must_fail,shifted_model,^check_handoff_flat: func SS west input setup: .*$(comma) outside$$,\
-	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,func,SS,model))
+	$(call handoff_must_fail,shifted_model,^check_handoff_flat: func SS west [^ ]* input setup [a-z]*: .*$(comma) outside$$,\
+	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/shifted_model,func,SS,model,$(HANDOFF_CASES)/shifted_model/compare.tsv))
 	$(call handoff_case,short_scan_hold,$(HANDOFF_NAME)_shift_FF.lib,short_checks,hold_rising 20 scan_in*)
-	$(call handoff_must_fail,short_scan_hold,^check_handoff_flat: shift FF test input hold: .*$(comma) outside$$,\
-	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/short_scan_hold,shift,FF,model))
+	$(call handoff_must_fail,short_scan_hold,^check_handoff_flat: shift FF test scan_in[^ ]* input hold [a-z]*: .*$(comma) outside$$,\
+	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/short_scan_hold,shift,FF,model,$(HANDOFF_CASES)/short_scan_hold/compare.tsv))
+	$(call handoff_case,late_output,$(HANDOFF_NAME)_FF.lib,short_checks,rising_edge:early -6 bnd_data[6])
+	$(call handoff_must_fail,late_output,^check_handoff_flat: func FF west bnd_data\[6\] clock-to-output early [a-z]*: .*$(comma) outside$$,\
+	  $(call HANDOFF_FLAT,$(HANDOFF_CASES)/late_output,func,FF,model,$(HANDOFF_CASES)/late_output/compare.tsv))

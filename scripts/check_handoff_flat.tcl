@@ -84,27 +84,64 @@ proc group_members {} {
   return $members
 }
 
-# Worst slack of the paths from a group's inputs and to its outputs, and
-# the clock-to-output of its register paths alone, once the paths from
-# inputs are cut. The timer computes nothing until slack is asked for.
-proc group_figures {members with_outputs} {
+# An input that reaches no endpoint, unloaded or held by case analysis,
+# has no path, but the timer can still give its pin a slack.
+proc reaches_endpoint {port} {
+  set ends [get_fanout -from [sta::get_port_pin $port] -endpoints_only -flat -trace_arcs enabled]
+  expr {[llength $ends] > 0}
+}
+
+# The pin slacks must give the group's worst path from its inputs.
+proc check_group_worst {group side port_worst ports} {
+  set path_worst ""
+  if {[llength $ports] > 0} {
+    foreach path [find_timing_paths -from $ports -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$path_worst eq "" || $slack < $path_worst} {
+        set path_worst $slack
+      }
+    }
+  }
+  if {($path_worst eq "") != ($port_worst eq "") ||
+      ($path_worst ne "" && abs($path_worst - $port_worst) > 0.01)} {
+    stop "$group inputs, $side: worst path slack [expr {$path_worst eq "" ? "none" : $path_worst}] but worst pin slack [expr {$port_worst eq "" ? "none" : $port_worst}]"
+  }
+}
+
+# Each input's worst slack by the edge at the port, setup and hold, and
+# each output's latest and earliest arrival by edge, from the clock edge
+# at the top's clock port with the paths from inputs cut. The timer
+# computes nothing until slack is asked for.
+proc port_figures {members with_outputs} {
   report_worst_slack -max
   report_worst_slack -min
   set figures [dict create]
   dict for {group ports} $members {
-    foreach {direction from_to} {input -from output -to} {
-      if {![dict exists $ports $direction]} {
-        continue
+    if {![dict exists $ports input]} {
+      continue
+    }
+    set timed {}
+    foreach port [dict get $ports input] {
+      if {[reaches_endpoint $port]} {
+        lappend timed $port
       }
-      set ends [dict get $ports $direction]
-      foreach {check side} {setup max hold min} {
-        set slacks [lmap path [find_timing_paths $from_to $ends -path_delay $side -group_path_count 1] {
-          get_property $path slack
-        }]
-        if {[llength $slacks] > 0} {
-          dict set figures $group $direction,$check [tcl::mathfunc::min {*}$slacks]
+    }
+    foreach {side figures_of_side} {max {setup_rise slack_max_rise setup_fall slack_max_fall}
+        min {hold_rise slack_min_rise hold_fall slack_min_fall}} {
+      set port_worst ""
+      foreach port $timed {
+        set pin [sta::get_port_pin $port]
+        foreach {figure property} $figures_of_side {
+          set value [get_property $pin $property]
+          if {[string is double -strict $value] && abs($value) < 1e6} {
+            dict set figures [get_full_name $port] $figure $value
+            if {$port_worst eq "" || $value < $port_worst} {
+              set port_worst $value
+            }
+          }
         }
       }
+      check_group_worst $group $side $port_worst $timed
     }
   }
   if {!$with_outputs} {
@@ -114,49 +151,64 @@ proc group_figures {members with_outputs} {
   report_worst_slack -max
   report_worst_slack -min
   dict for {group ports} $members {
-    set late {}
-    set early {}
     if {![dict exists $ports output]} {
       continue
     }
     foreach port [dict get $ports output] {
       set pin [sta::get_port_pin $port]
-      set value [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-      if {abs($value) < 1e6} {
-        lappend late $value
+      foreach {figure property} {late_rise arrival_max_rise late_fall arrival_max_fall
+          early_rise arrival_min_rise early_fall arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+          dict set figures [get_full_name $port] $figure $value
+        }
       }
-      set value [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-      if {abs($value) < 1e6} {
-        lappend early $value
-      }
-    }
-    if {[llength $late] > 0} {
-      dict set figures $group output,late [tcl::mathfunc::max {*}$late]
-    }
-    if {[llength $early] > 0} {
-      dict set figures $group output,early [tcl::mathfunc::min {*}$early]
     }
   }
   return $figures
 }
 
-proc write_figures {figures file} {
+# one line a figure: port, group, figure, value and the group's period
+proc write_figures {figures members periods file} {
   set channel [open $file w]
-  dict for {name values} $figures {
-    puts $channel "$name\t$values"
+  puts $channel "port\tgroup\tfigure\tvalue\tperiod"
+  dict for {group ports} $members {
+    set period [expr {[dict exists $periods $group] ? [dict get $periods $group] : ""}]
+    foreach port [lsort -dictionary [lmap port [concat {*}[dict values $ports]] {get_full_name $port}]] {
+      if {![dict exists $figures $port]} {
+        puts $channel "$port\t$group\t\t\t$period"
+        continue
+      }
+      dict for {figure value} [dict get $figures $port] {
+        puts $channel "$port\t$group\t$figure\t$value\t$period"
+      }
+    }
   }
   close $channel
 }
 
+# figures, groups and periods of a table
 proc read_figures {file} {
   set figures [dict create]
+  set groups [dict create]
+  set periods [dict create]
   set channel [open $file r]
+  gets $channel
   while {[gets $channel line] >= 0} {
-    lassign [split $line \t] name values
-    dict set figures $name $values
+    lassign [split $line \t] port group figure value period
+    dict set groups $port $group
+    if {$period ne ""} {
+      dict set periods $group $period
+    }
+    if {$figure ne ""} {
+      dict set figures $port $figure $value
+    }
   }
   close $channel
-  return $figures
+  if {[dict size $groups] == 0} {
+    stop "[file tail $file] holds no ports"
+  }
+  return [list $figures $groups $periods]
 }
 
 # top with the block's own ports, wired straight through
@@ -541,11 +593,9 @@ if {$view eq "flat"} {
   # The top's constraints alone, then with the exceptions inside the
   # block, which the model writer leaves out.
   set members [group_members]
-  write_figures [group_figures $members 0] $open_figures
-  read_constraints $inner_sdc
-  set figures [group_figures $members 1]
+  set periods [dict create]
   dict for {group ports} $members {
-    set periods {}
+    set group_periods {}
     foreach port [concat {*}[dict values $ports]] {
       set name [get_full_name $port]
       if {[dict exists $port_clocks $name]} {
@@ -553,27 +603,48 @@ if {$view eq "flat"} {
         if {![dict exists $functional_periods $clock]} {
           stop "clock $clock has no period in [file tail $func_sdc]"
         }
-        lappend periods [dict get $functional_periods $clock]
+        lappend group_periods [dict get $functional_periods $clock]
       }
     }
-    if {[llength $periods] > 0} {
-      dict set figures $group period [tcl::mathfunc::min {*}$periods]
+    if {[llength $group_periods] > 0} {
+      dict set periods $group [tcl::mathfunc::min {*}$group_periods]
     }
   }
-  write_figures $figures $flat_figures
-  puts "check_handoff_flat: flat figures of [dict size $figures] interface groups written for the $mode mode at $corner, [llength $top_lines] top and [llength $inner_lines] inner constraints, [llength $delay_lines] port delays"
+  write_figures [port_figures $members 0] $members $periods $open_figures
+  read_constraints $inner_sdc
+  set figures [port_figures $members 1]
+  write_figures $figures $members $periods $flat_figures
+  set count 0
+  dict for {port values} $figures {
+    incr count [dict size $values]
+  }
+  if {$count == 0} {
+    stop "no port has a figure in the $mode mode at $corner"
+  }
+  puts "check_handoff_flat: $count flat figures of [dict size $figures] ports written for the $mode mode at $corner, [llength $top_lines] top and [llength $inner_lines] inner constraints, [llength $delay_lines] port delays"
   exit 0
 }
 
 # model: the same top constraints, without those inside the block
 read_constraints $top_sdc
 read_constraints $delays_sdc
-set model_figures [group_figures [group_members] 1]
-set flat_figures [read_figures $flat_figures]
-set open_figures [read_figures $open_figures]
+set members [group_members]
+set model_figures [port_figures $members 1]
+lassign [read_figures $flat_figures] flat_figures flat_groups periods
+lassign [read_figures $open_figures] open_figures
 
-proc figure {figures group key} {
-  expr {[dict exists $figures $group $key] ? [dict get $figures $group $key] : ""}
+set model_groups [dict create]
+dict for {group ports} $members {
+  foreach port [concat {*}[dict values $ports]] {
+    dict set model_groups [get_full_name $port] $group
+  }
+}
+if {[lsort [dict keys $model_groups]] ne [lsort [dict keys $flat_groups]]} {
+  stop "the model's top and the flat figures have different ports"
+}
+
+proc figure {figures port key} {
+  expr {[dict exists $figures $port $key] ? [dict get $figures $port $key] : ""}
 }
 
 proc show {value} {
@@ -582,52 +653,95 @@ proc show {value} {
 
 # Tolerance: 5 ps on every figure, and on setup figures also 1% of the
 # functional period of the group's fastest clock. The documents derive it.
-set rows {
-  input,setup {input setup} input,hold {input hold}
-  output,setup {output setup} output,hold {output hold}
-  output,late {clock-to-output, late} output,early {clock-to-output, early}
+set figure_names {
+  setup_rise {input setup rise} setup_fall {input setup fall}
+  hold_rise {input hold rise} hold_fall {input hold fall}
+  late_rise {clock-to-output late rise} late_fall {clock-to-output late fall}
+  early_rise {clock-to-output early rise} early_fall {clock-to-output early fall}
 }
+set table_file [expr {[info exists ::env(COMPARE_TABLE)] ? $::env(COMPARE_TABLE) :
+  [file join $compare_dir compare_${mode}_$corner.tsv]}]
+set table [open $table_file w]
+puts $table "port\tgroup\tfigure\tmodel\tflat\tdifference\ttolerance\tresult"
 set within 0
 set listed {}
 set outside {}
 foreach group [dict keys $interface_groups] {
-  foreach {key label} $rows {
-    set model_value [figure $model_figures $group $key]
-    set flat_value [figure $flat_figures $group $key]
-    if {$model_value eq "" && $flat_value eq ""} {
-      continue
-    }
-    set tolerance 5.0
-    set period [figure $flat_figures $group period]
-    if {$key in {input,setup output,setup output,late} && $period ne ""} {
-      set tolerance [expr {$tolerance + 0.01 * $period}]
-    }
-    set line "$mode $corner $group $label: model [show $model_value], flat [show $flat_value]"
-    if {$model_value ne "" && $flat_value ne ""} {
-      set difference [expr {$model_value - $flat_value}]
-      append line [format ", difference %+.1f, tolerance %.1f ps" $difference $tolerance]
-      if {abs($difference) <= $tolerance} {
-        puts "check_handoff_flat: $line, within"
-        incr within
+  set ports [lsort -dictionary [dict keys [dict filter $flat_groups value $group]]]
+  set compared 0
+  set count 0
+  set worst ""
+  set group_outside 0
+  foreach port $ports {
+    set seen 0
+    foreach {key label} $figure_names {
+      set model_value [figure $model_figures $port $key]
+      set flat_value [figure $flat_figures $port $key]
+      if {$model_value eq "" && $flat_value eq ""} {
         continue
       }
+      set seen 1
+      incr count
+      set tolerance 5.0
+      set period [expr {[dict exists $periods $group] ? [dict get $periods $group] : ""}]
+      if {$key in {setup_rise setup_fall late_rise late_fall} && $period ne ""} {
+        set tolerance [expr {$tolerance + 0.01 * $period}]
+      }
+      set line "$mode $corner $group $port $label: model [show $model_value], flat [show $flat_value]"
+      set difference ""
+      if {$model_value ne "" && $flat_value ne ""} {
+        set difference [expr {$model_value - $flat_value}]
+        append line [format ", difference %+.1f, tolerance %.1f ps" $difference $tolerance]
+        set share [expr {abs($difference) / $tolerance}]
+        if {$worst eq "" || $share > [lindex $worst 0]} {
+          set worst [list $share $port $label $difference $tolerance]
+        }
+      }
+      if {$difference ne "" && abs($difference) <= $tolerance} {
+        set result within
+        incr within
+      } else {
+        # A miss is explained where the top's constraints alone, without
+        # the exceptions inside the block, give the model's figure.
+        set open_value [figure $open_figures $port $key]
+        if {$key in {setup_rise setup_fall hold_rise hold_fall} && (($open_value eq "" && $model_value eq "") ||
+            ($open_value ne "" && $model_value ne "" && abs($model_value - $open_value) <= $tolerance))} {
+          set result listed
+          puts "check_handoff_flat: $line, listed: an exception inside the block sets the flat figure, and the model leaves it out (flat without it: [show $open_value])"
+          lappend listed "$port $label"
+        } else {
+          set result outside
+          puts "check_handoff_flat: $line, outside"
+          lappend outside "$port $label"
+          incr group_outside
+        }
+      }
+      set cells [lmap value [list $model_value $flat_value $difference] {
+        expr {$value eq "" ? "" : [format %.2f $value]}
+      }]
+      puts $table [join [list $port $group $key {*}$cells [format %.1f $tolerance] $result] \t]
     }
-    # A miss is explained where the top's constraints alone, without the
-    # exceptions inside the block, give the model's figure.
-    set open_value [figure $open_figures $group $key]
-    if {$key ni {output,late output,early} && (($open_value eq "" && $model_value eq "") ||
-        ($open_value ne "" && $model_value ne "" && abs($model_value - $open_value) <= $tolerance))} {
-      puts "check_handoff_flat: $line, listed: an exception inside the block sets the flat figure, and the model leaves it out (flat without it: [show $open_value])"
-      lappend listed "$group $label"
-    } else {
-      puts "check_handoff_flat: $line, outside"
-      lappend outside "$group $label"
-    }
+    incr compared $seen
   }
+  if {$worst eq ""} {
+    set worst "no figure in both views"
+  } else {
+    lassign $worst share port label difference tolerance
+    set worst [format "worst %s %s %+.1f ps of %.1f" $port $label $difference $tolerance]
+  }
+  puts "check_handoff_flat: $mode $corner $group: $compared of [llength $ports] ports, $count figures, $worst, $group_outside outside"
 }
+close $table
 
+if {$within == 0} {
+  stop "$mode $corner: no figure of the model within the tolerance"
+}
 if {[llength $outside] > 0} {
-  stop "$mode $corner: outside the tolerance without a known cause: [join $outside {, }]"
+  set names [join [lrange $outside 0 4] {, }]
+  if {[llength $outside] > 5} {
+    append names ", and [expr {[llength $outside] - 5}] more"
+  }
+  stop "$mode $corner: [llength $outside] figures outside the tolerance without a known cause: $names"
 }
 set listed [expr {[llength $listed] > 0 ? "listed with their cause: [join $listed {, }]" : "none listed"}]
 puts "check_handoff_flat: PASS [file tail $model] against the routed netlist in the $mode mode at $corner, $within figures within the tolerance, $listed"
