@@ -417,8 +417,10 @@ whose other input comes from the reset bypass and is held at 0 in shift
 through ``test_mode``. The layout tool takes the output's transition from the
 live input alone (45.0 ps), while OpenSTA keeps the faster transition of
 the held input's arc (30.7 ps), and the output buffer is 3.4 ps faster
-in OpenSTA. The model is the optimistic one here, so the miss is not
-listed. Its cause in the timers is known, but it has no fix yet.
+in OpenSTA. The model is the optimistic one here, on the side that
+hides a hold miss at the top, so the miss stands in ``tb/pending`` as
+``handoff_flat_res_valid``. Its cause in the timers is known, but it has
+no fix yet.
 
 Results
 -------
