@@ -14,24 +14,6 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# the first pin on a chain's last net that leads to scan_out[i]
-proc scan_out_load {net index} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [lsearch -index 0 [scan_successor $output $index] port] >= 0} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
 # buffers and inverters left driving nothing, removed back to their source
 proc remove_dead_buffers {block} {
   set removed 0
@@ -39,7 +21,7 @@ proc remove_dead_buffers {block} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -62,16 +44,21 @@ proc remove_dead_buffers {block} {
 }
 
 set band_height [expr {10 * $row_height * $dbu}]
+set arrival_of [dict create]
 set hops_before 0
 set hops_after 0
+set uphill 0
 foreach index [dict get $scan_chain_plan clk] {
   lassign [trace_scan_chain $block $index] flops
   set head_net [[[$block findInst [lindex $flops 0]] findITerm SI] getNet]
-  set tail_net [[[$block findInst [lindex $flops end]] findITerm QN] getNet]
-  set tail [scan_out_load $tail_net $index]
-  if {$tail eq "NULL"} {
-    error "scan_reorder.tcl: chain $index has no path from its last flip-flop to scan_out"
+  # The port buffer of scan_out takes the new last flip-flop directly.
+  # Buffers between it and the old last one may also drive logic, so they
+  # keep their input, and those left without loads go.
+  set port_buffer [$block findInst scan_out_buffer_$index]
+  if {$port_buffer eq "NULL"} {
+    error "scan_reorder.tcl: chain $index has no buffer scan_out_buffer_$index"
   }
+  set tail [$port_buffer findITerm A]
 
   # leaves in bands of ten rows, walked west to east and back by centroid
   set leaves [dict create]
@@ -100,11 +87,29 @@ foreach index [dict get $scan_chain_plan clk] {
     lappend entries [list $band [expr {$band % 2 == 0 ? $x : -$x}] $leaf]
   }
 
+  # Within each run of scan_leaf_window leaves along the walk, the latest
+  # clock goes first, so that most hops between leaves launch late and
+  # capture early and need no hold buffer.
+  set walk {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] {
+    set leaf [lindex $entry 2]
+    set clock_pin [get_pins -of_objects [sta::db_inst_to_sta [lindex [dict get $leaves $leaf] 0]] -filter "is_register_clock"]
+    lappend walk [list $leaf [get_property $clock_pin arrival_max_rise]]
+    dict set arrival_of $leaf [get_property $clock_pin arrival_max_rise]
+  }
+  set leaf_order {}
+  for {set first 0} {$first < [llength $walk]} {incr first $scan_leaf_window} {
+    set window [lrange $walk $first [expr {$first + $scan_leaf_window - 1}]]
+    foreach entry [lsort -real -decreasing -index 1 $window] {
+      lappend leaf_order [lindex $entry 0]
+    }
+  }
+
   # inside a leaf, nearest neighbour from the last flip-flop placed
   set ordered {}
   set at [inst_centre [$block findInst [lindex $flops 0]]]
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] {
-    set left [dict get $leaves [lindex $entry 2]]
+  foreach leaf $leaf_order {
+    set left [dict get $leaves $leaf]
     while {[llength $left] > 0} {
       set best 0
       set best_distance 1e30
@@ -151,6 +156,9 @@ foreach index [dict get $scan_chain_plan clk] {
     set leaf [clock_leaf $inst]
     if {$previous ne "" && $leaf ne $previous} {
       incr hops_after
+      if {[dict get $arrival_of $leaf] > [dict get $arrival_of $previous]} {
+        incr uphill
+      }
     }
     set previous $leaf
   }
@@ -158,4 +166,4 @@ foreach index [dict get $scan_chain_plan clk] {
   $tail connect $net
 }
 set removed [remove_dead_buffers $block]
-puts "scan_reorder: $hops_before shift hops between clock leaves before, $hops_after after, $removed chain buffers left unused and removed"
+puts "scan_reorder: $hops_before shift hops between clock leaves before, $hops_after after, $uphill of them to a later clock, $removed chain buffers left unused and removed"

@@ -18,10 +18,10 @@ proc scan_successor {net index} {
       set master_name [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
         lappend found [list $iterm $inverters]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet] [expr {$inverters + [string match INV* $master_name]}]
+          lappend pending [$output getNet] [expr {$inverters + [regexp {^(CK)?INV} $master_name]}]
         }
       }
     }
