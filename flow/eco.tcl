@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir timing_reports.tcl]
 source [file join $flow_dir .. tools router.tcl]
+source [file join $flow_dir .. tools repair.tcl]
 read_db $design_dir/recover.odb
 source [file join $flow_dir wire_rc.tcl]
 set_dont_use $kit(dont_use)
@@ -144,7 +145,7 @@ if {[llength $eco_nets] == 0 && [missed $found]} {
   repair_limits
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_limits
-  repair_hold -hold_margin $eco_hold_margin
+  repair_hold -hold_margin $eco_hold_margin {*}$hold_missed_only
   detailed_placement
   filler_placement -prefix DECAP_ [gap_cells]
   check_placement

@@ -108,7 +108,7 @@ ECO_FILE ?= $(BLOCK_DIR)/eco.tcl
 ECO_EXTRACT = openroad -threads $(THREADS) -no_init -no_splash -exit
 eco: $(DESIGN_DIR)/eco.odb
 $(DESIGN_DIR)/eco.odb: $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.spef flow/eco.tcl $(ECO_FILE) \
-  tools/router.tcl scripts/extract.tcl scripts/layer_rc.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+  tools/router.tcl tools/repair.tcl scripts/extract.tcl scripts/layer_rc.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
 	$(call logged,eco,$(FLOW_ENV) $(TWO_CORNERS) ECO_SPEF=$(abspath $(DESIGN_DIR)/recover.spef) ECO_FILE=$(abspath $(ECO_FILE)) \
 	  ECO_EXTRACT="$(ECO_EXTRACT)" $(LAYOUT) flow/eco.tcl)
 	grep "^eco:" $(LOG_DIR)/eco.log

@@ -99,6 +99,88 @@ while {$position < [llength $candidates]} {
 puts [format "recover: %d of %d SLVT cells with %.0f ps of setup taken to LVT, setup %.1f ps, hold %.1f ps" \
   $swapped [llength $candidates] $recover_lvt_slack [worst_setup_ps] [worst_hold_ps]]
 
+# Cells that setup repair sized up go down to the smallest size of their
+# family and threshold where setup allows, in batches that stand only
+# while setup keeps its floor, hold keeps what it had and no limit breaks.
+# Their pins move, so their nets are routed again below.
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+proc smallest_of {master_name} {
+  global kit
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(f|DC)?(_ASAP7_75t_\w+)$} $master_name -> family drive form flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive $drive
+  foreach cell [get_lib_cells */${family}x*${flavour}] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)${form}${flavour}\$" $name -> other] || $name in $kit(dont_use)} {
+      continue
+    }
+    if {$other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+set resize_offers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || [regexp {^(spare_|hold|input|output|clk|clockgate)} $name] || [$master isSequential]} {
+    continue
+  }
+  set output "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [regexp {^(ICG|TIE|CKINV)} [$master getName]]} {
+    continue
+  }
+  # a weak cell on a wide net leaves slow edges once the net is routed again
+  set smaller [smallest_of [$master getName]]
+  if {$smaller eq "" || [llength [$output getITerms]] - 1 > $recover_size_fanout || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  set slack [get_property [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0] slack_max]
+  if {$slack ne "INF" && $slack >= $recover_size_slack} {
+    lappend resize_offers [list $slack $inst [$master getName] $smaller]
+  }
+}
+set resize_offers [lsort -real -decreasing -index 0 $resize_offers]
+set hold_floor [expr {min([worst_hold_ps], $recover_hold_margin + $recover_hold_guard)}]
+set violations [limit_violations]
+set resized {}
+set batch [expr {max(1, [llength $resize_offers] / 8)}]
+set position 0
+while {$position < [llength $resize_offers]} {
+  set group [lrange $resize_offers $position [expr {$position + $batch - 1}]]
+  foreach entry $group {
+    replace_cell [sta::db_inst_to_sta [lindex $entry 1]] [get_lib_cells */[lindex $entry 3]]
+  }
+  if {[worst_setup_ps] < $recover_setup_floor || [worst_hold_ps] < $hold_floor || [limit_violations] > $violations} {
+    foreach entry $group {
+      replace_cell [sta::db_inst_to_sta [lindex $entry 1]] [get_lib_cells */[lindex $entry 2]]
+    }
+    if {$batch == 1} {
+      incr position
+    } else {
+      set batch [expr {max(1, $batch / 2)}]
+    }
+    continue
+  }
+  foreach entry $group {
+    lappend resized [lindex $entry 1]
+  }
+  incr position [llength $group]
+}
+puts [format "recover: %d of %d cells with %.0f ps of setup taken to their smallest size, setup %.1f ps, hold %.1f ps" \
+  [llength $resized] [llength $resize_offers] $recover_size_slack [worst_setup_ps] [worst_hold_ps]]
+
 # Hold buffers that their paths can spare: a buffer goes where its path
 # keeps the routed hold margin at FF without it, with a guard for the wire
 # that routing its net again changes. Any path that then reads short is
@@ -192,13 +274,23 @@ set changed_nets {}
 foreach name $chosen {
   lappend changed_nets [[[[$block findInst $name] findITerm A] getNet] getName]
 }
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend changed_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
 
 # removal and routing of the nets that it joins
-if {[llength $chosen] > 0} {
+if {[llength $changed_nets] > 0} {
   remove_fillers
   set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
   global_route -start_incremental
-  remove_buffers {*}$chosen
+  if {[llength $chosen] > 0} {
+    remove_buffers {*}$chosen
+  }
   # a net between two removed buffers goes with them
   foreach name $changed_nets {
     set net [$block findNet $name]
@@ -224,7 +316,7 @@ if {[llength $chosen] > 0} {
   if {$left > 0} {
     error "recover.tcl: $left of the hold buffers chosen were not removed"
   }
-  puts "recover: [llength $chosen] hold buffers removed and their nets routed again, $markers router markers left"
+  puts "recover: [llength $chosen] hold buffers removed, [llength $changed_nets] nets routed again, $markers router markers left"
 }
 
 write_db $design_dir/$to.odb

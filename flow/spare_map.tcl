@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clusters [dict create]
 set counts [dict create]
 set area 0.0
+set spare_count 0
 set logic_area 0.0
 set others {}
 foreach inst [$block getInsts] {
@@ -23,6 +24,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {$area + $cell_area}]
+  if {![string match *_tie* [$inst getName]]} {
+    incr spare_count
+  }
   set leg [expr {$y < $notch_y ? "south" : "west"}]
   dict incr counts [list $leg [$master getName]]
   dict lappend clusters $cluster [list $x $y $kind]
@@ -75,6 +79,8 @@ set out [open $design_dir/reports/spare_map.txt w]
 puts $out [format "clusters %d (base %d, control %d)" [llength $centres] \
   [llength [lsearch -all -index 3 $centres b]] [llength [lsearch -all -index 3 $centres c]]]
 puts $out [format "spare area %.1f um2, %.2f%% of the other cells' %.1f um2" $area [expr {100.0 * $area / $logic_area}] $logic_area]
+puts $out [format "spare cells %d without their ties, %.2f%% of the other %d cells" $spare_count \
+  [expr {100.0 * $spare_count / [llength $others] * 2}] [expr {[llength $others] / 2}]]
 puts $out [format "nearest cluster over %d cells: worst %.1f um, 99%% within %.1f um, %d beyond 20 um" $count $worst $p99 $beyond]
 puts $out ""
 puts $out [format "%-6s %-24s %6s" leg cell count]

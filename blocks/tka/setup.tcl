@@ -53,6 +53,9 @@ set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set scan_enable_port scan_en
 set scan_chain_plan {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} hclk {15}}
 set synchronizer_first_stage *stage1_q*
+# scan chains are reordered by clock leaf after the tree, latest first
+# within each run of this many leaves along the chain's walk
+set scan_leaf_window 4
 
 # macro power for the drop estimate, in watts, as the specification takes it
 set macro_power [dict create fakeram_256x128 0.003 fakeram7_64x256 0.002]
@@ -86,24 +89,30 @@ set hold_margin 15
 
 # Recovery on the routed layout, timed on sign-off's extraction. An SLVT
 # cell with this much setup slack through it is tried in LVT, and a batch
-# of such swaps stands only while setup keeps the floor. A hold buffer goes
-# where its path keeps the ECO stage's hold margin without it, plus a guard
-# for the wire that routing its net again changes.
+# of such swaps stands only while setup keeps the floor. A cell with as
+# much slack and no more than four loads is tried at the smallest size of
+# its kind in the same way. A hold buffer goes where its path keeps the ECO
+# stage's hold margin without it, plus a guard for the wire that routing
+# its net again changes.
 set recover_lvt_slack 40.0
+set recover_size_slack 40.0
+set recover_size_fanout 4
 set recover_setup_floor 10.0
 set recover_hold_margin 10.5
 set recover_hold_guard 1.5
 
-# Spare cells for metal-only fixes: a cluster among the cells of every 22 um
+# Spare cells for metal-only fixes: a cluster among the cells of every 20 um
 # square that holds 12 or more of them, so that every cell has one within
-# about 20 um, and a second cluster where a square holds 100 or more cells of
-# the control logic. The library has no multiplexer cell, so AO22 with a
-# spare inverter stands in.
-set spare_pitch 22.0
+# 20 um, and a second cluster where a square holds 100 or more cells of the
+# control logic. The library has no multiplexer cell, so AO22 with the
+# spare inverter stands in. With one inverter and one flip-flop a cluster,
+# about 90 clusters keep the spares near 1.9% of the other cells by count
+# and 1.4% by area.
+set spare_pitch 20.0
 set spare_cluster {
-  INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
-  XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+  XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
 }
 set spare_cluster_width 6.0
 set spare_control_units {u_regs u_bcast u_ingress u_rerank}
