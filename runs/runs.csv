@@ -85,3 +85,8 @@ release_1_3,2026-12-24,081c7b2,signoff,0.012,,0.0115,0,0,9327.6,57310,"make sign
 eco_a1,2026-12-24,9e74508,eco,-0.001,-0.002,0.012,0,0,9327.6,57310,"ECO A on a copy of the r13h routed database: 10 pins reconnected, 3 spares used (AO22 and inverter in spare_b053, inverter in spare_b062), 0 cells changed; slack on the layout tool's own extraction; the router also re-laid pieces of clknet_leaf_41_clk, clknet_leaf_55_clk and net8506"
 eco_a1,2026-12-24,9e74508,signoff,0.012,,0.0115,0,0,9327.6,57310,"tka_eco_a: SIGNOFF PASS with --record, 29 checks passed; frozen 11 of 11, cells added, removed, resized and moved 0, nets rerouted 13; setup +12.2 ps SS, hold +11.5 ps FF in both modes; IR 1.17% (VSS); coverage 99.87/99.49%; mutants 90/100%; 850 MHz setup +188.2 ps; DRC draws default, seed 14 and seed 17 checked all 17 windows over the edit"
 release_1_4,2026-12-24,9e74508,signoff,0.012,,0.0115,0,0,9327.6,57310,"make signoff on a clean checkout: SIGNOFF PASS for tka (DEF identical to r13h, record 26 of 26) and tka_eco_a (29 checks, frozen 11 of 11, 0 cells changed, 13 nets rerouted, record 26 of 26); every DRC window over the edit checked by the default draw and seeds 14 and 17; patched bench failed on the Release 1.3 RTL and both netlists; hand-off models against flat timing on the ECO layout 9.4 ps off at SS and 5.2 ps at TT on the AHB outputs' early clock-to-output (listed); exit 2 on that alone; 1 h 50 min 52 s"
+r15a,2026-12-24,fface47,eco,0.022,0.000,0.012,0,0,9063.7,56721,"first layout of the folded RTL (ECO A in the RTL) by the unchanged flow, the Release 1.5 baseline; 4,416 hold buffers; area without fill, taps and spares 9,063.7 um2; setup and hold on sign-off's extraction at the ECO stage; equivalence with the RTL passed"
+r15b,2026-12-24,20d7cc9+wt,eco,0.007,0.000,0.012,0,0,8911.6,54707,"scan chains reordered by clock leaf in the clock-tree stage (hops between leaves 7,868 to 1,483, scan-hop hold buffers 2,352 in r13h to 366) and one recovery pass; hold buffers 2,988 before recovery, 2,278 after; SLVT 1.96%; its workload run on the final netlist failed: the reorder had moved a buffer on the old chain end that also drove logic"
+r15d,2026-12-24,d5b2c8b+wt,eco,0.004,0.000,0.011,0,0,8879.4,54530,"reorder fixed (equivalence passed on the final netlist), leaves latest first in runs of four, two recovery passes with size recovery at 40 ps and any fanout; 2,072 hold buffers; area 8,879.4 um2, 3.4 over the target; the ECO stage repaired -9.2 ps of setup and 27 slew misses left by the resized cells' new routes"
+r15e,2026-12-24,d5b2c8b+wt,eco,0.010,0.000,0.012,0,0,8946.2,54608,"as r15d without size recovery and with hold repair keeping nothing in hand at the clock-tree and global-route stages too: 2,106 hold buffers but 31 um2 more than r15d, so the padding stays at those stages"
+r15f,2026-12-24,c06bf6b,eco,0.007,0.000,0.012,0,0,8901.1,54831,"spares planned again at a 20 um pitch with one inverter and one flip-flop a cluster: 102 clusters, 1,122 spares (2.10% by count, 1.87% by area with ties), every cell within 15.1 um; size recovery limited to four loads; 2,272 hold buffers, SLVT 2.80%, area 8,901.1 um2 over the 8,876 target; not signed off"
