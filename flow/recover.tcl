@@ -36,6 +36,49 @@ puts [format "recover: routed layout setup %.1f ps, hold %.1f ps" $start_setup $
 # SLVT cells to LVT where setup allows, in batches by the slack through
 # them. The twins share footprint and pins, so no wire changes. A batch
 # that takes setup below the floor is put back and halved.
+# the net of a cell's output, or NULL
+proc output_net {inst} {
+  set output "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  return $output
+}
+
+# Offers of {slack instance master new_master}, best slack first, are
+# tried in batches of an eighth. A batch after which the check script
+# fails is put back and halved, down to single cells. The cells kept are
+# returned.
+proc swap_in_batches {offers check} {
+  set kept {}
+  set batch [expr {max(1, [llength $offers] / 8)}]
+  set position 0
+  while {$position < [llength $offers]} {
+    set group [lrange $offers $position [expr {$position + $batch - 1}]]
+    foreach entry $group {
+      replace_cell [sta::db_inst_to_sta [lindex $entry 1]] [get_lib_cells */[lindex $entry 3]]
+    }
+    if {![uplevel 1 [list expr $check]]} {
+      foreach entry $group {
+        replace_cell [sta::db_inst_to_sta [lindex $entry 1]] [get_lib_cells */[lindex $entry 2]]
+      }
+      if {$batch == 1} {
+        incr position
+      } else {
+        set batch [expr {max(1, $batch / 2)}]
+      }
+      continue
+    }
+    foreach entry $group {
+      lappend kept [lindex $entry 1]
+    }
+    incr position [llength $group]
+  }
+  return $kept
+}
+
 proc lvt_twin {master_name} {
   if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
     return ""
@@ -50,12 +93,7 @@ foreach inst [$block getInsts] {
     continue
   }
   # the clock network keeps its cells, since its arrivals set the skew
-  set output "NULL"
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output [$iterm getNet]
-    }
-  }
+  set output [output_net $inst]
   if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [string match ICG* [$master getName]]} {
     continue
   }
@@ -67,35 +105,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {$slack >= $recover_lvt_slack} {
-    lappend candidates [list $slack $inst $twin]
+    lappend candidates [list $slack $inst [$master getName] $twin]
   }
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
-set swapped 0
-set batch [expr {max(1, [llength $candidates] / 8)}]
-set position 0
-while {$position < [llength $candidates]} {
-  set group [lrange $candidates $position [expr {$position + $batch - 1}]]
-  set undo {}
-  foreach entry $group {
-    lassign $entry slack inst twin
-    lappend undo $inst [[$inst getMaster] getName]
-    replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells */$twin]
-  }
-  if {[worst_setup_ps] < $recover_setup_floor} {
-    foreach {inst master} $undo {
-      replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells */$master]
-    }
-    if {$batch == 1} {
-      incr position
-    } else {
-      set batch [expr {max(1, $batch / 2)}]
-    }
-    continue
-  }
-  incr swapped [llength $group]
-  incr position [llength $group]
-}
+set swapped [llength [swap_in_batches $candidates {[worst_setup_ps] >= $recover_setup_floor}]]
 puts [format "recover: %d of %d SLVT cells with %.0f ps of setup taken to LVT, setup %.1f ps, hold %.1f ps" \
   $swapped [llength $candidates] $recover_lvt_slack [worst_setup_ps] [worst_hold_ps]]
 
@@ -132,12 +146,7 @@ foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] || [regexp {^(spare_|hold|input|output|clk|clockgate)} $name] || [$master isSequential]} {
     continue
   }
-  set output "NULL"
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output [$iterm getNet]
-    }
-  }
+  set output [output_net $inst]
   if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [regexp {^(ICG|TIE|CKINV)} [$master getName]]} {
     continue
   }
@@ -154,30 +163,8 @@ foreach inst [$block getInsts] {
 set resize_offers [lsort -real -decreasing -index 0 $resize_offers]
 set hold_floor [expr {min([worst_hold_ps], $recover_hold_margin + $recover_hold_guard)}]
 set violations [limit_violations]
-set resized {}
-set batch [expr {max(1, [llength $resize_offers] / 8)}]
-set position 0
-while {$position < [llength $resize_offers]} {
-  set group [lrange $resize_offers $position [expr {$position + $batch - 1}]]
-  foreach entry $group {
-    replace_cell [sta::db_inst_to_sta [lindex $entry 1]] [get_lib_cells */[lindex $entry 3]]
-  }
-  if {[worst_setup_ps] < $recover_setup_floor || [worst_hold_ps] < $hold_floor || [limit_violations] > $violations} {
-    foreach entry $group {
-      replace_cell [sta::db_inst_to_sta [lindex $entry 1]] [get_lib_cells */[lindex $entry 2]]
-    }
-    if {$batch == 1} {
-      incr position
-    } else {
-      set batch [expr {max(1, $batch / 2)}]
-    }
-    continue
-  }
-  foreach entry $group {
-    lappend resized [lindex $entry 1]
-  }
-  incr position [llength $group]
-}
+set resized [swap_in_batches $resize_offers \
+  {[worst_setup_ps] >= $recover_setup_floor && [worst_hold_ps] >= $hold_floor && [limit_violations] <= $violations}]
 puts [format "recover: %d of %d cells with %.0f ps of setup taken to their smallest size, setup %.1f ps, hold %.1f ps" \
   [llength $resized] [llength $resize_offers] $recover_size_slack [worst_setup_ps] [worst_hold_ps]]
 
