@@ -58,8 +58,29 @@ module tka_bound_bcast
   logic              improved;
   logic              store;
 
+  // A stored bound is written into its slot one cycle later, from
+  // registers, so that each slot's write enable is a decode of registered
+  // signals that a clock gate can take. The enable of the direct write,
+  // which waits for the compare below, reached the gates too late, and the
+  // 1,024 bound bits ran without a gate on every clock. Reads in the cycle
+  // between take the waiting bound through a bypass, so every slot reads
+  // as if it had been written at once.
+  logic              wr_valid;
+  logic [SLOT_W-1:0] wr_slot;
+  logic [DIST_W-1:0] wr_bound;
+
+  function automatic logic [DIST_W-1:0] slot_bound(
+    input logic [SLOTS-1:0][DIST_W-1:0] table_bounds,
+    input logic                         wait_valid,
+    input logic [SLOT_W-1:0]            wait_slot,
+    input logic [DIST_W-1:0]            wait_bound,
+    input logic [SLOT_W-1:0]            slot
+  );
+    return (wait_valid && (wait_slot == slot)) ? wait_bound : table_bounds[slot];
+  endfunction
+
   assign bound_update = upd_valid && !upd_complete;
-  assign last_sent = last_bound[upd_slot];
+  assign last_sent = slot_bound(last_bound, wr_valid, wr_slot, wr_bound, upd_slot);
   assign improved = (upd_bound < last_sent) && ((last_sent - upd_bound) >= step);
   assign store = bound_update && (pending[upd_slot] || improved);
 
@@ -77,7 +98,8 @@ module tka_bound_bcast
   assign load = (request != '0) && (!out_valid || bnd_ready);
 
   // an update to the picked slot in the same cycle goes out with it
-  assign pick_bound = (store && (upd_slot == pick)) ? upd_bound : last_bound[pick];
+  assign pick_bound = (store && (upd_slot == pick)) ? upd_bound
+                    : slot_bound(last_bound, wr_valid, wr_slot, wr_bound, pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,9 +139,19 @@ module tka_bound_bcast
     end
   end
 
+  // An initialisation of the same slot in the same cycle wins over the
+  // store, as it did when both wrote at once. Like the table, the waiting
+  // write has no reset, so a store in the cycle that reset starts is still
+  // written.
   always_ff @(posedge clk) begin
-    if (store) begin
-      last_bound[upd_slot] <= upd_bound;
+    wr_valid <= store && !(init_valid && (init_slot == upd_slot));
+    wr_slot <= upd_slot;
+    wr_bound <= upd_bound;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      last_bound[wr_slot] <= wr_bound;
     end
     if (init_valid) begin
       last_bound[init_slot] <= DIST_EMPTY;
