@@ -101,23 +101,25 @@ set recover_setup_floor 10.0
 set recover_hold_margin 10.5
 set recover_hold_guard 1.5
 
-# Spare cells for metal-only fixes: a cluster among the cells of every 20 um
+# Spare cells for metal-only fixes: a cluster among the cells of every 22 um
 # square that holds 12 or more of them, so that every cell has one within
-# 20 um, and a second cluster where a square holds 100 or more cells of the
-# control logic. The library has no multiplexer cell, so AO22 with the
-# spare inverter stands in. With one inverter and one flip-flop a cluster,
-# about 90 clusters keep the spares near 1.9% of the other cells by count
-# and 1.4% by area.
-set spare_pitch 20.0
+# 20 um (16.3 um at worst on the placement of run r15f), and a second
+# cluster where a square holds 150 or more cells of the control logic. The
+# library has no multiplexer cell, so AO22 with a spare inverter stands in,
+# and a second inverter stays for plain inversion. A cluster of 13 cells,
+# two of them flip-flops, is about as large as the average cell of the
+# block, so that the spares take about the same share by count and by area:
+# about 74 clusters, 1.8% of the other cells by count and 1.7% by area.
+set spare_pitch 22.0
 set spare_cluster {
-  INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
-  XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
 }
 set spare_cluster_width 6.0
 set spare_control_units {u_regs u_bcast u_ingress u_rerank}
 set spare_square_cells 12
-set spare_control_cells 100
+set spare_control_cells 150
 set spare_clock_port clk
 set spare_clock_pin CLK
 set spare_tie_fanout 12
