@@ -1,14 +1,16 @@
-# tclsh scripts/cell_area.tcl KIT DEF [LIMIT_UM2]
-# standard-cell area of a layout with fill, taps and spare cells apart
+# tclsh scripts/cell_area.tcl KIT DEF [LIMIT_UM2 [SPARE_MIN_PCT SPARE_MAX_PCT]]
+# standard-cell area of a layout with fill, taps and spare cells apart, and
+# the spares' share of the other cells by count (without their ties) and by
+# area (with them), against the bars if given
 set check cell_area
 proc fail {message} {
   puts "$::check: FAIL $message"
   exit 1
 }
-if {[llength $argv] ni {2 3}} {
-  fail "usage: cell_area.tcl KIT DEF \[LIMIT_UM2\]"
+if {[llength $argv] ni {2 3 5}} {
+  fail "usage: cell_area.tcl KIT DEF \[LIMIT_UM2 \[SPARE_MIN_PCT SPARE_MAX_PCT\]\]"
 }
-lassign $argv kit_file def_file limit
+lassign $argv kit_file def_file limit spare_min spare_max
 foreach path [list $kit_file $def_file] {
   if {![file readable $path]} {
     fail "no file $path"
@@ -82,13 +84,25 @@ foreach group {logic spare tie fill tap} {
   puts [format "%s: %-6s %7d cells %10.1f um2" $check $group $count($group) $sum($group)]
 }
 set spare_count_pct [expr {100.0 * $count(spare) / $count(logic)}]
-set spare_area_pct [expr {100.0 * $sum(spare) / $sum(logic)}]
-puts [format "%s: spares %.2f%% of the other cells by count and %.2f%% by area" $check $spare_count_pct $spare_area_pct]
+set spare_area_pct [expr {100.0 * ($sum(spare) + $sum(tie)) / $sum(logic)}]
+set spare_figure [format "spares %.2f%% of the other cells by count and %.2f%% by area with their ties" \
+  $spare_count_pct $spare_area_pct]
+puts "$check: $spare_figure"
 set figure [format "%.1f um2 in %d cells, fill, taps, spares and their ties left out" $sum(logic) $count(logic)]
 if {$limit eq ""} {
   puts "$check: REPORT $figure"
-} elseif {$sum(logic) > $limit} {
+  exit 0
+}
+if {$sum(logic) > $limit} {
   fail "$figure, over $limit um2"
+}
+if {$spare_min ne ""} {
+  foreach share [list $spare_count_pct $spare_area_pct] {
+    if {$share < $spare_min || $share > $spare_max} {
+      fail "$spare_figure, outside $spare_min% to $spare_max%"
+    }
+  }
+  puts "$check: PASS $figure, limit $limit um2; $spare_figure, within $spare_min% to $spare_max%"
 } else {
   puts "$check: PASS $figure, limit $limit um2"
 }

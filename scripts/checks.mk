@@ -177,17 +177,28 @@ power-split-case: $(FINAL_DEF) $(CORR_SPEF) $(POWER_ACTIVITY_FILE)
 .PHONY: hold-buffers cell-area recovery-cases extraction-gap
 HOLD_BUFFER_LIMIT ?= 2400
 CELL_AREA_LIMIT ?= 8876
+SPARE_SHARE_PCT ?= 1 2
 
 hold-buffers: $(FINAL_DEF) $(CORR_SPEF) scripts/hold_buffers.tcl scripts/read_routed.tcl
 	$(call checked,hold_buffers,$(CORR_ENV) CORNER=FF HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) \
 	  CORR_OUT=$(abspath $(CORR_DIR)/hold_buffers.tsv) $(OPENROAD) scripts/hold_buffers.tcl,hold_buffers)
 
-cell-area: $(FINAL_DEF) scripts/cell_area.tcl
-	$(call checked,cell_area,tclsh scripts/cell_area.tcl $(KIT_TCL) $(FINAL_DEF) $(CELL_AREA_LIMIT),cell_area)
+# the clock gates above input-capture registers, with what bounds a lead
+# on each, hold at FF and setup at SS
+.PHONY: port-leads
+port-leads: $(FINAL_DEF) $(CORR_SPEF) scripts/port_leads.tcl scripts/read_routed.tcl
+	$(call checked,port_leads_FF,$(CORR_ENV) CORNER=FF CORR_OUT=$(abspath $(CORR_DIR)/port_leads_FF.tsv) $(OPENROAD) scripts/port_leads.tcl,port_leads)
+	$(call checked,port_leads_SS,$(CORR_ENV) CORNER=SS CORR_OUT=$(abspath $(CORR_DIR)/port_leads_SS.tsv) $(OPENROAD) scripts/port_leads.tcl,port_leads)
 
-# both must fail under a limit that the layout cannot meet
+cell-area: $(FINAL_DEF) scripts/cell_area.tcl
+	$(call checked,cell_area,tclsh scripts/cell_area.tcl $(KIT_TCL) $(FINAL_DEF) $(CELL_AREA_LIMIT) $(SPARE_SHARE_PCT),cell_area)
+
+# each must fail under a limit that the layout cannot meet
 recovery-cases: $(FINAL_DEF) $(CORR_SPEF)
 	$(call must_fail,cell_area_over,tclsh scripts/cell_area.tcl $(KIT_TCL) $(FINAL_DEF) 1000,^cell_area: FAIL .* over 1000 um2)
+	$(call must_fail,port_leads_unbudgeted,$(CORR_ENV) SDC=$(abspath tests/cases/clocks_only.sdc) CORNER=FF \
+	  CORR_OUT=$(abspath $(CASE_DIR)/port_leads.tsv) $(OPENROAD) scripts/port_leads.tcl,^port_leads: FAIL no register end of an input path)
+	$(call must_fail,spare_share_out,tclsh scripts/cell_area.tcl $(KIT_TCL) $(FINAL_DEF) 100000 0.1 0.5,^cell_area: FAIL spares .* outside 0.1% to 0.5%)
 	$(call must_fail,hold_buffers_over,$(CORR_ENV) CORNER=FF HOLD_BUFFER_LIMIT=100 \
 	  CORR_OUT=$(abspath $(CASE_DIR)/hold_buffers.tsv) $(OPENROAD) scripts/hold_buffers.tcl,^hold_buffers: FAIL .* over 100)
 
