@@ -6,6 +6,10 @@ foreach name {KIT BLOCK_DIR DESIGN_DIR SDC} {
 source $::env(KIT)
 set block_dir $::env(BLOCK_DIR)
 source [file join $block_dir setup.tcl]
+# cells that the block bars beside the kit's
+if {[info exists block_dont_use]} {
+  lappend kit(dont_use) {*}$block_dont_use
+}
 set design_dir $::env(DESIGN_DIR)
 set sdc_file $::env(SDC)
 

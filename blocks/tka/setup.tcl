@@ -101,15 +101,25 @@ set recover_setup_floor 10.0
 set recover_hold_margin 10.5
 set recover_hold_guard 1.5
 
+# The tree builder sizes the clock gates, all ICGx4 after synthesis. On
+# two placements of one netlist it took 60 and 217 gates to the double
+# cells ICGx8DC (0.70 um2 against 0.31 for an ICGx4), 62 um2 apart (runs
+# r16a and r16c), although a gate drives one bank of 8 to 31 registers or
+# a few leaf buffers. The double cells are barred in every stage, so a
+# gate that needs more drive gets a buffer below it.
+set block_dont_use {ICGx4DC_* ICGx8DC_*}
+
 # Spare cells for metal-only fixes: a cluster among the cells of every 22 um
 # square that holds 12 or more of them, so that every cell has one within
-# 20 um (16.3 um at worst on the placement of run r15f), and a second
-# cluster where a square holds 150 or more cells of the control logic. The
-# library has no multiplexer cell, so AO22 with a spare inverter stands in,
-# and a second inverter stays for plain inversion. A cluster of 13 cells,
-# two of them flip-flops, is about as large as the average cell of the
-# block, so that the spares take about the same share by count and by area:
-# about 74 clusters, 1.8% of the other cells by count and 1.7% by area.
+# 20 um (17.4 um at worst on run r16a), and a second cluster where a square
+# holds 200 or more cells of the control logic. The library has no
+# multiplexer cell, so AO22 with a spare inverter stands in, and a second
+# inverter stays for plain inversion. A cluster of 13 cells, two of them
+# flip-flops, is a little smaller than 13 average cells of the block, so
+# the spares' share by area is about 0.93 times their share by count. Run
+# r16a, with a second cluster at 150 control cells, had 79 clusters, 1.96%
+# by count and 1.83% by area; at 200 about 73 clusters give about 1.8% and
+# 1.7%.
 set spare_pitch 22.0
 set spare_cluster {
   INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
@@ -119,7 +129,7 @@ set spare_cluster {
 set spare_cluster_width 6.0
 set spare_control_units {u_regs u_bcast u_ingress u_rerank}
 set spare_square_cells 12
-set spare_control_cells 150
+set spare_control_cells 200
 set spare_clock_port clk
 set spare_clock_pin CLK
 set spare_tie_fanout 12
