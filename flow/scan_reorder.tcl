@@ -47,6 +47,7 @@ set band_height [expr {10 * $row_height * $dbu}]
 set arrival_of [dict create]
 set hops_before 0
 set hops_after 0
+set led_leaves 0
 set uphill 0
 foreach index [dict get $scan_chain_plan clk] {
   lassign [trace_scan_chain $block $index] flops
@@ -97,7 +98,20 @@ foreach index [dict get $scan_chain_plan clk] {
     lappend walk [list $leaf [get_property $clock_pin arrival_max_rise]]
     dict set arrival_of $leaf [get_property $clock_pin arrival_max_rise]
   }
+  # Leaves below a led clock gate go first, in the order of the walk, so
+  # that no chain ends on an early clock at scan_out.
   set leaf_order {}
+  set rest {}
+  foreach entry $walk {
+    set gate [clock_gate_of [[[lindex [dict get $leaves [lindex $entry 0]] 0] findITerm CLK] getNet]]
+    if {$gate ne "NULL" && [lsearch -exact $led_gates [$gate getName]] >= 0} {
+      lappend leaf_order [lindex $entry 0]
+      incr led_leaves
+    } else {
+      lappend rest $entry
+    }
+  }
+  set walk $rest
   for {set first 0} {$first < [llength $walk]} {incr first $scan_leaf_window} {
     set window [lrange $walk $first [expr {$first + $scan_leaf_window - 1}]]
     foreach entry [lsort -real -decreasing -index 1 $window] {
@@ -166,4 +180,4 @@ foreach index [dict get $scan_chain_plan clk] {
   $tail connect $net
 }
 set removed [remove_dead_buffers $block]
-puts "scan_reorder: $hops_before shift hops between clock leaves before, $hops_after after, $uphill of them to a later clock, $removed chain buffers left unused and removed"
+puts "scan_reorder: $hops_before shift hops between clock leaves before, $hops_after after, $uphill of them to a later clock, $led_leaves led leaves at the chain heads, $removed chain buffers left unused and removed"

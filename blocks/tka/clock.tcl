@@ -21,3 +21,29 @@ set macro_clock_reach 40.0
 # r13d to keep the memories' setup margin, and its input paths have over
 # 180 ps, so it asks for a tap well up the tree.
 set macro_clock_leads {u_insert.u_node.u_macro 160.0}
+
+# Input-capture banks clocked early. On run r15f, 2,003 of the 2,272 hold
+# buffers sat on paths from input ports, and the banks that capture the
+# candidate beats and the query words were clocked 22 to 33 ps after the
+# registers' mean at FF, which the input budgets count from. The clock
+# gates above them take a tap ahead of their own clock by the lead asked,
+# or less where the bank's own paths leave less room (see the clock-tree
+# stage). The query words are written straight into the query-vector
+# memories, which are led with them. The AXI read-data skid stays out: it
+# reaches the lanes through one multiplexer, with about 19 ps of hold left
+# at FF on r15f. Every gate above registers that reach an output port is
+# left out by the stage. A lead grows about 1.8 times from FF to SS. The
+# database keeps the netlist's escaped brackets in the names.
+set input_clock_leads {
+  {u_ingress.beat\\\[*} 30.0 {}
+  {u_qload.hold_data\\\[*} 30.0 {u_qvec.u_mem0.u_macro u_qvec.u_mem1.u_macro}
+}
+set input_clock_buffer BUFx4f_ASAP7_75t_L
+set input_clock_buffer_delay 15.0
+set input_clock_reach 40.0
+set input_clock_lead_growth 1.8
+set input_clock_least_lead 5.0
+# A group's memories move to a tap within this much of their own buffer's
+# clock less the group's lead, since the tree's levels lie 20 to 30 ps
+# apart and the nearest tap within 10 ps was often the memory's own.
+set input_clock_memory_tolerance 3.0
