@@ -35,9 +35,13 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) release-checks
 
+# The project's checks on the released layout, with the measurements that
+# the release's targets need: hold buffers by class, the standard-cell
+# area with the spares' share, the SLVT share (in checks), the power split
+# on the workload's activity, and the input-capture banks' clock leads.
 release-checks:
-	$(MAKE) -k checks memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check handoff check-handoff \
-	  timing-850
+	$(MAKE) -k checks guard-bands memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check \
+	  handoff check-handoff timing-850 hold-buffers cell-area power-split port-leads recovery-cases spare-eco-trial
 
 # The same layout timed at the 850 MHz grade's core clock, timing only, from
 # copies of the constraints with that period, so that a chip can run the

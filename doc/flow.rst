@@ -96,9 +96,14 @@ metal-only fixes (``flow/spare_cells.tcl``), after global placement and
 ahead of legalization. The core is divided into squares of 22 um. Each
 square that holds 12 or more cells of the global placement gets a
 cluster at the cell nearest their centre, so the cluster lands in a row
-among them and never in a keep-out. A square that holds 100 or more cells
-of the registers, the bound broadcaster, the ingress filter or the
-re-rank control gets a second cluster at the centre of those cells.
+among them and never in a keep-out, and every cell has a cluster within
+20 um. A square that holds 200 or more cells of the registers, the bound
+broadcaster, the ingress filter or the re-rank control gets a second
+cluster at the centre of those cells. The threshold and the cluster's
+contents are set from the cell count of the layout being released, so
+that the spares take about 1.6% to 1.9% of the other cells by count and
+by area, inside the bars of 1% and 2%; ``make cell-area`` checks both
+shares on the final layout.
 
 A cluster is 13 cells and three tie cells, all RVT:
 
