@@ -239,10 +239,29 @@ proc corner_slack {kind corner skip args} {
   return $worst
 }
 
+# The taps of a clock that feed no memory's clock buffer. A gate hung on a
+# memory's tap net loads it and clocks that memory later, which cost 164
+# hold buffers at the query-vector memories' inputs on run r16f.
+proc gate_taps {taps memory_taps} {
+  set kept {}
+  foreach {net x y arrival} $taps {
+    if {[lsearch -exact $memory_taps $net] < 0} {
+      lappend kept $net $x $y $arrival
+    }
+  }
+  return $kept
+}
+set memory_taps {}
+foreach {inst clock} $memory_clocks {
+  lappend memory_taps [[[$block findInst clkbuf_[string map {. _} [$inst getName]]] findITerm A] getNet]
+}
+
 set led_gates {}
 set functional_outputs {cand_* bnd_* qry_* res_* axi_*}
 if {[info exists input_clock_leads]} {
-  set input_buffer [[ord::get_db] findMaster $input_clock_buffer]
+  # without a buffer named, each gate's clock pin joins its tap's net
+  set input_buffer [expr {$input_clock_buffer eq "" ? "NULL" : [[ord::get_db] findMaster $input_clock_buffer]}]
+  set input_buffer_delay [expr {$input_clock_buffer eq "" ? 0.0 : $input_clock_buffer_delay}]
   foreach {pattern asked memories} $input_clock_leads {
     set gates {}
     set group_registers {}
@@ -324,18 +343,26 @@ if {[info exists input_clock_leads]} {
         dict set candidates $clock [tree_taps $block $clock]
       }
       set own [pin_arrival [get_pins [$gate getName]/CLK]]
-      set target [expr {$own - $lead - $input_clock_buffer_delay}]
+      set target [expr {$own - $lead - $input_buffer_delay}]
       lassign [$pin getAvgXY] found pin_x pin_y
-      lassign [nearest_tap [dict get $candidates $clock] $target $pin_x $pin_y $input_clock_reach] best distance arrival
+      lassign [nearest_tap [gate_taps [dict get $candidates $clock] $memory_taps] $target $pin_x $pin_y $input_clock_reach] \
+        best distance arrival
       if {$best eq "NULL"} {
         error "cts.tcl: no tree net of $clock for [$gate getName]"
       }
       lassign [$gate getLocation] gate_x gate_y
       set name [string map {. _ [ _ ] _ $ _ \\ {}} [$gate getName]]
-      tap_buffer $block $input_buffer $name $gate_x $gate_y $best $pin
+      if {$input_buffer eq "NULL"} {
+        $pin disconnect
+        $pin connect $best
+        set through "directly"
+      } else {
+        tap_buffer $block $input_buffer $name $gate_x $gate_y $best $pin
+        set through "through clkbuf_$name"
+      }
       lappend led_gates [$gate getName]
-      puts [format "cts: %s (%s) clocked through clkbuf_%s from %s, %.1f um away, %.0f ps ahead of its own clock for a lead of %.1f ps" \
-        [$gate getName] $pattern $name [$best getName] $distance [expr {$own - $arrival - $input_clock_buffer_delay}] $lead]
+      puts [format "cts: %s (%s) clocked %s from %s, %.1f um away, %.0f ps ahead of its own clock for a lead of %.1f ps" \
+        [$gate getName] $pattern $through [$best getName] $distance [expr {$own - $arrival - $input_buffer_delay}] $lead]
     }
     # the memories led with the group move to a tap the same lead earlier
     if {[llength $memories] > 0 && $common >= $input_clock_least_lead} {

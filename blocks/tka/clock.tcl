@@ -22,22 +22,25 @@ set macro_clock_reach 40.0
 # 180 ps, so it asks for a tap well up the tree.
 set macro_clock_leads {u_insert.u_node.u_macro 160.0}
 
-# Input-capture banks clocked early. On run r15f, 2,003 of the 2,272 hold
+# Input-capture banks clocked early (the clock-tree stage leads the gates
+# above the registers named here). On run r15f, 2,003 of the 2,272 hold
 # buffers sat on paths from input ports, and the banks that capture the
 # candidate beats and the query words were clocked 22 to 33 ps after the
-# registers' mean at FF, which the input budgets count from. The clock
-# gates above them take a tap ahead of their own clock by the lead asked,
-# or less where the bank's own paths leave less room (see the clock-tree
-# stage). The query words are written straight into the query-vector
-# memories, which are led with them. The AXI read-data skid stays out: it
-# reaches the lanes through one multiplexer, with about 19 ps of hold left
-# at FF on r15f. Every gate above registers that reach an output port is
-# left out by the stage. A lead grows about 1.8 times from FF to SS. The
-# database keeps the netlist's escaped brackets in the names.
-set input_clock_leads {
-  {u_ingress.beat\\\[*} 30.0 {}
-  {u_qload.hold_data\\\[*} 30.0 {u_qvec.u_mem0.u_macro u_qvec.u_mem1.u_macro}
-}
+# registers' mean at FF, which the input budgets count from. The query
+# words are written straight into the query-vector memories, so they lead
+# only with those memories; the AXI read-data skid stays out. The lead is
+# tried and not kept: against the same placement without it, no variant
+# lowered the hold buffers, the standard-cell area and the standard-cell
+# power together (runs r16d to r16j, run record Release 1.5). The beat
+# banks' own port buffers fell by 60 to 142, but the query-vector
+# memories' inputs took 46 to 164 more as the led gates loaded the tree
+# above those memories' clock buffers, and a clock buffer at each led gate
+# cost more clock power than the hold buffers saved; the closest variant,
+# each gate on its tap directly and no memory's tap shared (r16i), left
+# 1,462 hold buffers against 1,461. The list stays empty; its form is
+#   {register pattern} lead_ps {memories led with the group}
+# for instance {u_ingress.beat\\\[*} 30.0 {}.
+set input_clock_leads {}
 set input_clock_buffer BUFx4f_ASAP7_75t_L
 set input_clock_buffer_delay 15.0
 set input_clock_reach 40.0
