@@ -116,7 +116,9 @@ puts [format "recover: %d of %d SLVT cells with %.0f ps of setup taken to LVT, s
 # Cells that setup repair sized up go down to the smallest size of their
 # family and threshold where setup allows, in batches that stand only
 # while setup keeps its floor, hold keeps what it had and no limit breaks.
-# Their pins move, so their nets are routed again below.
+# Hold buffers are among them: hold repair gave 897 of 1,461 the BUFx4,
+# where the smaller BUFx2 only adds delay to a path that needs it (run
+# r16h). Their pins move, so their nets are routed again below.
 proc limit_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
@@ -143,7 +145,7 @@ set resize_offers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {[$inst isDoNotTouch] || [regexp {^(spare_|hold|input|output|clk|clockgate)} $name] || [$master isSequential]} {
+  if {[$inst isDoNotTouch] || [regexp {^(spare_|input|output|clk|clockgate)} $name] || [$master isSequential]} {
     continue
   }
   set output [output_net $inst]
