@@ -41,7 +41,8 @@ signoff: layout
 # on the workload's activity, and the input-capture banks' clock leads.
 release-checks:
 	$(MAKE) -k checks guard-bands memory-leads path-classes ir-drop ir-drop-activity equiv scan-shift x-check \
-	  handoff check-handoff timing-850 hold-buffers cell-area power-split port-leads recovery-cases spare-eco-trial
+	  handoff check-handoff timing-850 hold-buffers cell-area power-split power-split-case port-leads recovery-cases \
+	  spare-eco-trial
 
 # The same layout timed at the 850 MHz grade's core clock, timing only, from
 # copies of the constraints with that period, so that a chip can run the

@@ -158,11 +158,16 @@ POWER_ACTIVITY_FILE ?= $(ACTIVITY_DIR)/workload.saif
 POWER_SIGNOFF ?= build/signoff/$(BLOCK)/report.json
 POWER_ENV = $(CORR_ENV) CORNER=TT POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF))
 
+# the release's target for the standard cells' power at TT on the workload
+POWER_CELLS_LIMIT_MW ?= 12.7
+
 power-split: $(FINAL_DEF) $(CORR_SPEF) $(POWER_ACTIVITY_FILE) scripts/power_split.tcl scripts/read_routed.tcl
-	$(call checked,power_split,$(POWER_ENV) POWER_ACTIVITY="$(abspath $(POWER_ACTIVITY_FILE)) $(ACTIVITY_SCOPE)" \
+	$(call checked,power_split,$(POWER_ENV) POWER_CELLS_LIMIT_MW=$(POWER_CELLS_LIMIT_MW) \
+	  POWER_ACTIVITY="$(abspath $(POWER_ACTIVITY_FILE)) $(ACTIVITY_SCOPE)" \
 	  POWER_OUT=$(abspath $(CORR_DIR)/power_split.tsv) $(OPENROAD) scripts/power_split.tcl,power_split)
 
-# an empty activity file, and the workload's under a scope that is not in it
+# an empty activity file, the workload's under a scope that is not in it,
+# and a power limit that no layout of the block meets
 power-split-case: $(FINAL_DEF) $(CORR_SPEF) $(POWER_ACTIVITY_FILE)
 	mkdir -p $(CASE_DIR)
 	: > $(CASE_DIR)/power_empty.saif
@@ -170,6 +175,8 @@ power-split-case: $(FINAL_DEF) $(CORR_SPEF) $(POWER_ACTIVITY_FILE)
 	  POWER_OUT=$(abspath $(CASE_DIR)/power_empty.tsv) $(OPENROAD) scripts/power_split.tcl,^power_split: FAIL activity file .* is missing or empty)
 	$(call must_fail,power_scope,$(POWER_ENV) POWER_ACTIVITY="$(abspath $(POWER_ACTIVITY_FILE)) tka_tb/no_dut" \
 	  POWER_OUT=$(abspath $(CASE_DIR)/power_scope.tsv) $(OPENROAD) scripts/power_split.tcl,^power_split: FAIL no pin annotated .* at scope tka_tb/no_dut)
+	$(call must_fail,power_over,$(POWER_ENV) POWER_CELLS_LIMIT_MW=1.0 POWER_ACTIVITY="$(abspath $(POWER_ACTIVITY_FILE)) $(ACTIVITY_SCOPE)" \
+	  POWER_OUT=$(abspath $(CASE_DIR)/power_over.tsv) $(OPENROAD) scripts/power_split.tcl,^power_split: FAIL standard cells .* over 1.0 mW)
 
 # Recovery targets of the layout: hold buffers by the class of path that
 # they repair, at FF on the final layout's extraction, and the standard

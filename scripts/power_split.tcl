@@ -559,5 +559,13 @@ if {abs($difference_pct) > $limit_pct} {
   fail [format "standard cells %.3f mW against sign-off's %.3f mW, %+.1f%% beyond %.1f%%" \
     $cells_total $signoff_cells $difference_pct $limit_pct]
 }
-puts [format "%s: REPORT standard cells %.2f mW at %s (clock tree %.2f, registers %.2f, the rest %.2f), macros %.2f mW, %d of %d register bits gated" \
-  $check $cells_total $::env(CORNER) $clock_tree $register_total $rest_total $macro_total $gated_bits [dict size $bits]]
+set figure [format "standard cells %.2f mW at %s (clock tree %.2f, registers %.2f, the rest %.2f), macros %.2f mW, %d of %d register bits gated" \
+  $cells_total $::env(CORNER) $clock_tree $register_total $rest_total $macro_total $gated_bits [dict size $bits]]
+# the standard cells' power against the release's target, if one is given
+if {![info exists ::env(POWER_CELLS_LIMIT_MW)]} {
+  puts "$check: REPORT $figure"
+} elseif {$cells_total > $::env(POWER_CELLS_LIMIT_MW)} {
+  fail "$figure, over $::env(POWER_CELLS_LIMIT_MW) mW"
+} else {
+  puts "$check: PASS $figure, limit $::env(POWER_CELLS_LIMIT_MW) mW"
+}
