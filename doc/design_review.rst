@@ -9,7 +9,8 @@ a test or a run. Case S6 was found later by a testbench run on the RTL,
 which failed before the RTL was changed. The 1.0 GHz grade was reviewed
 in the same way and added cases G1 to G5, and its sign-off run added G6.
 The plan of functional ECO A was reviewed in the same way and added cases
-E1 to E3.
+E1 to E3, the plan of Release 1.5 cases P1 to P5, and the plan to complete
+that release cases C1 to C5.
 Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -151,3 +152,53 @@ Test names are the testbench's runs (``+test=NAME``).
      - The released spare-cell map counts a cell as spare by its name, so it would still report the spares that the edit used, and changing its script reruns the released finish stage.
      - The ECO file counts used and remaining spares by type and leg from its own list of reconnected pins (``reports/eco_spares.txt``). The released script is unchanged.
      - The ECO's spare report in the run record *Release 1.4*.
+   * - P1
+     - high
+     - Once the ECO A change is in the RTL and testbench, CI's ECO A stage applies both patches again, which fails, and stops before the flow, equivalence and scan stages; ``make signoff`` reached the ECO A edit, whose nets name Release 1.3's drivers, and its configuration froze against the new layout.
+     - The ECO A targets, configuration, edit and patches leave the main line and stay at the Release 1.4 commit, which builds Release 1.4; the ECO procedure stays, tried by ``make spare-eco-trial`` on the new layout.
+     - CI on the fold-back commit (fface47, 9 of 9 stages), and the spare-cell ECO trial in the Release 1.5 sign-off run (run record *Release 1.5*).
+   * - P2
+     - high
+     - Taking the 4.5 ps between the 15 ps hold repair on estimates and the 10.5 ps repair on extraction as excess: extracted hold fell up to 7.7 ps below the estimate on earlier layouts, and each time the ECO stage added about 1,500 buffers.
+     - The 15 ps repair on estimates stays; a hold buffer is removed on the routed layout only where its path keeps 10.5 ps at FF on sign-off's extraction, plus a guard; the target is met from the classes of the measurement.
+     - ``make hold-buffers`` before (Release 1.3, 4,733) and after (1,461 on the release layout), by class, and hold at FF in both modes in the release run (run record *Release 1.5*).
+   * - P3
+     - high
+     - Recovery timed on the layout tool's own extraction, which read -1.4 ps of setup where sign-off read +12.2 ps on Release 1.3, has no setup room and can leave hold just above 10 ps at sign-off; the same SLVT cells are a larger share of fewer cells.
+     - Recovery is timed on sign-off's extraction, made by the flow's own script; the gap was measured at its cause (the layout tool's engine reads 8.3% more capacitance); SLVT cells with setup to spare go to LVT.
+     - ``make extraction-gap``, and the SLVT share and hold at FF of the release run (run record *Release 1.5*).
+   * - P4
+     - high
+     - With the spares at 1.93% of Release 1.3's cell area, a smaller design puts them above 2% by count or area.
+     - The area target leaves out fill and spares, and the spare plan is set again from the release's cell count and area, at about 1.6% to 1.9%.
+     - ``make cell-area`` with the spares' share against 1% and 2%, and the spare map of the release layout (run record *Release 1.5*).
+   * - P5
+     - medium
+     - Stitching the chains after the clock tree leaves CI's placed netlist without chains, so the scan stages fail, and one length rule cannot hold with the ``hclk`` chain far shorter than the ``clk`` chains.
+     - The chains stay stitched at placement; each ``clk`` chain is reordered by clock leaf over its own flip-flops in the clock-tree stage, before hold repair; the ``hclk`` chain keeps its order.
+     - CI's scan stages, scan shift on the final netlist in the release run, and the chain lengths in the floorplan check.
+   * - C1
+     - high
+     - A clock lead on input-capture registers moves the hold need onto the paths they launch: the query words are written straight into the query-vector memories, whose inputs kept about 22 ps at FF, and the AXI skid reaches the lanes through one multiplexer.
+     - Each led gate is bound by the hold at FF, less the margin, of the paths its bank launches; the query words lead only with the query-vector memories led as much; the skid stays out.
+     - The lead runs r16b to r16j, with hold buffers by class with and without the lead on one placement (run record *Release 1.5*); the lead is not in the release.
+   * - C2
+     - high
+     - Handshake registers that take a port input and drive an output move their early clock-to-output by the whole lead, and a chain that ends on a led leaf does the same at ``scan_out``.
+     - A bank with a register that reaches a functional output keeps its clock, and the scan reorder puts the led leaves at the head of each chain.
+     - The clock-tree stage's lines on the lead runs (81 led leaves at the chain heads on r16b); output hold in both modes and the hand-off comparison of the release run, which has no lead.
+   * - C3
+     - high
+     - A lead sized at FF grows 1.6 to 2 times at SS and can break sign-off's 50 ps bound on port registers around the mean.
+     - Leads of at most 30 ps asked, bound by the banks' own paths, on banks that lay 22 to 33 ps after the mean at FF; no register is listed as an offset.
+     - ``make port-leads`` and the port-register figure of the release run.
+   * - C4
+     - high
+     - A gated bank hung on an early tap loses its enable, and leading the gate costs its enable and the bank's inputs setup at SS.
+     - The lead is taken at the clock gates, bound by the setup at SS into the bank and the gate's enable, less the guard band, over the lead's growth.
+     - Setup at SS on the lead runs, and equivalence and the locked bench on the release netlist.
+   * - C5
+     - medium
+     - The led registers move the mean arrival that every port budget counts from, and on ``hclk`` most sinks capture inputs.
+     - Every port is timed again in both modes by the sign-off run; ``hclk`` is left out.
+     - Port timing in both modes in the release run.

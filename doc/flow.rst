@@ -52,9 +52,10 @@ values.
        placement guard band
    * - ``cts``
      - ``flow/cts.tcl``
-     - clock trees per the block's clock file, setup repair at SS with the
-       clock-tree guard band and hold repair at FF with the block's hold
-       margin
+     - clock trees per the block's clock file, the memories' and the
+       input-capture banks' clock leads, scan chains reordered by clock
+       leaf, setup repair at SS with the clock-tree guard band and hold
+       repair at FF with the block's hold margin
    * - ``groute``
      - ``flow/groute.tcl``
      - signal nets with a pin span under the block's limit kept on M2 to
@@ -64,6 +65,13 @@ values.
      - ``flow/route.tcl``
      - decap cells, detailed routing on the guides' layers, a check that no
        cell changed since global routing
+   * - ``recover``
+     - ``flow/recover.tcl``
+     - two passes on the routed layout, each timed on its sign-off
+       extraction: SLVT cells with setup to spare taken to LVT, cells with
+       setup to spare and few loads, hold buffers among them, taken to
+       their smallest size, and hold buffers removed where the path keeps
+       the recovery hold margin
    * - ``eco``
      - ``flow/eco.tcl``
      - timing at SS and FF on the routed layout's extraction, repair of
@@ -87,6 +95,51 @@ the list says so and the database is the routed one. Functional or
 metal-only edits of a frozen design go into the block's ECO file, which
 the stage sources once it has timed the routed layout and ahead of the
 repair.
+
+Clock leads
+-----------
+
+The clock-tree stage builds the trees with the memories off the clock
+nets and then hangs each memory on a clock buffer of its own, fed from a
+tap of the tree that the clock reaches ahead of the registers' mean by
+the lead that the block's clock file asks (``make memory-leads`` checks
+each memory's lead against its paths in and out).
+
+The clock gates above the banks that the clock file names by their
+registers are led the same way: each gate takes a clock buffer of its own
+beside it, fed from a tap ahead of the gate's own clock, so the whole
+gated bank is clocked early while the gate keeps its enable. The block
+names the banks that capture wide input ports, whose hold paths from the
+ports took most of the hold buffers, since every input budget counts its
+minimum delay of 0 ps from the registers' mean and these banks were
+clocked 22 to 33 ps after it at FF (run r15f). Each gate's lead is the
+one asked, or less where the bank's own paths bound it on the stage's
+estimates: the hold slack at FF of every path that the bank launches,
+less the hold margin, with shift hops left out; the setup slack at SS
+into the bank and into the gate's enable, less the guard band, over the
+growth of a lead from FF to SS. A bank with a register that reaches an
+output port keeps its clock, since its early clock-to-output would fall
+by the whole lead. A bank named with memories leads only together with
+them: it takes one lead for all its gates, bound also by the hold slack
+into those memories from outside the bank, and the memories' buffers move
+to a tap that much earlier, and no led gate takes a tap that feeds a
+memory's clock buffer. ``make port-leads`` lists each gate above
+input-capture registers on the final layout with its arrival against the
+mean and the slacks that bound it, at FF and SS.
+
+The block's list of led banks is empty. The lead was tried on the banks
+that capture the candidate beats and the query words and was not kept,
+since no variant lowered the hold buffers, the standard-cell area and the
+standard-cell power together against the same placement without it (run
+record *Release 1.5*).
+
+The scan chains are then put in order of clock leaf over their own
+flip-flops (``flow/scan_reorder.tcl``), so that neighbours share a leaf:
+the led leaves first, so that no chain ends at ``scan_out`` on an early
+clock, then the others along the chain's walk, the latest clock first in
+each run of a few leaves, so that most hops between leaves launch late and
+capture early. Each chain keeps its flip-flops, and the ``hclk`` chain its
+order.
 
 Spare cells
 -----------
@@ -155,6 +208,55 @@ The finish stage writes ``reports/spare_map.txt``: the clusters, the
 spare cells by type and leg of the L, the place of each cluster, and the
 distance from every other cell to its nearest cluster. The layout picture
 shows the spare cells highlighted.
+
+Layout measurements
+-------------------
+
+These targets measure the final layout on sign-off's extraction (the
+extraction gap, the routed layout), and ``make signoff`` runs each of them
+but the extraction gap after the sign-off command. Each stops with a
+``FAIL`` line when it cannot run or its input is missing. ``make
+recovery-cases`` shows the hold-buffer and area limits, the spares' share
+and the port-lead list failing on bad inputs, and ``make
+power-split-case`` the power split and its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - what it gives
+     - fails on
+   * - ``hold-buffers``
+     - every hold buffer classed by the path it repairs (scan hop, same
+       clock gate, different gates, memory input or output, port), with
+       the launch and capture clock arrivals at FF
+     - more than 2,400 hold buffers
+   * - ``cell-area``
+     - standard-cell area with fill, taps and spares apart, and the
+       spares' share of the other cells by count (without their ties) and
+       by area (with them)
+     - more than 8,876 um2, or a share outside 1% to 2%
+   * - ``power-split``
+     - the standard cells' power at TT on the workload's activity by
+       class (clock buffers and gates, register clock pins, the rest of the
+       registers, logic, hold buffers, spares), reconciled with the
+       sign-off run's groups, with ungated register bits by unit
+     - more than 12.7 mW, or an empty activity file, or one that
+       annotates no pin
+   * - ``port-leads``
+     - the clock gates above input-capture registers, with their
+       registers' arrival against the mean and the slacks that bound a
+       lead
+     - constraints without port budgets
+   * - ``extraction-gap``
+     - the layout tool's own extraction against the flow's on the routed
+       layout, by layer, with the setup and hold each gives
+     - an extraction that leaves loaded nets without parasitics, or no
+       timed path
+   * - ``check-vt`` (in ``checks``)
+     - the SLVT share of the synthesized and final netlists
+     - more than 25%
 
 Metal-only ECO
 --------------
@@ -269,12 +371,14 @@ Block files
        enable and chain plan, macro power for the drop estimate, the
        guard bands of placement, clock tree and global route, the hold
        margin, the memories' setup and hold margins, the span under which
-       signal nets stay below M6, and the spare-cell plan
+       signal nets stay below M6, the recovery stage's thresholds, the
+       cells that the block bars beside the kit's, and the spare-cell plan
    * - ``floorplan.tcl``
      - macro placement from the data flow, keep-outs and row cuts, pin
        regions by interface, taps and the power grid
    * - ``clock.tcl``
-     - skew bound of the tree and the macros' clock buffers and lead
+     - skew bound of the tree, the macros' clock buffers and leads, and
+       the input-capture banks led with their buffers and bounds
    * - ``eco.tcl``
      - repair margins of the ECO stage and any edits
    * - ``layer_rc.tcl``

@@ -142,8 +142,8 @@ stops as it must::
 Not checked
 -----------
 
-The lock check has no shared lock beside this checkout and was not
-applicable, and the kit has no antenna rules. The DRC deck ran on 94 of
+The lock check, which compares the testbench with its locked copy, was
+not applicable in this run, and the kit has no antenna rules. The DRC deck ran on 94 of
 the die's 468 windows, and none of them held the edit. A second draw
 (``--only drc --seed 2``, 11 minutes) took four windows over the edited
 nets, one of them (9.3 to 20.3 um by 8.9 to 19.6 um) over the buffer, its
