@@ -29,9 +29,39 @@ proc worst_setup_ps {} {
 proc worst_hold_ps {} {
   expr {1e12 * [sta::worst_slack_cmd min]}
 }
+# The memories' paths keep the setup margin that their derated typical
+# views need (memory_setup_margin), or what they had if less: the first
+# recovery without it took the node memory's paths in and out from 158.1
+# and 67.0 ps to 66.6 and 18.8 ps at SS (run r16k), and no clock lead
+# kept both at the margin.
+set memory_inputs {}
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      lappend memory_clocks $pin
+    } else {
+      lappend memory_inputs $pin
+    }
+  }
+}
+proc memory_setup_ps {} {
+  global memory_inputs memory_clocks slow
+  set worst 1e30
+  foreach side [list [list -to $memory_inputs] [list -from $memory_clocks]] {
+    foreach path_end [find_timing_paths -path_delay max -corner $slow -group_path_count 1 {*}$side] {
+      set worst [expr {min($worst, 1e12 * [$path_end slack])}]
+    }
+  }
+  return $worst
+}
 set start_setup [worst_setup_ps]
 set start_hold [worst_hold_ps]
-puts [format "recover: routed layout setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
+set memory_floor [expr {min([memory_setup_ps], $memory_setup_margin)}]
+puts [format "recover: routed layout setup %.1f ps, hold %.1f ps, memory paths %.1f ps" $start_setup $start_hold [memory_setup_ps]]
 
 # SLVT cells to LVT where setup allows, in batches by the slack through
 # them. The twins share footprint and pins, so no wire changes. A batch
@@ -109,7 +139,7 @@ foreach inst [$block getInsts] {
   }
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
-set swapped [llength [swap_in_batches $candidates {[worst_setup_ps] >= $recover_setup_floor}]]
+set swapped [llength [swap_in_batches $candidates {[worst_setup_ps] >= $recover_setup_floor && [memory_setup_ps] >= $memory_floor}]]
 puts [format "recover: %d of %d SLVT cells with %.0f ps of setup taken to LVT, setup %.1f ps, hold %.1f ps" \
   $swapped [llength $candidates] $recover_lvt_slack [worst_setup_ps] [worst_hold_ps]]
 
@@ -166,7 +196,8 @@ set resize_offers [lsort -real -decreasing -index 0 $resize_offers]
 set hold_floor [expr {min([worst_hold_ps], $recover_hold_margin + $recover_hold_guard)}]
 set violations [limit_violations]
 set resized [swap_in_batches $resize_offers \
-  {[worst_setup_ps] >= $recover_setup_floor && [worst_hold_ps] >= $hold_floor && [limit_violations] <= $violations}]
+  {[worst_setup_ps] >= $recover_setup_floor && [memory_setup_ps] >= $memory_floor && [worst_hold_ps] >= $hold_floor &&
+   [limit_violations] <= $violations}]
 puts [format "recover: %d of %d cells with %.0f ps of setup taken to their smallest size, setup %.1f ps, hold %.1f ps" \
   [llength $resized] [llength $resize_offers] $recover_size_slack [worst_setup_ps] [worst_hold_ps]]
 
