@@ -9,20 +9,20 @@ tka,bench_rerank_cycles_per_survivor,4
 tka,bench_rerank_cycles_per_survivor_l100,4
 tka,bench_rerank_cycles_per_survivor_l120,4
 tka,bench_rerank_cycles_per_survivor_l64,4
-tka,cell_area_um2,9327.61
+tka,cell_area_um2,9012.12
 tka,core_area_um2,42919.9
 tka,die_area_um2,43861.5
 tka,excepted_endpoints,538
 tka,exceptions,37
-tka,hold_slack_ns,0.011505
+tka,hold_slack_ns,0.011123
 tka,max_delays_ns,1
 tka,period_ns,1
-tka,power_mw,52.0264
+tka,power_mw,50.5527
 tka,rerank_cycles_times_lanes,128
-tka,setup_slack_ns,0.012193
-tka,synth_cells,46192
-tka,timed_endpoints,53574
-tka,wire_length_um,528823
+tka,setup_slack_ns,0.00555
+tka,synth_cells,45573
+tka,timed_endpoints,53794
+tka,wire_length_um,553865
 tka_eco_a,bench_cycles,19234
 tka_eco_a,bench_cycles_per_insert,2
 tka_eco_a,bench_cycles_per_insert_alone,2
