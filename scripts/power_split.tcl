@@ -23,13 +23,18 @@ if {![file isfile $activity_file] || [file size $activity_file] == 0} {
 
 # The simulator writes the bench's package as a second top instance, which
 # the timer's reader stops at, so a copy with only the scope's top instance
-# is read instead.
+# is read instead. Inside cell models it also writes unnamed primitives as
+# instances named with a leading $, which no netlist holds and on which
+# the reader stops too (the kit's models of ICGx1 to ICGx5), so those
+# instances are left out of the copy.
 set top_scope [lindex [split $activity_scope /] 0]
 set source_channel [open $activity_file r]
 set copy_channel [file tempfile activity_copy power_split.saif]
 set depth 0
 set keep 1
 set kept 0
+set skip_below -1
+set unnamed 0
 while {[gets $source_channel line] >= 0} {
   if {$depth == 1} {
     set keep 1
@@ -38,10 +43,17 @@ while {[gets $source_channel line] >= 0} {
       incr kept $keep
     }
   }
-  if {$keep} {
+  if {$skip_below < 0 && [regexp {^\s*\(INSTANCE\s+\$} $line]} {
+    set skip_below $depth
+    incr unnamed
+  }
+  if {$keep && $skip_below < 0} {
     puts $copy_channel $line
   }
   incr depth [expr {[string length [string map {) {}} $line]] - [string length [string map {( {}} $line]]}]
+  if {$skip_below >= 0 && $depth <= $skip_below} {
+    set skip_below -1
+  }
 }
 close $source_channel
 close $copy_channel
@@ -49,6 +61,7 @@ if {$kept != 1} {
   file delete $activity_copy
   fail "no top instance $top_scope in activity file $activity_file"
 }
+puts "$check: $unnamed unnamed primitive instances of cell models left out of the activity"
 
 # sign-off's own figures for the same layout, in mW
 set signoff_file $::env(POWER_SIGNOFF)
