@@ -83,3 +83,6 @@ Not run on these layouts: sign-off, the power split (the workload's
 activity needs a simulation of each netlist), the correlation checks, the
 hand-off views, scan shift and unknowns after reset on the final netlists,
 and the failing cases of the new area and hold-buffer checks.
+
+The layouts that followed, r16a to r16l, and the candidate of Release 1.5
+are in the run record *Release 1.5*.

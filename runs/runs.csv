@@ -90,3 +90,15 @@ r15b,2026-12-24,20d7cc9+wt,eco,0.007,0.000,0.012,0,0,8911.6,54707,"scan chains r
 r15d,2026-12-24,d5b2c8b+wt,eco,0.004,0.000,0.011,0,0,8879.4,54530,"reorder fixed (equivalence passed on the final netlist), leaves latest first in runs of four, two recovery passes with size recovery at 40 ps and any fanout; 2,072 hold buffers; area 8,879.4 um2, 3.4 over the target; the ECO stage repaired -9.2 ps of setup and 27 slew misses left by the resized cells' new routes"
 r15e,2026-12-24,d5b2c8b+wt,eco,0.010,0.000,0.012,0,0,8946.2,54608,"as r15d without size recovery and with hold repair keeping nothing in hand at the clock-tree and global-route stages too: 2,106 hold buffers but 31 um2 more than r15d, so the padding stays at those stages"
 r15f,2026-12-24,c06bf6b,eco,0.007,0.000,0.012,0,0,8901.1,54831,"spares planned again at a 20 um pitch with one inverter and one flip-flop a cluster: 102 clusters, 1,122 spares (2.10% by count, 1.87% by area with ties), every cell within 15.1 um; size recovery limited to four loads; 2,272 hold buffers, SLVT 2.80%, area 8,901.1 um2 over the 8,876 target; not signed off"
+r16a,2026-12-24,8e22099+wt,eco,0.006,0.000,0.012,0,0,8878.2,53756,"bound broadcaster writes its bounds a cycle late from registers, so 1,024 bits take 64 clock gates (ungated bits 2,664 to 1,663); spares in 22 um squares, 13 cells a cluster, control clusters at 150 cells: 79 clusters, 1.96% by count, 1.83% by area; 1,521 hold buffers; standard cells 12.672 mW at TT on the workload (sign-off power run; 14.05 on r13h); area 2.2 um2 over the target"
+r16b,2026-12-24,5e02510+wt,eco,0.002,0.000,0.012,0,0,8955.9,53644,"first input-capture clock lead: 33 gates led with a clock buffer each (beat banks by 21 to 44 ps, query words by 11 ps with the query-vector memories barely moved); control clusters at 200 cells, 74 clusters; 1,435 hold buffers; 13.318 mW; the tree builder took 217 clock gates to ICGx8DC, against 60 on r16a"
+r16c,2026-12-24,5e02510+wt,eco,0.001,0.000,0.011,0,0,8975.9,53882,"r16b's placement without the lead: 1,574 hold buffers, 13.278 mW; 217 ICGx8DC again, so the double clock gates, not the lead, made the 98 um2 over r16a"
+r16d,2026-12-24,a334c80+wt,eco,0.004,0.000,0.012,0,0,8848.0,53683,"r16b's placement with ICGx4DC and ICGx8DC barred and the lead's bounds leaving shift hops out: 16 beat gates led with a clock buffer each, the query-word group left out by its hold bound; 1,431 hold buffers; 12.608 mW"
+r16e,2026-12-24,a334c80+wt,eco,0.001,0.000,0.011,0,0,8902.9,54052,"r16d without the lead, same placement: 1,501 hold buffers, 12.593 mW; the bar alone took 73 um2 off r16c; the lead of r16d lowered hold buffers and area but raised the standard cells' power by 0.015 mW"
+r16f,2026-12-24,80ee005,eco,0.005,0.000,0.011,0,0,8856.6,53847,"the configuration of r16d from synthesis at eight threads: 73 clusters, 1.80% by count and 1.69% by area, every cell within 17.3 um; 1,496 hold buffers (ports 952, query-vector memory inputs 341); 12.653 mW"
+r16g,2026-12-24,ae991b0+wt,eco,0.004,0.000,0.011,0,0,8878.4,53967,"r16f's placement, each led gate joined to its tap directly without a buffer: 1,498 hold buffers, 12.642 mW"
+r16h,2026-12-24,ae991b0+wt,eco,0.007,0.000,0.011,0,0,8882.2,53847,"r16f's placement without the lead: 1,461 hold buffers (ports 1,094, query-vector memory inputs 177), 12.637 mW; against it r16f's lead took 142 port buffers off and put 164 on the memories' inputs, whose clock tap it shared"
+r16i,2026-12-24,ae991b0+wt,eco,0.000,0.000,0.012,0,0,8858.6,53798,"r16f's placement, led gates joined directly and kept off the memories' tap nets: 1,462 hold buffers (ports 1,034, memory inputs 223), 12.603 mW; area and power below r16h, hold buffers one above"
+r16j,2026-12-24,ae991b0+wt,eco,0.007,0.000,0.011,0,0,8886.3,54009,"r16f's placement, led gates through a clock buffer each and kept off the memories' tap nets: 1,719 hold buffers (ports 1,212, memory inputs 305), 12.640 mW; the lead is not kept, since no variant lowered hold buffers, area and power together against r16e or r16h"
+r16k,2026-12-24,25fb902,signoff,0.006,0.000,0.011,0,0,8862.0,53903,"r16h's routed layout with hold buffers in the size recovery (1,451 of 1,518 end as BUFx2): standard cells 8,862.0 um2 under the 8,876 target; the clean-checkout make signoff of 25fb902 rebuilt it byte for byte; a whole sign-off run with --record gave SIGNOFF PASS (28 passed; setup +5.6 ps SS, hold +11.1 ps FF, power 50.55 mW of which standard cells 12.59); make memory-leads failed (node memory's paths 66.6 in, 18.8 out at SS, recovery had taken them below the 50 ps margin) and the per-layer check missed on M7 C (5.8%)"
+r16l,2026-12-24,4ab6ee1,eco,0.001,0.000,0.011,0,0,8861.9,53905,"r16k's routed layout with recovery holding the memories' paths at 50 ps at SS: node memory 65.9 in, 50.7 out, make memory-leads passes; 1,520 hold buffers; setup +1.0 ps at the ECO stage"

@@ -1,0 +1,199 @@
+Release notes
+=============
+
+Each release of Adour-TKA, newest first: what it is, the commit that
+builds it, how it was signed off and what stayed open. Each release's run
+record in ``runs/`` holds the sign-off lines, the causes and fixes and a
+before-and-after table.
+
+Release 1.5 (not yet released)
+------------------------------
+
+Release 1.5 is the 1.0 GHz grade with ECO A in the RTL and testbench,
+laid out again for power and area. Its candidate is run ``r16k`` of
+commit 25fb902, and the flow of the present checkout adds one fix to it
+(run ``r16l``, commit 4ab6ee1). It is not signed off by a clean-checkout
+``make signoff`` of one commit yet.
+
+- RTL: ECO A (``axi_arprot`` = 0b010, ``STATUS.IRQ``) is in the RTL, and
+  the bound broadcaster writes a stored bound one cycle later from
+  registers, with a bypass for reads in between, so that its 1,024 bound
+  bits take clock gates. The locked testbench, coverage and mutants pass;
+  ``tb/`` equals its locked copy, that of Release 1.4.
+- Layout: scan chains reordered by clock leaf in the clock-tree stage; a
+  recovery stage on the routed layout, timed on sign-off's extraction,
+  with the memories' paths held at their margin; the double clock-gate
+  cells barred; hold buffers sized down; spares planned again from the
+  new cell count.
+- Candidate figures (r16k): ``SIGNOFF PASS`` from a whole sign-off run
+  (28 checks), setup +5.6 ps at SS and hold +11.1 ps at FF, 1,518 hold
+  buffers against 4,733, 8,862.0 um2 of standard cells against 9,150.8,
+  12.59 mW of standard-cell power at TT against 14.05, SLVT 1.80%, spares
+  1.80% by count and 1.69% by area.
+- Project's checks on the candidate's build: equivalence, scan shift,
+  unknowns after reset, hold buffers, area, power split (12.55 mW, after
+  a fix to how it reads the activity), the 850 MHz run (+181.6 ps) and
+  the global-route slack passed; the memories' lead check failed on the
+  node memory, whose paths the recovery stage had spent, and passes on
+  run ``r16l`` with the fix.
+- Open: the clean-checkout release run of one commit; the per-layer wire
+  table on M7 (5.8% against 5%); the hand-off models' miss on
+  ``ahb_hwdata[2]`` input hold at SS (+6.1 ps) and, from Release 1.3's
+  views, on ``res_valid`` in shift; the guard bands, not renewed.
+
+Release 1.4, 1.3 and the earlier releases stay buildable from their
+commits, as their sections say.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is Release 1.3 with functional ECO A, at commit 9e74508,
+signed off. ``make signoff`` on a clean checkout of that commit rebuilt
+the Release 1.3 layout byte for byte and signed it off (``SIGNOFF PASS``
+for ``tka``), then applied the ECO and gave ``SIGNOFF PASS`` for
+``tka_eco_a``: 29 checks passed, the frozen check among them with no cell
+added, removed, resized or moved, and 13 nets rerouted (10 of the edit,
+and pieces of 3 that the router re-laid beside it). The project's checks
+passed on both layouts: equivalence of the changed netlist with the
+patched RTL, scan shift, unknown outputs after reset, both drop runs,
+memory leads, the 850 MHz timing run (+188.2 ps), and the hand-off views
+rebuilt from the changed layout with their read-back. The comparison of
+the timing models with flat timing passed at FF and failed at SS and TT
+in both modes, on the AHB outputs' earliest clock-to-output (model 9.4
+ps and 5.2 ps earlier than flat, tolerance 5 ps). The difference lies on
+``ahb_hrdata[30]``, which the ECO does not touch, and is the same in the
+Release 1.3 views, where the ``irq`` output set the group's earliest
+figure; the ECO made ``irq`` 14 ps later. The model is the earlier, the
+safe side for hold at a top. The miss is listed in ``tb/pending``, and
+``make signoff`` ends with an error after running every other target.
+Every DRC window over the edit was checked, by the default draw and the
+draws of seeds 14 and 17.
+The patched testbench fails every run on the Release 1.3 RTL and on both
+Release 1.3 netlists, and passes on the patched RTL and on the changed
+netlists. ``tb/`` equals its locked copy.
+
+At commit 9e74508 the RTL, scripts and testbench are those of Release 1.3.
+The ECO's RTL and testbench changes are the patches ``eco/eco_a_rtl.patch``
+and ``eco/eco_a_tb.patch``, and its edit is ``eco/eco_a.tcl``: a spare AO22
+and inverter beside the register slave put ``irq`` into bit 2 of the
+``STATUS`` read, and a spare inverter near the AXI pins drives the output
+buffer of ``axi_arprot[1]``. The run record *Release 1.4* holds the ECO
+stage's lines and list of reconnected pins, the reason for each spare, the
+frozen figures, the DRC draws, both patches in full with the patched
+testbench's failing runs on Release 1.3, a before-and-after table against
+Release 1.3 and the open items. The hand-off views of the changed layout
+are in ``build/eco_a/tka/handoff``. Release 1.3 is built by ``make
+layout`` from the same checkout, and Release 1.1 by ``git checkout
+9251e76`` and ``make signoff`` in an empty ``build/``.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.0 GHz grade at commit 081c7b2, signed off. ``make
+signoff`` on a clean checkout of that commit rebuilt the layout of run
+``r13h`` byte for byte and gave ``SIGNOFF PASS`` for the one level,
+``tka`` (28 checks passed, record 26 of 26), with ``tb/pending`` empty.
+The project's checks in the same run passed: per-layer R and C (worst
+2.5%), global-route slack (0 of 200 outside 45 ps, worst 20.7 ps), clock
+trees, memory leads, SLVT share (11.79%), equivalence, scan shift,
+unknown outputs after reset, and the hand-off read-back with the models
+compared with flat timing in both modes. The same layout timed at 1.176
+ns gave +188.2 ps of setup. Against Release 1.2, the testbench's
+``errors`` run sizes its stream from both clocks (review case G6), short
+signal nets stay below M6, the wire table and guard bands were fitted
+again, the memories' leads are planned from their paths' slack, and the
+own drop run also takes the workload's activity. The run record *Release
+1.3* holds the lines, the testbench's diff and its failing input, the
+causes and fixes, a before-and-after table against Release 1.2 and the
+open items. The commits after 081c7b2 change only a bad case of the
+memory-lead check, the clock-pin lookup that two check scripts share
+(same output), the router hook's layer-range call (same routed DEF), and
+the records.
+
+Releases 1.1 and 1.2 stay buildable from their own commits: ``git
+checkout 9251e76`` (Release 1.1, 850 MHz) or ``git checkout b647d13``
+(Release 1.2), then ``make signoff`` in an empty ``build/``, rebuild each
+with its own constraints, wire table, guard bands and testbench.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.0 GHz grade at commit b647d13. ``make signoff`` on a
+clean checkout of that commit rebuilt the layout of run ``r12g`` byte for
+byte and gave ``SIGNOFF OPEN`` for the one level, ``tka``: every check of
+the layout, its timing, power and logic passed, and the four checks that
+failed (the testbench, its netlist runs, the coverage and the mutants, all
+on the ``errors`` run) are listed in ``tb/pending``. It is not signed off.
+The project's checks in the same run passed but for the per-layer
+correlation (M6 at 5.1%, listed), on which ``make signoff`` ends with exit
+2 after running every other target: global-route slack, clock trees, SLVT
+share, path classes (no failing endpoint), equivalence, scan shift,
+unknown outputs after reset, and the hand-off read-back with the models
+compared with flat timing in both modes. The same layout timed at 1.176
+ns gave +193.1 ps of setup. The run record *Release 1.2* holds the lines,
+the causes and fixes, a before-and-after table against Release 1.1 and
+the open items, and *Path classes at 1.000 ns* the classes of the Release
+1.1 layout at the new clock. ``make handoff`` now also writes the shift
+mode's timing models ``tka_shift_SS.lib``, ``tka_shift_TT.lib`` and
+``tka_shift_FF.lib``.
+
+Release 1.1
+-----------
+
+Release 1.1 is the design at commit 9251e76. ``make signoff`` on a clean
+checkout of that commit rebuilt the layout of run ``r11f`` line for line
+and gave ``SIGNOFF PASS`` for the one level, ``tka`` (28 checks passed,
+record 26 of 26, the lock check not applicable outside the project's
+tree). The project's own checks passed in the same run: per-layer R and C
+(worst 2.2%), global-route slack (0 of 200 outside 45 ps, worst 24.4 ps),
+clock trees, SLVT share (6.16%), equivalence of the placed and final
+netlists, scan shift through 16 chains, known control outputs after reset,
+and the hand-off read-back with the comparison of the timing models with
+flat timing at SS, TT and FF. The run record *Release 1.1* holds its lines
+and a before-and-after table against Release 1.0. This section and that
+record were added in the next commit, which changes nothing else.
+
+Against Release 1.0 the layout holds 87 spare-cell clusters (1.98% of the
+cell area, every cell within 19.6 um of one), hold is +13.0 ps at FF in
+both modes against +5.0 ps, setup at SS is +33.0 ps against +66.4 ps, the
+configuration copy is fixed for review case S6, the interface states the
+slot-start bound of 10 cycles and the other open points, and the hand-off
+check compares the models with flat timing. ``make handoff`` writes the
+same views as for Release 1.0 into ``build/tka/handoff``.
+
+Nothing is pending. The open items, with their figures, are listed in the
+run record: the memories' typical-only views, two mutants shown
+unobservable by invariants rather than proofs, the spread of M5 and M6
+capacitance per um between layouts, which the pooled table centres, a
+memory clock without its planned lead (44 ps late at SS, timing met), and
+the flat comparison in functional mode only.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at commit 1207284. ``make signoff`` on a clean
+checkout of that commit rebuilt the closure layout line for line and gave
+``SIGNOFF PASS`` for the one level, ``tka`` (28 checks passed, the lock
+check not applicable outside the project's tree). The project's own
+checks passed in the same run: per-layer R and C (worst 3.9%),
+global-route slack (0 of 200 outside 45 ps, worst 27.0 ps), clock trees,
+SLVT share, equivalence of the placed and final netlists, scan shift
+through 16 chains and known control outputs after reset. The run record
+*Release 1.0* holds its lines and a before-and-after table. This section
+and that record were added in the next commit, which changes nothing else.
+
+``make handoff`` puts the hand-off views into ``build/tka/handoff``:
+``tka.gds``, the abstract ``tka.lef`` with the L outline, the timing models
+``tka_SS.lib``, ``tka_TT.lib`` and ``tka_FF.lib``, the routed netlist
+``tka.v``, parasitics ``tka_SS.spef``, ``tka_TT.spef`` and ``tka_FF.spef``,
+and the constraints ``tka_func.sdc`` and ``tka_shift.sdc``. ``make
+check-handoff`` reads each back, and passed in the release run. The
+integration notes are in ``doc/integration.rst``.
+
+Nothing is pending. The open items, with their figures, are listed in the
+run record: the per-layer check's margin on M2 (1.1%), a placement guard
+band that did not cover one earlier layout (+54.4 ps against 30 ps), two
+surviving mutants shown unobservable by invariants rather than proofs,
+and the SRAMs' typical-only views, on which their paths, power and the
+drop are estimates.
