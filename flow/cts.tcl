@@ -56,31 +56,6 @@ proc ungated {net} {
   return 0
 }
 
-# the clock gate above a register's clock net, through buffers and
-# inverters, or NULL
-proc clock_gate_of {net} {
-  while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return "NULL"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV|CKINV)} $master]} {
-      return "NULL"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return "NULL"
-}
-
 # Each buffer input of the tree above the clock gates is a place to tap,
 # with the clock's arrival there. A driver's output is not, because its
 # arrival leaves out the wire to the tap, which on a leaf net was tens of ps.
@@ -195,27 +170,6 @@ foreach {inst clock} $memory_clocks {
 # is also bound by the hold slack at FF into those memories from outside
 # the group.
 
-# register clock pins below a net of the tree, through buffers and inverters
-proc clock_sinks_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set below [[$inst findITerm Y] getNet]
-      if {$below ne "NULL"} {
-        lappend found {*}[clock_sinks_below $below]
-      }
-    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
-      lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $found
-}
-
 # Worst slack in ps of the paths that the options select at a corner, of
 # those whose end lies on none of the instances named, or 1e30. Shift hops
 # into a scan input are left out: the scan reorder puts the led leaves
@@ -257,8 +211,8 @@ foreach {inst clock} $memory_clocks {
 }
 
 set led_gates {}
-set functional_outputs {cand_* bnd_* qry_* res_* axi_*}
 if {[info exists input_clock_leads]} {
+  set outputs [get_ports -filter "direction == output" {cand_* bnd_* qry_* res_* axi_*}]
   # without a buffer named, each gate's clock pin joins its tap's net
   set input_buffer [expr {$input_clock_buffer eq "" ? "NULL" : [[ord::get_db] findMaster $input_clock_buffer]}]
   set input_buffer_delay [expr {$input_clock_buffer eq "" ? 0.0 : $input_clock_buffer_delay}]
@@ -284,7 +238,10 @@ if {[info exists input_clock_leads]} {
     # each gate's room
     set leads [dict create]
     foreach gate $gates {
-      set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+      set sinks {}
+      foreach register [registers_below [[$gate findITerm GCLK] getNet]] {
+        lappend sinks {*}[get_pins -of_objects [sta::db_inst_to_sta $register] -filter "is_register_clock"]
+      }
       foreach pin $sinks {
         lappend group_registers [get_full_name [get_cells -of_objects $pin]]
       }
@@ -297,7 +254,6 @@ if {[info exists input_clock_leads]} {
       # a register that reaches a functional output port would move its
       # early clock-to-output by the whole lead; scan_out takes the tail of
       # its chain, which the reorder keeps off the led leaves
-      set outputs [get_ports -filter "direction == output" [concat $functional_outputs]]
       if {[llength [find_timing_paths -path_delay max -from $sinks -to $outputs -group_path_count 1]] > 0} {
         puts "cts: [$gate getName] ($pattern) clocks a register that reaches an output port"
         set lead -1.0

@@ -60,8 +60,9 @@ proc memory_setup_ps {} {
 }
 set start_setup [worst_setup_ps]
 set start_hold [worst_hold_ps]
-set memory_floor [expr {min([memory_setup_ps], $memory_setup_margin)}]
-puts [format "recover: routed layout setup %.1f ps, hold %.1f ps, memory paths %.1f ps" $start_setup $start_hold [memory_setup_ps]]
+set start_memory [memory_setup_ps]
+set memory_floor [expr {min($start_memory, $memory_setup_margin)}]
+puts [format "recover: routed layout setup %.1f ps, hold %.1f ps, memory paths %.1f ps" $start_setup $start_hold $start_memory]
 
 # SLVT cells to LVT where setup allows, in batches by the slack through
 # them. The twins share footprint and pins, so no wire changes. A batch

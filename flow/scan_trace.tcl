@@ -118,3 +118,50 @@ proc scan_domains {block} {
   }
   return $domains
 }
+
+# the clock gate above a register's clock net, through buffers and
+# inverters, or NULL
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return "NULL"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# the registers below a net of the clock tree, through buffers and
+# inverters, as database instances; macros and clock gates are left out
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend found {*}[registers_below $below]
+      }
+    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}

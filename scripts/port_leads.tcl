@@ -18,28 +18,8 @@ foreach name {CORNER CORR_OUT} {
   }
 }
 source [file join [file dirname [file normalize [info script]]] read_routed.tcl]
+source [file join $flow_dir scan_trace.tcl]
 set block [ord::get_db_block]
-
-# register clock pins below a net of the tree, through buffers and inverters
-proc sinks_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set below [[$inst findITerm Y] getNet]
-      if {$below ne "NULL"} {
-        lappend found {*}[sinks_below $below]
-      }
-    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
 
 proc ps {value} {
   if {$value eq ""} {
@@ -87,7 +67,7 @@ foreach inst [$block getInsts] {
   if {$gclk eq "NULL"} {
     continue
   }
-  set registers [sinks_below $gclk]
+  set registers [registers_below $gclk]
   set captured {}
   set input_hold ""
   set first_input ""
