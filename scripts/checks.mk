@@ -92,7 +92,9 @@ check-vt: $(DESIGN_DIR)/synth.v $(FINAL_DEF)
 	$(call checked,vt_synth,tclsh scripts/vt_share.tcl $(KIT_TCL) $(DESIGN_DIR)/synth.v $(SLVT_LIMIT_PCT),vt_share)
 	$(call checked,vt_final,tclsh scripts/vt_share.tcl $(KIT_TCL) $(FINAL_DEF) $(SLVT_LIMIT_PCT),vt_share)
 
-# stage slack against extracted slack, for the guard-band table
+# Stage slack against extracted slack of the routed layout, for the
+# guard-band table. Recovery after routing spends setup slack on purpose,
+# so the layout before it is the reference.
 $(CORR_DIR)/placed_endpoints.tsv: $(DESIGN_DIR)/placed.odb $(STAGE_SCRIPTS_CHECK)
 	$(call stage_endpoints,placed,placement,ideal)
 
@@ -103,12 +105,12 @@ $(CORR_DIR)/cts_endpoints.tsv: $(DESIGN_DIR)/cts.odb $(STAGE_SCRIPTS_CHECK)
 SYNTH_ENDPOINTS ?= $(DESIGN_DIR)/synth_endpoints.tsv
 
 guard-bands: $(DESIGN_DIR)/synth.v $(CORR_DIR)/placed_endpoints.tsv $(CORR_DIR)/cts_endpoints.tsv \
-  $(CORR_DIR)/groute_endpoints.tsv $(CORR_SPEF)
-	$(call checked,synth_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(abspath $(SYNTH_ENDPOINTS)) CORR_LIMIT_PS=none \
+  $(CORR_DIR)/groute_endpoints.tsv $(ROUTED_SPEF)
+	$(call checked,synth_vs_routed,$(ROUTED_ENV) CORR_ENDPOINTS=$(abspath $(SYNTH_ENDPOINTS)) CORR_LIMIT_PS=none \
 	  CORR_OUT=$(CORR_DIR)/synth_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
-	$(call checked,placed_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(CORR_DIR)/placed_endpoints.tsv CORR_LIMIT_PS=none \
+	$(call checked,placed_vs_routed,$(ROUTED_ENV) CORR_ENDPOINTS=$(CORR_DIR)/placed_endpoints.tsv CORR_LIMIT_PS=none \
 	  CORR_OUT=$(CORR_DIR)/placed_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
-	$(call checked,cts_vs_routed,$(CORR_ENV) CORR_ENDPOINTS=$(CORR_DIR)/cts_endpoints.tsv CORR_LIMIT_PS=none \
+	$(call checked,cts_vs_routed,$(ROUTED_ENV) CORR_ENDPOINTS=$(CORR_DIR)/cts_endpoints.tsv CORR_LIMIT_PS=none \
 	  CORR_OUT=$(CORR_DIR)/cts_vs_routed.tsv $(OPENROAD) scripts/slack_correlation.tcl,slack_correlation)
 
 # Each check must fail on its bad input, for the reason given.
