@@ -9,20 +9,20 @@ tka,bench_rerank_cycles_per_survivor,4
 tka,bench_rerank_cycles_per_survivor_l100,4
 tka,bench_rerank_cycles_per_survivor_l120,4
 tka,bench_rerank_cycles_per_survivor_l64,4
-tka,cell_area_um2,9012.12
+tka,cell_area_um2,9018.09
 tka,core_area_um2,42919.9
 tka,die_area_um2,43861.5
 tka,excepted_endpoints,538
 tka,exceptions,37
-tka,hold_slack_ns,0.011123
+tka,hold_slack_ns,0.010477
 tka,max_delays_ns,1
 tka,period_ns,1
-tka,power_mw,50.5527
+tka,power_mw,50.4158
 tka,rerank_cycles_times_lanes,128
-tka,setup_slack_ns,0.00555
+tka,setup_slack_ns,0.002961
 tka,synth_cells,45573
 tka,timed_endpoints,53794
-tka,wire_length_um,553865
+tka,wire_length_um,552005
 tka_eco_a,bench_cycles,19234
 tka_eco_a,bench_cycles_per_insert,2
 tka_eco_a,bench_cycles_per_insert_alone,2
