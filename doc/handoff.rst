@@ -67,9 +67,11 @@ Each model is written by ``write_timing_model`` in a session that has only
 its own corner's libraries and its own corner's parasitics loaded. With
 several corners loaded, the fast model would carry the slow corner's
 clock-to-output and hide hold misses at the top. The session reads the
-constraints of its mode without their ``set_driving_cell`` lines, because
-the model would otherwise count the driving cell into every arc, and the
-top adds its own drivers. The clocks are propagated and the port budgets
+constraints of its mode without their ``set_driving_cell`` lines, so
+that no arc can count a driving cell, and the top adds its own drivers.
+With the tool version of ``tools/README.rst`` the SS model of the Release
+1.5 candidate (run ``r16k``) came out the same byte for byte with and
+without those lines. The clocks are propagated and the port budgets
 are taken against the built tree, as in sign-off.
 
 A model carries setup and hold checks on the inputs, clock-to-output arcs
@@ -421,6 +423,35 @@ in OpenSTA. The model is the optimistic one here, on the side that
 hides a hold miss at the top, so the miss stands in ``tb/pending`` as
 ``handoff_flat_res_valid``. Its cause in the timers is known, but it has
 no fix yet.
+
+Port buffers far from their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model lumps the wire between a port and the first cell behind it into
+the pin's capacitance. Where that wire is long, the top's driver sees a
+plain load in the model and an RC net in flat timing, and the model's
+tables then add the whole wire for the faster ramp. On the Release 1.5
+candidate (run ``r16k``) the placer had drawn the single buffers of
+``ahb_hwdata[2]``, ``[8]`` and ``[12]`` about 80 um from their pins
+towards their six loads each in the register slave's write path. The
+port net of ``ahb_hwdata[2]`` carried 1.49 kohm and 14.3 fF of wire
+(model pin 14.85 fF), and at SS its arrival at the buffer was 3.1 ps
+later in the model and the buffer 2.8 ps slower, so the model's input
+hold slack lay 5.6 ps (rise) and 6.1 ps (fall) above flat timing. The
+model is the optimistic one, on the side that hides a hold miss at the
+top. The other two ports read +3.0 to +4.6 ps, and every port whose pin
+carries 6.7 fF or less lies within +0.9 ps. The model-writing session
+times the same path as OpenSTA within 0.1 ps at every input transition
+tried, and joint inputs, case analysis and the driving cell play no part.
+
+The cure is in the layout: a port's single buffer belongs at its pin.
+A trial layout that took each such buffer back to its pin at placement
+when it lay more than 20 um away (run ``r17c``, four buffers) passed
+the comparison at SS, TT and FF in the functional mode. That layout
+missed the area target and the memories' lead check for reasons of its
+own (run record *Release 1.5*), so the release layout (run ``r17b``)
+does not have it, and the miss stands in ``tb/pending`` as
+``handoff_flat_ahb_hwdata_2``.
 
 Results
 -------

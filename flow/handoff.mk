@@ -45,9 +45,9 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_NAME).spef
 	cp $< $@
 
 # Each corner's model has a session of its own, because with other
-# corners loaded it takes the slowest corner's clock-to-output. A model
-# also counts the inputs' driving cell into every arc, so the models of
-# both modes are written from constraints without it.
+# corners loaded it takes the slowest corner's clock-to-output. The
+# models of both modes are written from constraints without the inputs'
+# driving cell, so that no arc can count it.
 $(HANDOFF_WORK)/model_%.sdc: constraints/$(HANDOFF_NAME)_%.sdc
 	mkdir -p $(HANDOFF_WORK)
 	grep -v "^set_driving_cell" $< > $@
