@@ -449,9 +449,12 @@ A trial layout that took each such buffer back to its pin at placement
 when it lay more than 20 um away (run ``r17c``, four buffers) passed
 the comparison at SS, TT and FF in the functional mode. That layout
 missed the area target and the memories' lead check for reasons of its
-own (run record *Release 1.5*), so the release layout (run ``r17b``)
-does not have it, and the miss stands in ``tb/pending`` as
-``handoff_flat_ahb_hwdata_2``.
+own (run record *Release 1.5*), and the release layout (run ``r17b``)
+does not have the change. Its buffers of ``ahb_hwdata[2]``, ``[9]`` and
+``[10]`` also lie about 80 um from their pins, and the comparison passes
+on it in both modes at every corner, with the input hold of
+``ahb_hwdata[10]`` at +4.7 ps at SS and +5.0 ps at TT in scan shift:
+inside the tolerance, on its edge and on the optimistic side.
 
 Results
 -------
@@ -465,8 +468,12 @@ reset input setup listed in ``func`` (run record *Release 1.2*). On the
 Release 1.3 layout (run ``r13h``) the release run's ``make
 check-handoff`` passed in the same way, every corner of both modes with
 all 30 figures within the tolerance and only the reset input setup listed
-in ``func`` (run record *Release 1.3*). The table was not renewed with
-either run's figures.
+in ``func`` (run record *Release 1.3*). On the Release 1.5 layout (run
+``r17b``) ``make check-handoff`` compared every port and passed at every
+corner of both modes, 4,072 figures in ``func`` and 4,068 in shift
+within the tolerance, with only the setup of ``rst_n`` listed in
+``func`` (run record *Release 1.5*). The table was not renewed with
+these runs' figures.
 
 .. list-table::
    :header-rows: 1
