@@ -102,3 +102,8 @@ r16i,2026-12-24,ae991b0+wt,eco,0.000,0.000,0.012,0,0,8858.6,53798,"r16f's placem
 r16j,2026-12-24,ae991b0+wt,eco,0.007,0.000,0.011,0,0,8886.3,54009,"r16f's placement, led gates through a clock buffer each and kept off the memories' tap nets: 1,719 hold buffers (ports 1,212, memory inputs 305), 12.640 mW; the lead is not kept, since no variant lowered hold buffers, area and power together against r16e or r16h"
 r16k,2026-12-24,25fb902,signoff,0.006,0.000,0.011,0,0,8862.0,53903,"r16h's routed layout with hold buffers in the size recovery (1,451 of 1,518 end as BUFx2): standard cells 8,862.0 um2 under the 8,876 target; the clean-checkout make signoff of 25fb902 rebuilt it byte for byte; a whole sign-off run with --record gave SIGNOFF PASS (28 passed; setup +5.6 ps SS, hold +11.1 ps FF, power 50.55 mW of which standard cells 12.59); make memory-leads failed (node memory's paths 66.6 in, 18.8 out at SS, recovery had taken them below the 50 ps margin) and the per-layer check missed on M7 C (5.8%)"
 r16l,2026-12-24,4ab6ee1,eco,0.001,0.000,0.011,0,0,8861.9,53905,"r16k's routed layout with recovery holding the memories' paths at 50 ps at SS: node memory 65.9 in, 50.7 out, make memory-leads passes; 1,520 hold buffers; setup +1.0 ps at the ECO stage"
+r17a,2026-12-24,46fcc3e+wt,eco,0.002,0.000,0.011,0,0,,53784,"first refit of the per-layer table over r15f, r16a, r16e and r16k (M7 C 0.1876 fF/um): make check-rc failed on this layout, M7 capacitance 0.946 of extraction with 850 judged M7 nets against 719 on r16k; not measured further"
+r17b,2026-12-24,4db321f,signoff,0.003,0.000,0.010,0,0,8866.0,54106,"table refitted over r16a, r16e, r16k and r17a (M7 C 0.1956 fF/um): check-rc passes at 3.4% (M7); 1,559 hold buffers; spares 1.82% and 1.72%; memory leads pass (memory paths 111.6 ps at SS after routing, 50.5 ps after recovery's first pass); a whole sign-off run with --record gave SIGNOFF PASS (28 passed; setup +3.0 ps SS, hold +10.5 ps FF); release candidate"
+r17c,2026-12-24,4db321f+wt,eco,0.001,0.000,0.011,0,0,8903.8,54116,"r17b's synthesis and global placement with each port's single buffer taken back to its pin at placement when further than 20 um (4 moved): the hand-off models pass against flat timing at SS, TT and FF in func (ahb_hwdata misses gone), shift SS misses on axi_rready early clock-to-output by 6.3 ps; area over the target, since global-route repair took 2,254 cells up (r17b 1,999 up and 1,383 down) and 807 scan flops ended at x2; memory leads fail (node memory out 49.5 ps: recovery's first pass took the memory paths from 94.1 ps to the 50 ps margin and its new routes to 49.3 ps); not kept"
+r17d,2026-12-24,4db321f+wt,eco,0.003,0.000,0.011,0,0,8859.4,54106,"r17c's clock tree with global-route setup repair kept to the cells of missing paths (6 up, 1 down): area 8,859.4 um2; memory leads fail at SS (node memory out 30.0 ps, vid memory 0 in 39.6 ps): the routed layout left the memory paths at 30.0 ps, since no stage before recovery keeps the memories' 50 ps; not kept"
+r17e,2026-12-24,6711ec8+wt,eco,0.005,0.000,0.011,0,0,8831.2,53609,"guard-band basis with the refitted table: r17b's flow with the placement and clock-tree bands at 0, at four threads; 90% points of stage slack less routed slack before recovery: placement +0.5 ps, clock tree +4.9 ps, both inside the bands of 40 and 15 ps; memory paths 49.1 ps at SS after routing; not a release candidate"
