@@ -56,15 +56,19 @@ $(CONSTRAINTS_850)/%.sdc: constraints/%.sdc
 timing-850: $(CONSTRAINTS_850)/tka_func.sdc $(CONSTRAINTS_850)/tka_shift.sdc $(DESIGN_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D constraints=$(CONSTRAINTS_850) --only slack -j $(THREADS) --out build/signoff_850
 
-# The metal-only ECO of tests/cases on a copy of the routed layout, judged
-# against the released one by its own sign-off configuration. The copy's
-# routed database and extraction are taken as they are, so the sub-make
-# must not remake them. The edit is a trial and is not released.
+# The metal-only ECO of tests/cases on a copy of the released layout,
+# judged against it by its own sign-off configuration. The ECO stage of
+# the copy starts from the released ECO stage's database and extraction,
+# put in place of its input, so that every cell, repair buffer and fill
+# cell of the release stays; the sub-make must not remake them. The edit
+# is a trial and is not released.
 SPARE_TRIAL_DIR := build/spare_trial/tka
-spare-eco-trial: $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.spef $(DESIGN_DIR)/final.odb
+spare-eco-trial: $(DESIGN_DIR)/eco.odb $(DESIGN_DIR)/final.odb
 	rm -rf $(SPARE_TRIAL_DIR)
 	mkdir -p $(SPARE_TRIAL_DIR)
-	cp $(DESIGN_DIR)/recover.odb $(DESIGN_DIR)/recover.def $(DESIGN_DIR)/recover.spef $(SPARE_TRIAL_DIR)
+	cp $(DESIGN_DIR)/eco.odb $(SPARE_TRIAL_DIR)/recover.odb
+	cp $(DESIGN_DIR)/eco.def $(SPARE_TRIAL_DIR)/recover.def
+	cp $(DESIGN_DIR)/eco.spef $(SPARE_TRIAL_DIR)/recover.spef
 	$(MAKE) DESIGN_DIR=$(SPARE_TRIAL_DIR) ECO_FILE=tests/cases/spare_eco_trial.tcl \
 	  -o $(SPARE_TRIAL_DIR)/recover.odb -o $(SPARE_TRIAL_DIR)/recover.spef -o $(KIT_TCL) eco finish gds
 	signoff run signoff/tka_spare_trial.toml -j $(THREADS) --out build/signoff_spare_trial
