@@ -10,10 +10,13 @@ Release 1.5 (not yet released)
 ------------------------------
 
 Release 1.5 is the 1.0 GHz grade with ECO A in the RTL and testbench,
-laid out again for power and area. Its candidate is run ``r16k`` of
-commit 25fb902, and the flow of the present checkout adds one fix to it
-(run ``r16l``, commit 4ab6ee1). It is not signed off by a clean-checkout
-``make signoff`` of one commit yet.
+laid out again for power and area. ``make signoff`` on a clean checkout
+of commit 6711ec8 rebuilt the layout of run ``r17b`` byte for byte and
+gave ``SIGNOFF PASS`` for ``tka`` (29 checks passed, record 26 of 26).
+Every project check passed but the spare-cell ECO trial, whose target
+started from the layout before the ECO stage. The target and the trial's
+sign-off record were mended after that run, and the clean-checkout run of
+the commit that holds both is still to be made.
 
 - RTL: ECO A (``axi_arprot`` = 0b010, ``STATUS.IRQ``) is in the RTL, and
   the bound broadcaster writes a stored bound one cycle later from
@@ -24,22 +27,23 @@ commit 25fb902, and the flow of the present checkout adds one fix to it
   recovery stage on the routed layout, timed on sign-off's extraction,
   with the memories' paths held at their margin; the double clock-gate
   cells barred; hold buffers sized down; spares planned again from the
-  new cell count.
-- Candidate figures (r16k): ``SIGNOFF PASS`` from a whole sign-off run
-  (28 checks), setup +5.6 ps at SS and hold +11.1 ps at FF, 1,518 hold
-  buffers against 4,733, 8,862.0 um2 of standard cells against 9,150.8,
-  12.59 mW of standard-cell power at TT against 14.05, SLVT 1.80%, spares
-  1.80% by count and 1.69% by area.
-- Project's checks on the candidate's build: equivalence, scan shift,
-  unknowns after reset, hold buffers, area, power split (12.55 mW, after
-  a fix to how it reads the activity), the 850 MHz run (+181.6 ps) and
-  the global-route slack passed; the memories' lead check failed on the
-  node memory, whose paths the recovery stage had spent, and passes on
-  run ``r16l`` with the fix.
-- Open: the clean-checkout release run of one commit; the per-layer wire
-  table on M7 (5.8% against 5%); the hand-off models' miss on
-  ``ahb_hwdata[2]`` input hold at SS (+6.1 ps) and, from Release 1.3's
-  views, on ``res_valid`` in shift; the guard bands, not renewed.
+  new cell count; the per-layer wire table fitted on this flow's layouts.
+- Figures: setup +3.0 ps at SS and hold +10.5 ps at FF, +179.0 ps of
+  setup at 850 MHz, 1,559 hold buffers against 4,733, 8,866.0 um2 of
+  standard cells against 9,150.8, 12.41 mW of standard-cell power at TT
+  against 14.05 (sign-off 12.45), SLVT 2.25%, spares 1.82% by count and
+  1.72% by area.
+- The project's checks passed in the same run: per-layer R and C (worst
+  3.4%), global-route slack, clock trees, memory leads, SLVT share, path
+  classes, both drop runs, equivalence, scan shift, unknowns after reset,
+  the hand-off views with every port of the models within 5 ps of flat
+  timing in both modes, hold buffers, area and spares, the power split,
+  the port leads and the bad-input cases.
+- ``tb/pending`` keeps ``handoff_flat_res_valid`` with its cause in the
+  timers. The run record *Release 1.5* lists the open items: the
+  memories' setup margin without a guard before recovery, three AHB
+  port buffers 80 um from their pins, and the area 10 um2 under its
+  target.
 
 Release 1.4, 1.3 and the earlier releases stay buildable from their
 commits, as their sections say.
