@@ -47,7 +47,7 @@ tka_eco_a,setup_slack_ns,0.012193
 tka_eco_a,synth_cells,45978
 tka_eco_a,timed_endpoints,53574
 tka_eco_a,wire_length_um,528851
-tka_spare_trial,bench_cycles,19110
+tka_spare_trial,bench_cycles,19234
 tka_spare_trial,bench_cycles_per_insert,2
 tka_spare_trial,bench_cycles_per_insert_alone,2
 tka_spare_trial,bench_cycles_per_insert_rerank,2
@@ -57,17 +57,17 @@ tka_spare_trial,bench_rerank_cycles_per_survivor,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l100,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l120,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l64,4
-tka_spare_trial,cell_area_um2,9208.73
+tka_spare_trial,cell_area_um2,9018.09
 tka_spare_trial,core_area_um2,42919.9
 tka_spare_trial,die_area_um2,43861.5
 tka_spare_trial,excepted_endpoints,538
 tka_spare_trial,exceptions,37
-tka_spare_trial,hold_slack_ns,0.010972
-tka_spare_trial,max_delays_ns,1.176
-tka_spare_trial,period_ns,1.176
-tka_spare_trial,power_mw,46.7733
+tka_spare_trial,hold_slack_ns,0.010477
+tka_spare_trial,max_delays_ns,1
+tka_spare_trial,period_ns,1
+tka_spare_trial,power_mw,50.4167
 tka_spare_trial,rerank_cycles_times_lanes,128
-tka_spare_trial,setup_slack_ns,0.034846
-tka_spare_trial,synth_cells,45437
-tka_spare_trial,timed_endpoints,53526
-tka_spare_trial,wire_length_um,530978
+tka_spare_trial,setup_slack_ns,0.00296
+tka_spare_trial,synth_cells,45573
+tka_spare_trial,timed_endpoints,53794
+tka_spare_trial,wire_length_um,552059
