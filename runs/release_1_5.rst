@@ -2,84 +2,81 @@ Release 1.5
 ===========
 
 Release 1.5 is the 1.0 GHz grade with ECO A in the RTL and testbench, laid
-out again. It is not yet released: this record holds its candidate, run
-``r16k`` of commit 25fb902, and the fix made after it (run ``r16l``,
-commit 4ab6ee1). It keeps the outline, pins, port budgets,
-cycle timing and limits of Release 1.3, with ``clk`` at 1.000 ns at SS.
-Against Release 1.3 it carries the ECO A change (``axi_arprot`` = 0b010 and
-``STATUS.IRQ``, document *Interface*, section Changes between releases),
-one RTL change for power in the bound broadcaster, and the layout
-recovery of this record: scan chains reordered by clock leaf, a recovery
-stage on the routed layout timed on sign-off's extraction, the double
-clock-gate cells barred, hold buffers sized down, and the spare cells
-planned again. ``tb/`` equals its locked copy, that of Release 1.4.
+out again. It is not yet released. Its layout, run ``r17b``, was rebuilt
+and signed off from a clean checkout of commit 6711ec8, where one project
+check, the spare-cell ECO trial, failed for a fault of its own make
+target. It keeps the outline, pins,
+port budgets, cycle timing and limits of Release 1.3, with ``clk`` at
+1.000 ns at SS. Against Release 1.3 it carries the ECO A change
+(``axi_arprot`` = 0b010 and ``STATUS.IRQ``, document *Interface*, section
+Changes between releases), one RTL change for power in the bound
+broadcaster, and the layout recovery of this record: scan chains
+reordered by clock leaf, a recovery stage on the routed layout timed on
+sign-off's extraction, the double clock-gate cells barred, hold buffers
+sized down, the spare cells planned again and the per-layer wire table
+fitted on this flow's layouts. ``tb/`` equals its locked copy, that of
+Release 1.4.
 
-Candidate run
--------------
+Release run of 6711ec8
+----------------------
 
-Commit 25fb902 was cloned into an empty folder beside the project, with an
-empty build folder, and built with ``make signoff`` at eight threads. The
-flow ran from the kit set-up to GDS, and the routed and final DEFs are
-those of run ``r16k`` byte for byte. The sign-off run then passed every
-check but the record, whose figures were still Release 1.3's (cell area
-9,012.1 against 9,327.6 um2, power 50.55 against 52.03 mW, wire length
-553,865 against 528,823 um), so ``make signoff`` stopped with exit 2
-after 34 minutes 24 seconds, before the project's checks. A second whole
-sign-off run on the same build, with ``--record``, gave::
+Commit 6711ec8, which holds the flow of run ``r17b`` and its sign-off
+record, was cloned into an empty folder beside the project, with an
+empty build folder, and built with ``make signoff`` at eight threads and
+an empty ``HOME``. The flow ran from the kit set-up to GDS in about ten
+minutes, and the routed and final DEFs are those of run ``r17b`` byte
+for byte. The sign-off run compared the record and passed::
 
-   PASS  lock         3 of 3 items passed
-   PASS  placement    4 of 4 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  slack        42 of 42 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  power        4 of 4 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  sdc          23 of 23 items passed
-   N/A   record       24 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS tka: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  slack        42 of 42 items passed, 209 s
+   PASS  lvs          7 of 7 items passed, 227 s
+   PASS  equiv        6 of 6 items passed, 277 s
+   PASS  bench        16 of 16 items passed, 612 s
+   PASS  routing      6 of 6 items passed, 706 s
+   PASS  power        4 of 4 items passed, 706 s
+   PASS  coverage     3 of 3 items passed, 824 s
+   PASS  ir           2 of 2 items passed, 851 s
+   PASS  gatesim      24 of 24 items passed, 1055 s
+   PASS  drc          3 of 3 items passed, 1291 s
+   PASS  clocks       16 of 16 items passed, 1356 s
+   PASS  mutants      2 of 2 items passed, 1376 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and its figures are committed in ``runs/signoff.csv`` (c3fcd7a). The
-``rtl`` check passed with a note that 701 of 38,578 compare points rest
-on 20,000 random cycles rather than a proof, among them bits of the
-bound broadcaster's output register; the project's equivalence check,
-below, proved the final netlist equal to the RTL.
-
-The project's checks of ``make signoff`` were then run on the same build
-(``make -k`` at four threads, beside the record run). The spare-cell ECO
-trial and the power cases were not run on it.
+Setup is +3.0 ps at SS in ``func`` (``u_sorter.held_score[11]`` to
+``u_sorter.fill_vid[5][2]``) and +161.6 ps in shift, and hold +10.5 ps at
+FF in both modes (``qry_data[61]`` to ``u_qload.hold_data[61]``). The
+``rtl`` check passed with its note that some compare points rest on
+random cycles rather than a proof; the project's equivalence check below
+proved the final netlist equal to the RTL. The project's checks followed
+in the same run:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - check
-     - result on r16k
+     - result on r17b
    * - per-layer R and C (``check-rc``)
-     - FAIL: M7 capacitance 5.8% off extraction (0.942), limit 5%; M2 to
-       M6 within 4.5%, resistance within 0.7% (listed)
+     - PASS: worst layer 3.4% (M7 capacitance); resistance within 0.7%
    * - global-route slack, 200 worst
-     - PASS: 0 outside 45 ps, median -9.2 ps, worst -24.4 ps
+     - PASS: 0 outside 45 ps, median -6.7 ps, worst -22.8 ps
    * - clock trees
-     - PASS at SS, TT and FF; ``clk`` at SS 27.8 ps among registers,
-       registers' mean 263.4 ps
+     - PASS at SS, TT and FF; ``clk`` at SS 33.3 ps among registers,
+       registers' mean 258.5 ps
    * - SLVT share
-     - PASS: 6.94% synthesized, 1.80% routed
+     - PASS: 6.94% synthesized, 2.25% routed
    * - memory leads
-     - FAIL at SS: the node memory's lead of 110.5 ps lies outside an
-       empty window (setup in 66.6 ps, out 18.8 ps); every memory inside
-       its hold window at FF; fixed in the flow after the candidate (r16l)
+     - PASS: every memory inside its setup window at SS and its hold
+       window at FF; leads 0.4 to 140.0 ps at SS
    * - path classes
      - 0 failing ``clk`` endpoints
    * - own drop run, default activity, x 1 / x 1.176
-     - 2.61% / 2.62% (VDD)
+     - 2.53% / 2.54% (VSS)
    * - own drop run, workload activity, x 1 / x 1.176
-     - 1.19% / 1.19% (VSS)
+     - 1.18% / 1.18% (VSS)
    * - equivalence, placed and final
      - PASS, proved
    * - scan shift, placed and final
@@ -89,51 +86,56 @@ trial and the power cases were not run on it.
    * - hand-off views and read-back
      - PASS: abstract, six timing models, GDS, both modes' constraints
    * - models against flat timing, per port
-     - FAIL at SS in ``func``: ``ahb_hwdata[2]`` input hold, model 5.6 and
-       6.1 ps above flat (listed); the other modes and corners were not
-       compared after it
+     - PASS in both modes at SS, TT and FF: 4,072 figures in ``func`` and
+       4,068 in shift within the tolerance, the setup of ``rst_n`` listed
+       in ``func``; nearest ``ahb_hwdata[10]`` input hold, +4.7 ps at SS
+       and +5.0 ps at TT in shift (see Open items)
    * - 850 MHz run (``clk`` at 1.176 ns)
-     - setup +181.6 ps at SS, hold +11.1 ps at FF, both modes
+     - setup +179.0 ps at SS, hold +10.5 ps at FF, both modes
    * - standard-cell area, hold buffers (``cell-area``, ``hold-buffers``)
-     - PASS: 8,862.0 um2 (limit 8,876), spares 1.80% and 1.69%; 1,518 hold
+     - PASS: 8,866.0 um2 (limit 8,876), spares 1.82% and 1.72%; 1,559 hold
        buffers (limit 2,400)
    * - power split (``power-split``)
-     - failed first on an unnamed primitive in a clock-gate model, which
-       the timer's reader does not take; with that left out of the
-       activity (commit after the candidate) PASS: 12.55 mW against
-       sign-off's 12.59 mW, limit 12.7 mW
+     - PASS: 12.41 mW against sign-off's 12.45 mW, limit 12.7 mW; the empty
+       file, the wrong scope and a limit of 1 mW each failed as they must
    * - guard bands (``guard-bands``)
-     - 90% points of stage slack less final slack: placement +57.4 ps
-       (band 40), clock tree +42.2 ps (band 15), global route within;
-       see Open items
+     - 90% points of stage slack less routed slack: placement +40.3 ps
+       (band 40), clock tree +9.6 ps (band 15)
    * - port leads, recovery cases
      - ``port-leads`` listed 67 clock gates above input-capture registers
        at FF and SS; ``recovery-cases`` saw the area limit, the spares'
        share, the port-lead list and the hold-buffer limit each fail on
-       its bad input; the power limit failed at 1 mW as it must, run by
-       hand with the power split's fix
+       its bad input
+   * - spare-cell ECO trial (``spare-eco-trial``)
+     - FAIL on the frozen check, since the target started from the layout
+       before the ECO stage (below); with the target mended and started
+       from the released ECO stage, ``SIGNOFF PASS`` for
+       ``tka_spare_trial`` on the same layout (29 checks, frozen 12 of 12,
+       three pins connected anew, no cell changed)
 
-Fix after the candidate (run r16l). The memory-lead miss lay in the
-recovery stage: on the routed layout before recovery the node memory's
-paths kept 158.1 ps in and 67.0 ps out at SS and its lead was inside its
-window. Recovery held only the worst path of the design to its 10 ps
-floor, and took cells on the memory paths to LVT and to smaller sizes
-until those paths stood at 66.6 and 18.8 ps, below the 50 ps that the
-memories' derated typical views keep. Recovery now also holds the
-memories' paths in and out at that margin, or at what they had if less.
-From the same routed layout (run ``r16l``) the node memory keeps 65.9 ps
-in and 50.7 ps out, ``make memory-leads`` passes, and the standard cells
-take 8,861.9 um2 with 1,520 hold buffers; setup is +1.0 ps and hold
-+10.7 ps at the ECO stage. A whole sign-off run on r16l passed all 28
-checks but the record, which has no row for that run's name: setup
-+2.7 ps at SS, hold +10.7 ps at FF, power 50.55 mW, within 0.1% of r16k
-in cell area, power and wire length.
+The spare-cell ECO trial is the one project check of this run that
+failed. It had started from the recovered layout, before the ECO stage's
+78 repair changes and its decap cells, so its sign-off failed the frozen
+check on placement (6 changes) and base layers (371), and the run was
+stopped 2 hours 11 minutes in, during that sign-off. Commit 287b0d3
+starts the trial from the released ECO stage's database and extraction
+and changes nothing else. The trial then passed the frozen check on the
+same layout, and would have failed the record check: the trial's
+recorded figures were still those of Release 1.1 (1.176 ns, 9,208.7 um2).
+Its figures were written again by a whole sign-off run with
+``--record`` of the trial built by the mended target on the same layout
+(commit 5230846), which gave ``SIGNOFF PASS`` for ``tka_spare_trial``
+with 29 checks passed. A clean-checkout ``make signoff`` of the final commit, with
+both fixes in it, has not been run.
 
-Not run: the clean-checkout ``make signoff`` of one commit with the
-record in place, which takes about three hours on this machine (layout
-11 minutes, sign-off 34 minutes, and the project's checks with the
-netlist simulation for activity, the hand-off views and the spare-cell
-ECO trial's own sign-off run).
+Earlier candidate. The first candidate, run ``r16k`` of commit 25fb902,
+was rebuilt byte for byte by the same kind of run, which stopped at the
+record check because the record still held Release 1.3's figures. A
+whole sign-off run on it with ``--record`` passed (setup +5.6 ps, hold
++11.1 ps), and the project's checks on its build found three misses:
+the memories' lead check, the per-layer table on M7 and the hand-off
+model of ``ahb_hwdata[2]``. Each is a cause below, with its fix or what
+stands in its place.
 
 Measurements
 ------------
@@ -186,9 +188,9 @@ passes, each timed on sign-off's extraction of the layout before it,
 takes SLVT cells with 40 ps of setup to LVT, cells with 40 ps of setup and
 at most four loads to their smallest size, and removes hold buffers whose
 paths keep 10.5 ps at FF plus a 1.5 ps guard. The ECO stage's hold repair
-no longer pads ends that meet the margin. On the release layout the first
-pass took 3,106 SLVT cells to LVT, 1,821 cells to their smallest size and
-removed 288 hold buffers; the second removed 12.
+no longer pads ends that meet the margin. On the release layout (r17b)
+the first pass took 6,670 SLVT cells to LVT, 2,021 cells to their
+smallest size and removed 681 hold buffers; the second removed 38.
 
 Bound broadcaster power (the RTL change). The power split showed 1,127
 ungated bits in the bound broadcaster: its 64 slots' bounds were written
@@ -229,16 +231,72 @@ count: 22 um squares, a control cluster only where 200 control cells
 share a square, and 13 cells a cluster (two inverters, a buffer, NAND2,
 NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, AO22 and two flip-flops), so that
 a cluster is about the size of 13 average cells and the shares by count
-and by area stay together. The candidate has 73 clusters, 949 spare
-cells, 1.80% of the other cells by count and 1.69% by area with their
-ties, and every cell within 17.3 um of a cluster. ``make cell-area`` now
+and by area stay together. The release layout has 74 clusters, 962 spare
+cells, 1.82% of the other cells by count and 1.72% by area with their
+ties, and every cell within 17.6 um of a cluster. ``make cell-area`` now
 fails a share outside 1% to 2%; it failed on run r15f at 2.10%.
 
 Hand-off models. The models are compared with flat timing port by port
 (document *Hand-off views*). The group comparison had hidden a 9.4 ps
 early error on ``ahb_hrdata[30]``, from the model writer timing the
 inputs of a gate that share a net together; the models are written with
-each input timed apart. One per-port miss stays listed (Open items).
+each input timed apart.
+
+Memory paths in recovery. On r16k the memories' lead check failed at
+SS on the node memory. Before recovery its paths kept 158.1 ps in and
+67.0 ps out, and its lead lay inside its window. Recovery held only the
+worst path of the design to its floor and took cells on the memory paths
+to LVT and to smaller sizes until those paths stood at 66.6 and 18.8 ps,
+below the 50 ps that the memories' derated typical views keep. Recovery
+now also holds the memories' paths at that margin, or at what they had if
+less. From the same routed layout (run ``r16l``) the node memory kept
+65.9 ps in and 50.7 ps out and the check passed; on the release layout
+every memory is inside its window.
+
+Per-layer wire table. The table of Release 1.3 put the M7 capacitance of
+r16k at 0.942 of extraction, 5.8% off against the 5% limit. A refit over
+runs r15f, r16a, r16e and r16k put those four within 2.5% and then missed
+on the layout built with it by 5.4% on M7 (run ``r17a``). Over these
+layouts the median M7 ratio falls as the count of judged M7 nets rises
+(594 nets on r13h read 1.040, 850 on r17a read 0.946 with the first
+refit), because the added nets are shorter and carry more of their
+capacitance in via pads, which the estimator does not model. The table
+of the release pools r16a, r16e, r16k and r17a (M7 0.1956 fF/um against
+0.1649), puts all four within 3.5%, and passed at 3.4% on the release
+layout (document *Timing correlation*, section Fitted values).
+
+Hand-off port buffers. The model of r16k gave ``ahb_hwdata[2]`` 5.6 and
+6.1 ps more input hold slack at SS than flat timing, the optimistic side
+for a top. Its single port buffer sat 80 um from its pin, where the
+placer had drawn it towards its six loads, and a model lumps the port
+net's wire (1.49 kohm and 14.3 fF) into the pin's capacitance (document
+*Hand-off views*, section Port buffers far from their pins). A layout that
+takes such buffers back to their pins at placement when they lie over
+20 um away (run ``r17c``, four buffers) passed the comparison in the
+functional mode at every corner. It is not in the release: the same run
+came out at 8,903.8 um2, since global-route repair sized 2,254 cells up
+and 106 down where r17b's sized 1,999 up and 1,383 down, and the memories' lead check failed on the node memory by 0.5 ps:
+recovery's first pass took the memory paths from 94.1 ps to the 50 ps
+margin, and its new routes left them at 49.3 ps. A second trial that
+kept global-route setup repair to the cells of missing paths (run
+``r17d``, from r17c's clock tree) took the area to 8,859.4 um2, but its
+routed layout left the node memory at 30.0 ps out and a vector-ID memory
+at 39.6 ps in, and the check failed again. No stage before recovery
+keeps the memories' 50 ps, and recovery keeps no guard for its new
+routes on them; r17b came out of routing at 111.6 ps and of recovery's
+first pass at 50.5 ps.
+The release layout keeps its three AHB buffers about 80 um from their
+pins, and passes the comparison with up to +5.0 ps.
+
+Guard bands. The guard-band figures compared each stage's slack with the
+final layout, after recovery had spent setup slack on purpose, and so
+read +57.4 and +42.2 ps at the 90% point on r16k against bands of 40 and
+15 ps. They now compare with the routed layout before recovery, as the
+global-route check does. On the release layout (built with the bands)
+the points are +40.3 ps at placement and +9.6 ps after the clock tree.
+A layout of the same flow built without bands (run ``r17e``), the bands'
+basis, gave +0.5 and +4.9 ps, inside both bands, so they were not
+renewed.
 
 Port-input clock lead, the third attempt at the area target (cases C1 to
 C5). The clock-tree stage can feed the clock gates above named
@@ -319,7 +377,9 @@ therefore empty.
 
 The lead runs also show how far one flow's area moves between placements
 of one netlist: 8,848.0 to 8,975.9 um2, mostly in clock gates and hold
-buffers. The candidate's 8,862.0 um2 is 14 um2 under the target.
+buffers. The release layout's 8,866.0 um2 is 10 um2 under the target,
+and the trial layouts r17c to r17e, each one change away from it, came
+out between 8,831.2 and 8,903.8 um2.
 
 Before and after
 ----------------
@@ -330,75 +390,80 @@ Before and after
 
    * - Figure
      - Release 1.3 (r13h, 081c7b2)
-     - Release 1.5 candidate (r16k, 25fb902)
+     - Release 1.5 (r17b, 6711ec8)
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS`` (run with ``--record``)
+     - ``SIGNOFF PASS``, record 26 of 26
    * - setup, SS, ``func`` / ``shift``
      - +12.2 / +291.1 ps
-     - +5.6 / +215.0 ps
+     - +3.0 / +161.6 ps
    * - hold, FF, ``func`` / ``shift``
      - +11.5 / +11.5 ps
-     - +11.1 / +11.1 ps
+     - +10.5 / +10.5 ps
    * - setup, SS, at 850 MHz (1.176 ns)
      - +188.2 ps
-     - +181.6 ps
+     - +179.0 ps
    * - synthesized cells
      - 46,192
      - 45,573
    * - routed standard cells, sign-off's cell area
      - 57,310, 9,327.6 um2
-     - 53,903, 9,012.1 um2
+     - 54,106, 9,018.1 um2
    * - standard-cell area without fill and spares
      - 9,150.8 um2
-     - 8,862.0 um2 (target 8,876)
-   * - SLVT / LVT share, routed
-     - 11.79% / 17.73%
-     - 1.80% / 26.05%
+     - 8,866.0 um2 (target 8,876)
+   * - SLVT share, routed
+     - 11.79%
+     - 2.25%
    * - hold buffers, by class
      - 4,733: scan hops 2,352, ports 2,069, different gates 212, same
        gate 43, memories 57
-     - 1,518: scan hops 184, ports 1,150, different gates 5, same gate
-       1, memory inputs 178 (target 2,400)
+     - 1,559: scan hops 213, ports 1,323, different gates 16, same gate
+       1, memory inputs 6 (target 2,400)
    * - spare cells
      - 86 clusters, 1.93% of the area, every cell within 16.7 um
-     - 73 clusters, 949 cells, 1.80% by count, 1.69% by area, every cell
-       within 17.3 um
+     - 74 clusters, 962 cells, 1.82% by count, 1.72% by area, every cell
+       within 17.6 um
    * - power, workload at TT, all / standard cells
      - 52.0 / 14.05 mW
-     - 50.55 / 12.59 mW (target 12.7)
+     - 50.42 / 12.45 mW (target 12.7)
    * - standard cells by class (power split)
      - clock buffers 3.55, gates 1.0, register clock pins 4.08, rest of
        the registers 1.61, logic 3.0, hold buffers 0.56, spares 0.21 mW
-     - clock buffers 3.33, gates 0.83, register clock pins 2.97, rest of
-       the registers 1.54, logic 3.52, hold buffers 0.18, spares 0.18 mW
+     - 12.41 mW: clock buffers 3.10, gates 0.89, register clock pins
+       2.99, rest of the registers 1.55, logic 3.50, hold buffers 0.20,
+       spares 0.18 mW
    * - register bits without a clock gate
      - 2,664
      - 1,663 (bound broadcaster 126, dot-product lanes 718)
    * - static drop, sign-off, worst rail
      - 1.17% (8.17 mV)
-     - 1.35% (9.47 mV)
+     - 1.36% (9.52 mV, VSS)
    * - own drop run, default activity, x 1 / x 1.176 (VSS)
      - 2.44% / 2.45%
-     - 2.51% / 2.52%
+     - 2.53% / 2.54%
    * - own drop run, workload activity, x 1 / x 1.176 (VSS)
      - 0.92% / 0.94%
-     - 1.19% / 1.19%
+     - 1.18% / 1.18%
    * - ``clk`` at SS: registers' mean, skew among registers
      - 276.0 ps, 33.7 ps
-     - 263.4 ps, 27.8 ps
+     - 258.5 ps, 33.3 ps
    * - memory leads at SS
      - 29.6 to 197.4 ps, each inside its window
-     - -2.0 to 110.5 ps; the node memory outside (r16l: inside)
+     - 0.4 to 140.0 ps, each inside its window
    * - wire length
      - 528,823 um
-     - 553,865 um
+     - 552,005 um
    * - per-layer R and C, worst layer
      - 2.5% (M7 C)
-     - 5.8% (M7 C), listed
+     - 3.4% (M7 C)
    * - global-route slack, 200 worst
      - 0 outside 45 ps, worst -20.7 ps
-     - 0 outside 45 ps, worst -24.4 ps
+     - 0 outside 45 ps, worst -22.8 ps
+   * - hand-off models against flat timing
+     - every port within the tolerance
+     - every port within the tolerance, nearest +5.0 ps
+       (``ahb_hwdata[10]`` hold, TT, shift)
    * - testbench
      - 12 of 12 runs, RTL and both netlists
      - bench 16 of 16 items, gate simulation 24 of 24
@@ -412,37 +477,42 @@ Before and after
      - 0
      - 0
 
-Figures of the candidate are the sign-off run's with ``--record``, and
-the project's checks on its build; the standard-cell area is ``make
+Figures of Release 1.5 are those of the run of 6711ec8: sign-off's, and the
+project's checks on the same build. The standard-cell area is ``make
 cell-area``'s, the classes ``make hold-buffers`` and ``make
-power-split``. The SLVT share fell as recovery took 3,106 SLVT cells to
-LVT; the wire grew by 4.7% with the second spare flip-flop and the
+power-split``. The SLVT share fell as recovery took 6,670 SLVT cells to
+LVT; the wire grew by 4.4% with the second spare flip-flop and the
 recovery's routes again.
 
 Open items
 ----------
 
-- The clean-checkout ``make signoff`` of one release commit with the
-  record in place has not been run. The candidate's own run stopped at
-  the record check, whose figures were Release 1.3's; the sign-off was
-  then run again with ``--record`` and passed, and the project's checks
-  were run on that build by hand. The fix of r16l and the power split's
-  fix came after the candidate's commit.
-- ``release_1_5_rc_m7``: the per-layer table misses on M7 by 5.8%. A
-  refit over this flow's layouts needs a new layout.
-- ``handoff_flat_ahb_hwdata_2``: the hand-off model asks 5.6 and 6.1 ps
-  more input hold than flat timing on one AHB input at SS in ``func``;
-  its cause is not found, and the other modes and corners were not
-  compared on the candidate after it. ``handoff_flat_res_valid`` stays
-  listed from Release 1.3's views.
-- The guard bands were not renewed. On the candidate the placement and
-  clock-tree stages' slack lies above the final slack by up to 57.4 and
-  42.2 ps at the 90% point, beyond their bands of 40 and 15 ps. The
-  recovery stage takes setup down to its floor on purpose after routing,
-  so these points mix the estimates' error with what recovery spends,
-  and the bands' basis (layouts built without bands, before recovery)
-  was not rebuilt.
-- The spare-cell ECO trial was not run on the candidate, and of the
-  power cases only the limit case was run.
+- The clean-checkout ``make signoff`` of the commit that holds the
+  trial's mended target and record has not been run. It is the step that
+  releases 1.5; the layout, its sign-off and every other project check
+  passed in the run of 6711ec8.
+- The memories' setup margin of 50 ps at SS has no guard before the
+  recovery stage, and recovery keeps none for its new routes. The
+  release layout came out of routing with 111.6 ps on the memory paths
+  and of recovery's first pass with 50.5 ps, and its lead check passes;
+  the trial layouts r17c and r17d failed it (49.5 and 30.0 ps). The cure
+  is a margin on the memory paths in the stages' setup repair and a
+  wire guard in recovery, as hold has one; it changes the layout and was
+  not made in this release.
+- Three AHB write-data inputs (``ahb_hwdata[2]``, ``[9]`` and ``[10]``)
+  have their port buffer about 80 um from the pin, and their models read
+  up to 5.0 ps more input hold slack than flat timing (``ahb_hwdata[10]``
+  at TT in shift), inside the 5 ps tolerance but on its edge and on the
+  optimistic side. Port buffers taken back to their pins (run r17c) cure
+  it, and wait for the memory guard above.
+- ``handoff_flat_res_valid`` stays listed in ``tb/pending`` with its
+  cause in the timers, though ``res_valid`` reads +0.0 ps on the release
+  layout.
+- The standard-cell area sits 10 um2 under its target, while layouts one
+  change away from the release came out between 8,831.2 and 8,903.8 um2.
+  The bands' basis layout without guard bands (r17e) gave 8,831.2 um2
+  with +0.5 and +4.9 ps at the bands' 90% points, so bands of 5 ps would
+  be enough on this table; they were not lowered, since that changes the
+  layout.
 - The memories keep typical-only timing views, so their paths and power
   are estimates, as in every release.

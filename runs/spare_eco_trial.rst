@@ -152,3 +152,40 @@ passed``). The other windows of the edited nets were not checked by the
 deck. The project's own
 checks (correlation, scan shift, four-state simulation, equivalence in
 the project's own job, hand-off views) were not run on the trial layout.
+
+Release 1.5
+-----------
+
+From Release 1.5 the flow has a recovery stage between routing and the
+ECO stage, and the ECO stage repairs the recovered layout. ``make
+spare-eco-trial`` at first copied the recovered layout into the trial's
+folder, so the trial lacked the ECO stage's 78 repair changes and its
+decap cells, and on the layout of run ``r17b`` its sign-off failed the
+frozen check on placement (6 changes) and base layers (371). The target
+now puts the released ECO stage's database, DEF and extraction in place
+of the trial's recovered layout, and the ECO stage of the copy only makes
+the edit. The same three pins were connected (to ``_013537_``, the
+register's data net in that netlist)::
+
+   eco: routed layout setup_ps 2.2 hold_ps 10.6 slew 0 capacitance 0 fanout 0
+   eco: metal-only edit on 3 nets, extracted again, setup_ps 2.2 hold_ps 10.6 slew 0 capacitance 0 fanout 0
+   eco: 0 cells added, removed or resized
+   eco: 3 pins connected anew
+
+A whole sign-off run with ``--record`` then gave::
+
+   PASS  frozen       12 of 12 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  slack        42 of 42 items passed, 196 s
+   PASS  lvs          7 of 7 items passed, 314 s
+   PASS  routing      6 of 6 items passed, 468 s
+   PASS  drc          3 of 3 items passed, 1328 s
+   SIGNOFF PASS tka_spare_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The trial's rows in ``runs/signoff.csv`` had held the figures of the
+Release 1.1 trial (1.176 ns, 9,208.7 um2) and now hold these: setup
++3.0 ps, hold +10.5 ps, cell area 9,018.1 um2, wire 552,059 um against
+552,005 um on the released layout. The lock check, which compares the
+testbench with its locked copy, passed in this run. The DRC windows over
+the edit were not looked up, and the project's own checks were not run
+on the trial layout.
