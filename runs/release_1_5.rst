@@ -125,8 +125,17 @@ recorded figures were still those of Release 1.1 (1.176 ns, 9,208.7 um2).
 Its figures were written again by a whole sign-off run with
 ``--record`` of the trial built by the mended target on the same layout
 (commit 5230846), which gave ``SIGNOFF PASS`` for ``tka_spare_trial``
-with 29 checks passed. A clean-checkout ``make signoff`` of the final commit, with
-both fixes in it, has not been run.
+with 29 checks passed. A clean-checkout run of commit 5230846, which holds both fixes, was
+started with ``make -j3 signoff`` (three make jobs, each tool at eight
+threads) and had not ended when this record was written, about an hour
+in. It had rebuilt r17b byte for byte (final DEF), its sign-off had
+passed with the record compared (29 checks), and of the project's checks
+the per-layer table, global-route slack, clock trees, SLVT share, memory
+leads, equivalence, scan shift, unknowns after reset, cell area and hold
+buffers had passed, the bad-input cases had failed as they must, and the
+spare-cell ECO trial had passed its frozen check (12 of 12) with its
+sign-off still running. The hand-off comparison, the power split, the
+drop runs and the 850 MHz run had not yet reported in it.
 
 Earlier candidate. The first candidate, run ``r16k`` of commit 25fb902,
 was rebuilt byte for byte by the same kind of run, which stopped at the
@@ -488,9 +497,10 @@ Open items
 ----------
 
 - The clean-checkout ``make signoff`` of the commit that holds the
-  trial's mended target and record has not been run. It is the step that
-  releases 1.5; the layout, its sign-off and every other project check
-  passed in the run of 6711ec8.
+  trial's mended target and record (5230846) has not run to its end; the
+  run described above was cut short. It is the step that releases 1.5;
+  the layout, its sign-off and every other project check passed in the
+  run of 6711ec8.
 - The memories' setup margin of 50 ps at SS has no guard before the
   recovery stage, and recovery keeps none for its new routes. The
   release layout came out of routing with 111.6 ps on the memory paths
