@@ -6,17 +6,19 @@ builds it, how it was signed off and what stayed open. Each release's run
 record in ``runs/`` holds the sign-off lines, the causes and fixes and a
 before-and-after table.
 
-Release 1.5 (not yet released)
-------------------------------
+Release 1.5
+-----------
 
 Release 1.5 is the 1.0 GHz grade with ECO A in the RTL and testbench,
-laid out again for power and area. ``make signoff`` on a clean checkout
-of commit 6711ec8 rebuilt the layout of run ``r17b`` byte for byte and
-gave ``SIGNOFF PASS`` for ``tka`` (29 checks passed, record 26 of 26).
-Every project check passed but the spare-cell ECO trial, whose target
-started from the layout before the ECO stage. The target and the trial's
-sign-off record were mended after that run, and the clean-checkout run of
-the commit that holds both is still to be made.
+laid out again for power and area, at commit ec2cb0d. ``make signoff``
+on a clean checkout of that commit rebuilt the layout of run ``r17b``
+byte for byte, gave ``SIGNOFF PASS`` for ``tka`` (29 checks passed,
+record 26 of 26) and passed every project check, the spare-cell ECO
+trial among them (``SIGNOFF PASS`` for ``tka_spare_trial``, frozen 12 of
+12). An earlier clean-checkout run of commit 6711ec8 gave the same
+layout and figures, and failed only the trial, whose target then
+started from the layout before the ECO stage; the target and the
+trial's sign-off record were mended before the release commit.
 
 - RTL: ECO A (``axi_arprot`` = 0b010, ``STATUS.IRQ``) is in the RTL, and
   the bound broadcaster writes a stored bound one cycle later from

@@ -2,10 +2,9 @@ Release 1.5
 ===========
 
 Release 1.5 is the 1.0 GHz grade with ECO A in the RTL and testbench, laid
-out again. It is not yet released. Its layout, run ``r17b``, was rebuilt
-and signed off from a clean checkout of commit 6711ec8, where one project
-check, the spare-cell ECO trial, failed for a fault of its own make
-target. It keeps the outline, pins,
+out again, at commit ec2cb0d. Its layout, run ``r17b``, was rebuilt and
+signed off from a clean checkout of that commit with every project check
+passed, the row of ``tb/pending`` aside. It keeps the outline, pins,
 port budgets, cycle timing and limits of Release 1.3, with ``clk`` at
 1.000 ns at SS. Against Release 1.3 it carries the ECO A change
 (``axi_arprot`` = 0b010 and ``STATUS.IRQ``, document *Interface*, section
@@ -17,8 +16,56 @@ sized down, the spare cells planned again and the per-layer wire table
 fitted on this flow's layouts. ``tb/`` equals its locked copy, that of
 Release 1.4.
 
-Release run of 6711ec8
+Release run of ec2cb0d
 ----------------------
+
+Commit ec2cb0d was cloned into an empty folder beside the project, with
+an empty build folder, and built with ``make -j3 signoff`` (three make
+jobs, each tool at eight threads) and an empty ``HOME``. The run took
+1 h 25 min and ended with exit status 0. Its routed and final DEFs are
+those of run ``r17b`` byte for byte, and the sign-off run compared the
+record and passed::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  slack        42 of 42 items passed, 211 s
+   PASS  lvs          7 of 7 items passed, 248 s
+   PASS  routing      6 of 6 items passed, 535 s
+   PASS  equiv        6 of 6 items passed, 803 s
+   PASS  power        4 of 4 items passed, 848 s
+   PASS  bench        16 of 16 items passed, 977 s
+   PASS  ir           2 of 2 items passed, 1008 s
+   PASS  gatesim      24 of 24 items passed, 1122 s
+   PASS  coverage     3 of 3 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 1388 s
+   PASS  mutants      2 of 2 items passed, 1453 s
+   PASS  clocks       16 of 16 items passed, 1565 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the run of 6711ec8 below, each to the digit
+given there: setup +3.0 ps at SS in ``func`` and +161.6 ps in shift,
+hold +10.5 ps at FF in both modes, 9,018.1 um2 of sign-off's cell area,
+50.42 mW in all, 12.45 mW in the standard cells, static drop 1.36%
+(9.52 mV). Every project check passed, with the figures of the table
+below: per-layer R and C 3.4% (M7), global-route slack worst -22.8 ps,
+clock trees at SS, TT and FF, SLVT 2.25%, memory leads, 0 failing
+``clk`` endpoints, the drop runs (2.53% and 2.54% default, 1.18% and
+1.18% workload), equivalence, scan shift and unknowns after reset on the
+final netlist, 1,559 hold buffers, 8,866.0 um2 of standard cells with
+spares at 1.82% and 1.72%, the power split (12.41 mW), the hand-off
+views with every port of the models within 5 ps of flat timing in both
+modes (nearest ``ahb_hwdata[10]`` input hold, +5.0 ps at TT), the 850
+MHz run (setup +179.0 ps, hold +10.5 ps), the guard-band points (+40.3
+and +9.6 ps) and each bad-input case failing as it must. The spare-cell
+ECO trial, started from the released ECO stage, connected its three
+pins and gave ``SIGNOFF PASS`` for ``tka_spare_trial`` with 30 checks
+passed, the frozen check 12 of 12 and the record 26 of 26 among them.
+
+Run of 6711ec8
+--------------
 
 Commit 6711ec8, which holds the flow of run ``r17b`` and its sign-off
 record, was cloned into an empty folder beside the project, with an
@@ -125,17 +172,10 @@ recorded figures were still those of Release 1.1 (1.176 ns, 9,208.7 um2).
 Its figures were written again by a whole sign-off run with
 ``--record`` of the trial built by the mended target on the same layout
 (commit 5230846), which gave ``SIGNOFF PASS`` for ``tka_spare_trial``
-with 29 checks passed. A clean-checkout run of commit 5230846, which holds both fixes, was
-started with ``make -j3 signoff`` (three make jobs, each tool at eight
-threads) and had not ended when this record was written, about an hour
-in. It had rebuilt r17b byte for byte (final DEF), its sign-off had
-passed with the record compared (29 checks), and of the project's checks
-the per-layer table, global-route slack, clock trees, SLVT share, memory
-leads, equivalence, scan shift, unknowns after reset, cell area and hold
-buffers had passed, the bad-input cases had failed as they must, and the
-spare-cell ECO trial had passed its frozen check (12 of 12) with its
-sign-off still running. The hand-off comparison, the power split, the
-drop runs and the 850 MHz run had not yet reported in it.
+with 29 checks passed. A clean-checkout run of commit 5230846, which
+holds both fixes, was cut short about an hour in, with every check that
+had reported passed. The release run of ec2cb0d above, whose layout
+inputs are those of 5230846 and 6711ec8, ran to its end.
 
 Earlier candidate. The first candidate, run ``r16k`` of commit 25fb902,
 was rebuilt byte for byte by the same kind of run, which stopped at the
@@ -399,7 +439,7 @@ Before and after
 
    * - Figure
      - Release 1.3 (r13h, 081c7b2)
-     - Release 1.5 (r17b, 6711ec8)
+     - Release 1.5 (r17b, ec2cb0d)
    * - sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, record 26 of 26
@@ -486,8 +526,9 @@ Before and after
      - 0
      - 0
 
-Figures of Release 1.5 are those of the run of 6711ec8: sign-off's, and the
-project's checks on the same build. The standard-cell area is ``make
+Figures of Release 1.5 are those of the release run of ec2cb0d, equal to
+those of the run of 6711ec8: sign-off's, and the project's checks on the
+same build. The standard-cell area is ``make
 cell-area``'s, the classes ``make hold-buffers`` and ``make
 power-split``. The SLVT share fell as recovery took 6,670 SLVT cells to
 LVT; the wire grew by 4.4% with the second spare flip-flop and the
@@ -496,11 +537,6 @@ recovery's routes again.
 Open items
 ----------
 
-- The clean-checkout ``make signoff`` of the commit that holds the
-  trial's mended target and record (5230846) has not run to its end; the
-  run described above was cut short. It is the step that releases 1.5;
-  the layout, its sign-off and every other project check passed in the
-  run of 6711ec8.
 - The memories' setup margin of 50 ps at SS has no guard before the
   recovery stage, and recovery keeps none for its new routes. The
   release layout came out of routing with 111.6 ps on the memory paths

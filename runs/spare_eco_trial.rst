@@ -189,3 +189,12 @@ Release 1.1 trial (1.176 ns, 9,208.7 um2) and now hold these: setup
 testbench with its locked copy, passed in this run. The DRC windows over
 the edit were not looked up, and the project's own checks were not run
 on the trial layout.
+
+In the release run of Release 1.5 (``make -j3 signoff`` on a clean
+checkout of commit ec2cb0d) the target connected the same three pins
+with the same ``eco:`` lines, and the trial's sign-off compared its
+record and passed::
+
+   PASS  frozen       12 of 12 items passed, 167 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS tka_spare_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
