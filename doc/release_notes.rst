@@ -47,8 +47,27 @@ trial's sign-off record were mended before the release commit.
   port buffers 80 um from their pins, and the area 10 um2 under its
   target.
 
-Release 1.4, 1.3 and the earlier releases stay buildable from their
-commits, as their sections say.
+Earlier releases from their commits. Sign-off compares the testbench
+with its locked copy, which holds ECO A's testbench from Release 1.4 on
+(``tb/tka_tb.sv`` and ``tb/tka_axi_memory.sv``). The commits of Releases
+1.1 to 1.4 hold the testbench from before ECO A (at 9e74508 the ECO's
+testbench is a patch applied to a copy), so sign-off on their checkouts
+now fails that check, and ``make signoff`` there stops after it. Their
+layouts and every other sign-off check still rebuild, as these runs on
+clean checkouts on 2026-12-25 show (Release 1.2 was not rebuilt):
+
+- Release 1.3 and 1.4 (commit 9e74508): ``make layout`` rebuilt the
+  Release 1.3 layout, run ``r13h``, byte for byte (final DEF). Sign-off
+  of ``tka`` on it passed 28 checks, the record among them (26 of 26),
+  and failed the testbench lock check alone. ``make eco-a-signoff``
+  then applied ECO A, and sign-off of ``tka_eco_a`` passed 29 checks,
+  the frozen check (11 of 11) and the record (26 of 26) among them, and
+  failed the same check alone. Commit 081c7b2 has the same layout flow,
+  constraints, testbench and sign-off configuration of ``tka``.
+- Release 1.1 (commit 9251e76): ``make layout`` ended with the ECO
+  stage's figures of run ``r11f`` (setup 32 ps, hold 13 ps, 56,031
+  cells, 9,214.8 um2), and sign-off passed 28 checks, the record among
+  them (26 of 26), and failed the testbench lock check alone.
 
 
 Release 1.4

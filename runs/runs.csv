@@ -108,3 +108,5 @@ r17c,2026-12-24,4db321f+wt,eco,0.001,0.000,0.011,0,0,8903.8,54116,"r17b's synthe
 r17d,2026-12-24,4db321f+wt,eco,0.003,0.000,0.011,0,0,8859.4,54106,"r17c's clock tree with global-route setup repair kept to the cells of missing paths (6 up, 1 down): area 8,859.4 um2; memory leads fail at SS (node memory out 30.0 ps, vid memory 0 in 39.6 ps): the routed layout left the memory paths at 30.0 ps, since no stage before recovery keeps the memories' 50 ps; not kept"
 r17e,2026-12-24,6711ec8+wt,eco,0.005,0.000,0.011,0,0,8831.2,53609,"guard-band basis with the refitted table: r17b's flow with the placement and clock-tree bands at 0, at four threads; 90% points of stage slack less routed slack before recovery: placement +0.5 ps, clock tree +4.9 ps, both inside the bands of 40 and 15 ps; memory paths 49.1 ps at SS after routing; not a release candidate"
 release_1_5,2026-12-25,ec2cb0d,signoff,0.003,,0.0105,0,0,9018.1,54106,"make -j3 signoff on a clean checkout: SIGNOFF PASS for tka, 29 checks passed, record 26 of 26; DEF identical to r17b; every project check passed (per-layer check 3.4%, global-route slack worst -22.8 ps, memory leads, hand-off models within 5 ps in both modes, 850 MHz +179.0 ps, 1,559 hold buffers, 8,866.0 um2 of standard cells, spares 1.82% and 1.72%, power split 12.41 mW); spare-cell ECO trial SIGNOFF PASS, 30 checks, frozen 12 of 12; 1 h 25 min"
+rebuild_1_4,2026-12-25,9e74508,signoff,0.012,,0.0115,0,0,9327.6,57310,"Releases 1.3 and 1.4 rebuilt on a clean checkout: make layout gave r13h's final DEF byte for byte; sign-off of tka 28 passed, record 26 of 26, failed only the testbench lock check (tb/tka_tb.sv and tb/tka_axi_memory.sv, locked with ECO A's changes); make eco-a-signoff: tka_eco_a 29 passed, frozen 11 of 11, record 26 of 26, failed only the same check"
+rebuild_1_1,2026-12-25,9251e76,signoff,0.033,,0.013,0,0,9214.8,56031,"Release 1.1 rebuilt on a clean checkout: make layout ended with r11f's ECO-stage figures; sign-off 28 passed, record 26 of 26, failed only the testbench lock check (locked with ECO A's changes)"
