@@ -110,7 +110,9 @@ testbench's failing runs on Release 1.3, a before-and-after table against
 Release 1.3 and the open items. The hand-off views of the changed layout
 are in ``build/eco_a/tka/handoff``. Release 1.3 is built by ``make
 layout`` from the same checkout, and Release 1.1 by ``git checkout
-9251e76`` and ``make signoff`` in an empty ``build/``.
+9251e76`` and ``make signoff`` in an empty ``build/``. Sign-off of either now
+fails the testbench lock check, as the paragraph on earlier releases
+under Release 1.5 says.
 
 Release 1.3
 -----------
@@ -139,7 +141,9 @@ the records.
 Releases 1.1 and 1.2 stay buildable from their own commits: ``git
 checkout 9251e76`` (Release 1.1, 850 MHz) or ``git checkout b647d13``
 (Release 1.2), then ``make signoff`` in an empty ``build/``, rebuild each
-with its own constraints, wire table, guard bands and testbench.
+with its own constraints, wire table, guard bands and testbench. Since
+Release 1.4 their sign-off fails the testbench lock check, as the
+paragraph on earlier releases under Release 1.5 says.
 
 Release 1.2
 -----------
