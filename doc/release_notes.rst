@@ -62,8 +62,10 @@ clean checkouts on 2026-12-25 show (Release 1.2 was not rebuilt):
   and failed the testbench lock check alone. ``make eco-a-signoff``
   then applied ECO A, and sign-off of ``tka_eco_a`` passed 29 checks,
   the frozen check (11 of 11) and the record (26 of 26) among them, and
-  failed the same check alone. Commit 081c7b2 has the same layout flow,
-  constraints, testbench and sign-off configuration of ``tka``.
+  failed the same check alone. Commit 081c7b2 has the same constraints,
+  testbench and sign-off configuration of ``tka``; its layout flow
+  differs only in the router hook's layer-range call, which the Release
+  1.3 section records as giving the same routed DEF.
 - Release 1.1 (commit 9251e76): ``make layout`` ended with the ECO
   stage's figures of run ``r11f`` (setup 32 ps, hold 13 ps, 56,031
   cells, 9,214.8 um2), and sign-off passed 28 checks, the record among
