@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the estimate of 50,000 standard-cell instances
-cells = 100000
+# planned size, about 50,000 standard-cell instances
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0

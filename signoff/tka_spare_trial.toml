@@ -55,7 +55,7 @@ reason = "CTRL.ENABLE is a level that reaches the core through a two-flop synchr
 scheme = "qualified"
 from = ["u_regs.shards*", "u_regs.step*", "u_regs.vec_base_*"]
 to = ["u_qload.copy_*"]
-reason = "the configuration can change only while ENABLE and its synchronized copy are low, and the core copies it only while the synchronized enable is high"
+reason = "the configuration can change only while ENABLE is low, or in the hclk edge in which an AHB reset clears it with ENABLE; the core copies it only while the synchronized enable is high and puts the copy in force only after that enable has stayed high four more cycles, so a copy that may have caught a change is dropped"
 
 [[crossing]]
 scheme = "synchroniser"
