@@ -368,6 +368,13 @@ with 3,493 hold buffers
 costs 640 buffers and 61.2 um\ :sup:`2`, 0.7% of the standard-cell area
 (run ``r11f_hold0`` in ``runs/runs.csv``).
 
+Bound messages
+--------------
+
+The bound port feeds the transmit path toward the shards. A message names
+only the slot, so the transmit path must deliver it to the shards before
+they start a later query of the same slot.
+
 Vector read fabric
 ------------------
 
@@ -395,14 +402,14 @@ valid outputs of the ``clk`` ports are low, and no port accepts a transfer
 while the logic behind it is in reset. What each reset clears alone is
 given in *Interface*, section Resets.
 
-=============  =====================  ==========================  ====================
+=============  =====================  ==========================  ==============================
 reset          assertion              release                     minimum length
-=============  =====================  ==========================  ====================
-``rst_n``      at any time            at any time                 20 ``clk`` cycles
-                                                                  (20 ns)
-``hresetn``    at any time            synchronous to ``hclk``,    4 ``hclk`` cycles
-                                      within its 470 ps budget    (16 ns)
-=============  =====================  ==========================  ====================
+=============  =====================  ==========================  ==============================
+``rst_n``      at any time            at any time                 20 ``clk`` cycles and at least
+                                                                  five ``hclk`` cycles
+``hresetn``    at any time            synchronous to ``hclk``,    4 ``hclk`` cycles and at least
+                                      within its 470 ps budget    five ``clk`` cycles
+=============  =====================  ==========================  ==============================
 
 Both clocks must run while either reset is held. The minimum lengths cover
 each reset's two-flop crossing into the other domain and the synchronous
@@ -418,7 +425,7 @@ then releases them. A transfer can be offered on the ports of the ``clk``
 domain in the first cycle after ``rst_n`` rises and is accepted two to
 three cycles later. The register slave takes an access whose address phase
 falls in the first ``hclk`` cycle after ``hresetn`` rises and extends its
-data phase until the registers leave reset. Software then writes
+data phase at least until the registers leave reset. Software then writes
 ``SHARDS``, ``STEP`` and ``VEC_BASE`` and sets ``CTRL.ENABLE``. The first
 beat of a query is accepted once the core has taken its copy of the
 configuration (``STATUS.CONFIG_TAKEN``).

@@ -216,8 +216,9 @@ therefore high again by cycle 11.
 
 A beat with ``qry_last`` that is not the fourth
 of its query, or a fifth beat without ``qry_last``, sets the sticky error
-``ERR_LOAD``. In that case the beat counter restarts after ``qry_last`` and
-the slot is started with the elements received. The order of a query load
+``ERR_LOAD`` when that beat leaves the holding register. In that case the
+beat counter restarts after ``qry_last`` and the slot is started with the
+elements received. The order of a query load
 and candidate records for a different slot is free.
 
 A slot is idle from reset until it is loaded, and again once the last
@@ -296,7 +297,9 @@ for the slot (0xFFFF after the slot's load), a message for the slot is made
 pending. A pending message carries the slot's latest bound when it is
 presented. The completion of
 the query clears the pending message of its slot, but a message that is
-already presented stays on the port until it is taken.
+already presented stays on the port until it is taken. A message names only
+the slot, so the transmit path must deliver it to the shards before they
+start a later query of the same slot.
 
 Pending slots are sent in round-robin order of slot number. Whenever the
 port is empty or its message is taken, the next message is for the first
@@ -356,9 +359,10 @@ Completed queries are re-ranked in order of completion. For each survivor,
 one read is issued with ``arid`` 0, ``arlen`` 3, ``arsize`` 5 (32 bytes),
 ``arburst`` INCR, ``arlock`` 0, ``arcache`` 0b0010, ``arprot`` 0b010
 (unprivileged, non-secure, data; see `Changes between releases`_),
-and ``araddr`` as given in `Vectors`_. Reads are issued in survivor order and
-up to 32 are outstanding, which holds the re-rank rate of 128/``LANES``
-cycles per survivor for a fabric latency of up to 120 cycles.
+and ``araddr`` as given in `Vectors`_. Reads are issued in leaf order,
+leaf 0 first, and up to 32 are outstanding, which holds the re-rank rate
+of 128/``LANES`` cycles per survivor for a fabric latency of up to 120
+cycles.
 ``axi_rready`` is normally high; it is held low while the two-beat skid is
 full, and for single cycles in which a query load that has waited eight
 cycles takes the query-vector store. A
@@ -384,7 +388,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses on the AHB-Lite slave.
-Accesses are taken as 32-bit accesses whatever ``ahb_hsize`` says.
+Accesses are taken as 32-bit accesses whatever ``ahb_hsize`` says, and
+address bits 1:0 are ignored.
 ``ahb_hresp`` is always OKAY. Addresses not listed read as zero and ignore
 writes.
 
@@ -467,7 +472,9 @@ The error flags are numbered as follows.
 
 Error flags and counters live in the ``clk`` domain. The flags are sticky,
 cross to ``hclk`` as levels through two-flop synchronizers, and show in
-``STATUS`` a few cycles after they are set or cleared. ``irq`` is
+``STATUS`` a few cycles after they are set or cleared. A ``STATUS`` read
+whose address phase falls in the first three ``hclk`` cycles after
+``hresetn`` rises returns the flags as zero. ``irq`` is
 registered on ``hclk`` and is high from the cycle after any flag with its
 enable set shows in ``STATUS``. ``STATUS.IRQ`` returns
 the level that ``irq`` has in the read's data phase. It therefore follows
@@ -494,7 +501,7 @@ Status words are 32-bit counters that wrap, or slot bitmaps:
      - candidates dropped by the filter against their slot's bound
    * - 2
      - ``STAT_INACTIVE``
-     - records dropped because their slot was not active
+     - records dropped because their slot was not active (a record of kind 3 once)
    * - 3
      - ``STAT_LATE``
      - records dropped by the engine because their query had completed
@@ -506,7 +513,7 @@ Status words are 32-bit counters that wrap, or slot bitmaps:
      - repeated or out-of-range shard-done records
    * - 6
      - ``STAT_BOUNDS``
-     - bound messages sent
+     - bound messages taken
    * - 7
      - ``STAT_QUERIES``
      - queries whose last result record was accepted
@@ -523,20 +530,22 @@ wait states (``ahb_hreadyout`` low) until the acknowledge returns, which
 takes four or five wait states. The status word is sampled in the
 ``clk`` cycle in which the request arrives. Because an AHB-Lite master
 cannot start another transfer before the data phase ends, one transfer is
-in flight at a time. A transfer started while the core is in reset ends at
-once with read data zero, and its clear has no effect. The register slave
-sees the end of a core reset through a two-flop synchronizer on ``hclk``,
-at the second or third ``hclk`` edge after the core's own reset
-synchronizer has released the core, which is two ``clk`` edges after
-``rst_n`` rises. A transfer is judged as the first cycle of its data phase
-ends. If that is no later than the edge at which the slave sees the core
+in flight at a time. A transfer started while the core is in reset ends
+after one wait state with read data zero, and its clear has no effect. The
+register slave sees the end of a core reset through a two-flop
+synchronizer on ``hclk``, at the second or third ``hclk`` edge after the
+core's own reset synchronizer has released the core, which is two ``clk``
+edges after ``rst_n`` rises. A transfer is judged as the first cycle of
+its data phase ends. If that is no later than the edge at which the slave sees the core
 leave reset, the transfer is also handled as started in reset, although
 the core is running, so a read returns zero and a clear has no effect. At
 the nominal clocks this can happen to a transfer whose data phase starts up
-to 10.4 ns after ``rst_n`` rises. When the core
-enters reset during a transfer, the transfer ends with read data zero, or
-with the word sampled before the reset if the acknowledge had already
-crossed.
+to 10.4 ns after ``rst_n`` rises. A transfer whose address phase falls in
+the first three ``hclk`` cycles after ``hresetn`` rises is judged at the
+fifth ``hclk`` edge after the rise, and so takes up to three more wait
+states. When the core enters reset during a transfer, the transfer ends
+with read data zero, or with the word sampled before the reset if the
+acknowledge had already crossed.
 
 Configuration
 -------------
@@ -593,26 +602,25 @@ later.
      - minimum length
      - effect
    * - ``rst_n``
-     - 20 ``clk`` cycles
+     - 20 ``clk`` cycles and at least five ``hclk`` cycles
      - Every slot becomes idle, the candidate queue is emptied, trees, bounds, pending bound messages, re-rank jobs, outstanding reads, results in flight, error flags, counters and the configuration copy are cleared. Outstanding AXI reads are dropped, and the fabric must be reset with the block. The registers keep their values. A status transfer in flight ends with read data zero. Once released, the core takes a new copy of the configuration if ``ENABLE`` is set, and accepts loads after that.
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and at least five ``clk`` cycles
      - The registers return to their reset values, so ``ENABLE`` is cleared and no new query is loaded. The core goes on with every loaded query on its configuration copy, and its error flags and counters are kept. A copy that the core was waiting to take is never put in force on the reset values (see `Configuration`_), but a first beat can still be accepted on a copy of the programmed settings that is already in force, until the synchronized enable falls. A status transfer in flight is abandoned on both sides, and whether a clear in flight takes effect is free.
    * - both
      - both of the above
      - Both effects. The two resets may be asserted and released in any order.
 
 The minimum lengths cover the two-flop crossing of each reset into the
-other domain (``rst_n`` for 20 ``clk`` cycles is 20 ns at 1.000 ns, five
-``hclk`` cycles) and every pipeline, which is reset synchronously while
-the synchronizer output is low.
+other domain and every pipeline, which is reset synchronously while the
+synchronizer output is low.
 
 The register slave has a small front end that is reset by ``hresetn``
 directly, whose release is synchronous to ``hclk``. An access whose address
 phase falls in the first cycle after ``hresetn`` rises is captured by the
-front end, and its data phase is extended with wait states until the
-registers leave reset. It is then completed as normal. While ``hresetn`` is
-low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+front end and completed, with its data phase extended by wait states at
+least until the registers leave reset. While ``hresetn`` is low,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 
 Test
 ----
