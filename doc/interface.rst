@@ -329,10 +329,19 @@ in which they entered:
   enter in the same cycle.
 * After taking an operation in cycle *t*, the engine takes the next one in
   cycle *t* + 2 or from cycle *t* + 4 on.
-* A survivor ID read of the re-rank that has been refused for eight cycles
-  stops the engine until the read is granted. This costs the engine at
-  most two cycles, at most once in eleven cycles, and happens only while a
-  completed query has vector reads that are not yet issued.
+* A survivor ID read of the re-rank that has been refused in eight cycles
+  running stops the engine until the read is granted. This costs the
+  engine at most two cycles, at most once in eleven cycles, and happens
+  only while a completed query has vector reads that are not yet issued.
+  It needs at least three candidates taken back to back and accepted into
+  leaves of one ID memory, each in an ID word that was not among the four
+  different words written last. A slot's vector IDs lie in words of four
+  leaves (0 to 3, 4 to 7 and so on). The words of leaves 0 to 3, 8 to 11,
+  16 to 19 and 24 to 27 are in one memory for a slot number of even parity
+  and in the other for odd parity, and the remaining words the other way
+  round. Candidates that replace leaves in at most four words therefore
+  stop the engine at most once, and never once each of these words has
+  been written.
 
 With nothing queued or in the engine ahead of the record, *T* is 2 and the
 completion takes effect in cycle 7. Each operation ahead of it delays the

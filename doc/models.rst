@@ -16,9 +16,9 @@ output in ``build/model/``. A run passes only when the verifier reports no
 error, which includes a state with no enabled rule (deadlock) and a
 ``cover`` statement that was never reached. The covers show that the cases
 of interest (a query with fill 0, a query whose every read fails, a late
-record, a bubble) were actually explored. ``make -C model broken`` plants
-one fault per target and fails unless the verifier reports the named error.
-Neither target runs in CI.
+record, a bubble, an ID word read from a copy) were actually explored.
+``make -C model broken`` plants one fault per target and fails unless the
+verifier reports the named error. Neither target runs in CI.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +32,9 @@ Neither target runs in CI.
      - 65,633,741
      - 82 s
    * - insertion pipeline
-     - 15,466,014
-     - 25,021,089
-     - 50 s
+     - 15,442,448
+     - 25,124,834
+     - 58 s
 
 Slot lifecycle
 --------------
@@ -126,6 +126,22 @@ reference applies each operation alone to its own copy of the tree, by
 scanning every leaf and rebuilding every node, while the engine replays
 only the path of the replaced leaf from the row it took.
 
+The ID store holds copies of the words that the engine wrote last, as in
+*Specification*, section Vector ID store. Each copy has a valid bit, the
+macro and slot of its word and the word itself, and an order table ranks
+the copies from the one written last to the one written longest ago. An
+engine write goes to its macro and to the word's own copy, or to the copy
+written longest ago when the word has none, and moves that copy to the
+front. In cycle 1 an engine read of a word that has a copy registers the
+copy instead of reading the macro, so a re-rank read can be granted on that
+macro in the same cycle, and the copy's data is merged in cycle 2. The
+model has two copies, so a third word written evicts one and the order of
+replacement matters (with one copy the run takes 15,619,614 states and
+59 s). The copies are a scalarset like the slots, and the fields of a copy
+that was never written are undefined. Covers show an engine read from a
+copy in a cycle in which the re-rank reads the same macro, a write into the
+copy next in line for replacement, and a copy replaced.
+
 .. list-table::
    :header-rows: 1
 
@@ -138,7 +154,9 @@ only the path of the replaced leaf from the row it took.
    * - distances
      - 2 bits, 0 to 2, with 3 as the empty value
    * - ID store
-     - 2 macros, 2 IDs per word, leaf bit 1 selects the macro (bit 2 in the design)
+     - 2 macros, 2 IDs per word, leaf bit 1 selects the macro (bit 2 in the design, with the macros exchanged on slots of odd parity)
+   * - ID word copies
+     - 2 (4 in the design), the copy written longest ago replaced first
    * - operations
      - 2 slot inits, 6 candidates, one shard-done per slot, one record after completion
    * - vector IDs
@@ -152,9 +170,9 @@ only the path of the replaced leaf from the row it took.
    * - property
      - check
    * - data
-     - the row taken in cycle 1, the ID word written in cycle 2 and the row written in cycle 3 equal the reference
+     - the row taken in cycle 1, the ID word written in cycle 2 (merged from the macro or a copy) and the row written in cycle 3 equal the reference
    * - ports
-     - no macro port is used twice in a cycle, and read data is used only in the cycle after the read
+     - no macro port is used twice in a cycle, an engine read from a copy uses no port, and read data is used only in the cycle after the read
    * - order
      - only the immediately preceding operation is in flight, and every re-rank ID read returns the reference word, so it sees every earlier ID write of its slot
    * - bound
@@ -163,11 +181,25 @@ only the path of the replaced leaf from the row it took.
      - a re-rank ID read waits at most the threshold plus 2 cycles, and every run ends with all operations written back and all reads done
 
 At a threshold of 8 no read waits long enough for a bubble with six
-candidates, so the model uses 2, the smallest even threshold, at which the
-bound of threshold plus 2 is reached. The model leaves out slot reuse,
-``SHARDS`` above 1 (repeated and out-of-range shard-done records are in the
-lifecycle model), the candidate queue and filter drops, and the path of the
-ID data beyond the read.
+candidates, so the model uses 2, the smallest even threshold. With the
+copies, no read in the model waits more than the threshold plus 1 cycles,
+and none is starved even without the bubble. A re-rank read waits only
+while its own slot is complete, and each slot has one word in each macro,
+so an insertion into the read's macro either writes the one word of the
+other slot, which the previous write left in a copy, or is a late record
+that writes nothing. Keeping a macro busy in every cycle takes insertions
+that write more words of that macro in turn than there are copies, which
+needs three live slots besides the one being read. The bubble guards the
+streams that outrun the copies, so ``no-bubble`` removes the bubble and
+also keeps engine reads off the copies (``COPY_READ`` 0), as such a stream
+does. With the bubble alone removed, a single-thread run found no error in
+15,443,672 states (233 s).
+
+The model leaves out the following:
+
+* slot reuse, ``SHARDS`` above 1 (repeated and out-of-range shard-done records are in the lifecycle model), the candidate queue and filter drops, and the path of the ID data beyond the read
+* the exchange of the ID macros on slots of odd parity. It is an address map that changes which macro holds a word, not when a macro is used, and a choice of macro that depends on the slot would break the symmetry of the slots that keeps the model small.
+* resets, so ``rst_n`` clears the copies only in the start state
 
 Decisions
 ---------
@@ -201,7 +233,7 @@ each one.
      - Counterexamples ``no-forward`` and ``wrong-forward``.
    * - An insertion reads its ID word in cycle 1 for every candidate operation and writes it in cycle 2 only for an accepted candidate, so a rejected or late candidate leaves the ID store unchanged.
      - The read then does not wait for the compare, and late records, which can follow a completion while its survivors are read, never touch those words.
-   * - A re-rank ID read is granted on a macro that the engine does not use in the same cycle, and the bubble bounds its wait to 10 cycles (threshold plus 2). The grant depends on the root leaf of the row taken in cycle 1, which selects the engine's macro.
+   * - A re-rank ID read is granted on a macro that the engine does not use in the same cycle, and the bubble bounds its wait to 10 cycles (threshold plus 2). The grant depends on the root leaf of the row taken in cycle 1, which selects the engine's macro, and on whether that leaf's ID word has a copy.
      - Counterexample ``no-bubble``.
    * - A bound is sent toward the broadcaster and the filter only when the operation lowered it.
      - An unchanged bound carries nothing for the filter or the shards.
@@ -213,7 +245,8 @@ Each target of ``make -C model broken`` sets one design-rule constant in a
 copy of the model under ``build/model/`` and expects the named error. A
 single thread keeps the search, and so the trace, repeatable. The first two
 faults are those that *Design review* names, and the next two are
-counterexamples that led to the rules above. Each becomes a testbench case.
+counterexamples that led to the rules above. The last three are faults in
+the ID word copies. Each becomes a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +281,20 @@ counterexamples that led to the rules above. Each becomes a testbench case.
      - ``random``: operations alternating between slots, with a same-slot operation two places back
    * - ``no-bubble``
      - no bubble
-     - back-to-back insertions on one slot keep choosing the macro a re-rank read needs ("re-rank ID read starved")
+     - no bubble, and no engine read taken from a copy: back-to-back insertions on one slot keep choosing the macro a re-rank read needs ("re-rank ID read starved", 32,251 states). With the copies serving reads the model finds no error (section `Insertion pipeline`_).
      - ``workload``, re-rank alongside insertion: an assertion in the RTL that a re-rank ID read waits at most 10 cycles
+   * - ``copy-write``
+     - a write into a word that has a copy reaches the macro only
+     - one slot fills its four leaves, and a fifth candidate replaces leaf 2 and merges the copy of the word of leaves 2 and 3, which lacks the ID of leaf 3 ("ID word differs from the reference")
+     - ``workload``, same-slot candidates back to back (not yet run with the fault)
+   * - ``copy-match``
+     - a read matches a copy on its slot without comparing the macro
+     - the third candidate of a slot, into leaf 2, takes the copy of the slot's word of leaves 0 and 1 from the other macro (same error)
+     - ``workload``, same-slot candidates back to back (not yet run with the fault)
+   * - ``copy-evict``
+     - an evicted copy takes the new word's macro and slot but keeps its old data
+     - slot 0 writes its word of leaves 0 and 1 between two writes of slot 1 to the same macro, the write of slot 1's leaf 2 evicts slot 0's copy, and slot 1's next candidate, into leaf 3, merges slot 0's word (same error)
+     - ``workload``, same-slot candidates back to back (not yet run with the fault)
 
 The broadcaster path, the query-port offer and the register-write rule
 were found by the same model before the rules were fixed and are not kept

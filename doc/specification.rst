@@ -69,7 +69,7 @@ Units
    * - ``tka_insert``
      - Issues one operation every two cycles (insert, shard done, candidate and shard done, slot init), replays the tree, forwards the row to a same-slot successor, drops records of completed queries.
    * - ``tka_vid_store``
-     - Read-modify-write of one 32-bit vector ID per insertion, and survivor ID reads for re-rank, on two independently addressed macros.
+     - Read-modify-write of one 32-bit vector ID per insertion, and survivor ID reads for re-rank, on two independently addressed macros, with copies of the four ID words written last.
    * - ``tka_bound_bcast``
      - Last sent bound and a pending flag per slot, round-robin send on the bound port.
    * - ``tka_qload``
@@ -120,7 +120,7 @@ read, and a write returns the old word.
    * - 2
      - ``fakeram_256x128``
      - 256 x 128
-     - vector IDs, address = slot x 4 + leaf[4:3]; ``u_mem0`` holds leaves with leaf[2] = 0 and ``u_mem1`` the others, four IDs a word in lane leaf[1:0]
+     - vector IDs, address = slot x 4 + leaf[4:3]; ``u_mem0`` holds the leaves whose leaf[2] equals the parity of the slot number and ``u_mem1`` the others, four IDs a word in lane leaf[1:0]
    * - 2
      - ``fakeram_256x128``
      - 256 x 128
@@ -159,9 +159,9 @@ Pipeline
    * - 0
      - row address presented to the three tree macros
    * - 1
-     - row taken from the macros or from the forward register; the candidate compared with the root; the five sibling winners on the root leaf's path looked up; levels 1 and 2 of the replay; the root leaf's ID word address presented to its ID macro
+     - row taken from the macros or from the forward register; the candidate compared with the root; the five sibling winners on the root leaf's path looked up; levels 1 and 2 of the replay; the root leaf's ID word address presented to its ID macro, unless the word has a copy
    * - 2
-     - replay levels 3 to 5 into the forward register, new bound registered, ID word merged and presented for write
+     - replay levels 3 to 5 into the forward register, new bound registered, ID word (from the macro or its copy) merged and presented for write
    * - 3
      - row written back to the three tree macros; bound and completion sent toward the broadcaster and the filter; completion to the re-rank controller
    * - 4
@@ -201,25 +201,53 @@ Vector ID store
 An insertion reads the ID word of the root leaf in cycle 1 and writes it
 back in cycle 2, both on the one macro that holds that leaf. The two ID
 macros are addressed separately, so the other macro is free in both
-cycles. A re-rank ID read is granted in any cycle in which the engine does
-not use its macro, and a read that has waited eight cycles makes the
-engine skip one operation slot (a bubble), which frees both macros, so no
-read waits more than ten cycles.
-Survivor reads of a query start from cycle 3 of its completing operation,
-after that operation's ID write. A query's survivors are leaves 0 to
-fill - 1, in at most eight words.
+cycles. The macro of a word is leaf bit 2 exchanged on slots of odd
+parity, so queries with neighbouring slot numbers that fill their leaves
+in step write different macros.
+
+The store also keeps copies of the four different ID words that the
+engine wrote last, each with its macro and address. Every engine write
+goes to its macro and to a copy, which is the word's own copy if it has
+one and otherwise the copy written longest ago. An engine read of a word
+that has a copy takes the copy and leaves the macro free in cycle 1. The
+macros therefore always hold the current words, and a copy is never
+written back. A core reset clears every copy.
+
+A re-rank ID read is granted in any cycle in which the engine does not use
+its macro, and a read that has been refused in eight cycles running makes
+the engine skip one operation slot (a bubble), which frees both macros, so
+no read waits more than ten cycles. Survivor reads of a query start from
+cycle 3 of its completing operation, after that operation's ID write. A
+query's survivors are leaves 0 to fill - 1, in at most eight words, read
+in leaf order. The re-rank holds two words, so the next word is read as
+soon as the current one is taken, 16 cycles before its first ID is needed
+at 32 lanes.
 
 With accepted candidates always waiting, a re-rank of 32 survivors needs
-eight ID reads every 128 cycles at 32 lanes. An insertion leaves the other
-macro free for two cycles, so these reads find a free macro without a
-bubble unless insertions keep choosing one macro for eight cycles in a row.
-This is the fix for the loss of insertion slots that re-rank reads taking
-whole operation slots would cause (2.13 cycles per insertion at 32 lanes).
+eight ID reads every 128 cycles at 32 lanes and every 256 cycles at 16
+lanes, four of them on each macro. An insertion whose word has a copy
+leaves its macro free in cycle 1, and one into the other macro leaves it
+free for two cycles. A bubble therefore needs at least three insertions in
+a row into one macro, each into a word without a copy. A word keeps its
+copy until four other words have been written after it, so insertions
+that keep to at most four words read each of them from its macro at most
+once, and after that lose no operation slot to the re-rank. This covers
+one leaf replaced again and again, leaves of one macro in turn as long as
+they lie in at most four words, and one leaf in each of up to four
+queries. Insertions that keep to one macro and move among more than four
+of its words, for instance five or more queries whose slot numbers have
+the same parity filling in step, can keep that macro busy in every cycle.
+Each survivor read on it then costs a bubble, which at 32 lanes gives
+128/60 = 2.13 cycles per insertion and at 16 lanes 256/124 = 2.06. For
+any number of copies, a stream over more words of one macro than there
+are copies can miss them on every insertion.
 
 Throughput
 ~~~~~~~~~~
 
-The engine runs one operation per two cycles. The filter passes at most
+The engine runs one operation per two cycles, and survivor ID reads take
+no operation slot from it except in the streams that section `Vector ID
+store`_ names. The filter passes at most
 four records a cycle into a queue of 16. ``cand_ready`` falls when the
 queue cannot take the records of the beats in flight, so a stream in which
 most candidates are filtered keeps one beat per cycle, and a stream of
@@ -433,7 +461,10 @@ paths planned are the tree replay (five compares from a row read from three
 macros, over two cycles), the ingress filter (four 64-to-1 lookups and a
 16-bit compare in one cycle), the dot-product adder tree and the sorter's
 compare and insert, which were pipelined for 1.176 ns and meet 1.000 ns in the same stages. The replay sets
-the Vt mix and must close with SLVT under the 25% cap.
+the Vt mix and must close with SLVT under the 25% cap. In cycle 1 the root
+leaf read from the node macro also goes through the lookup of the four ID
+word copies to the ID macros' address and enable, across the die from the
+southeast quarter to the west leg.
 
 Clock cells are LVT buffers and inverters of drive 4 and up. Hold is
 repaired with RVT buffers to at least 10 ps at FF, after the 8 ps

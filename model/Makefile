@@ -37,14 +37,16 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 
 # Each broken target plants one fault by setting a design-rule constant and
 # must be refused by the checker with the named error. A single thread keeps
-# the breadth-first search, and so the first error found, repeatable.
+# the breadth-first search, and so the first error found, repeatable. The
+# bubble is needed only for streams that write more ID words than there are
+# copies, so no-bubble also turns the copies off for reads.
 
 define broken
 broken: $(BUILD)/broken-$(1).fail
 
 $(BUILD)/broken-$(1).fail: $(2).m | $(BUILD) tools
 	@rm -f $$@
-	sed 's/^  $(3): [0-9]*;/  $(3): $(4);/' $$< > $(BUILD)/broken-$(1).m
+	sed -e 's/^  $(3): [0-9]*;/  $(3): $(4);/' $(if $(6),-e 's/^  $(firstword $(6)): [0-9]*;/  $(firstword $(6)): $(lastword $(6));/') $$< > $(BUILD)/broken-$(1).m
 	@! cmp -s $$< $(BUILD)/broken-$(1).m || { echo "broken-$(1): $(3) was not changed"; exit 1; }
 	$(RUMUR) $(RUMURFLAGS) --threads 1 --output $(BUILD)/broken-$(1).c $(BUILD)/broken-$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/broken-$(1).bin $(BUILD)/broken-$(1).c -lpthread
@@ -62,7 +64,10 @@ $(eval $(call broken,idle-clear,lifecycle,IDLE_WAITS_CLEAR,0,bound path message 
 $(eval $(call broken,copy-loader,lifecycle,COPY_WAITS_LOADER,0,deadlock))
 $(eval $(call broken,no-forward,pipeline,FORWARD,0,row taken in cycle 1 differs from the reference))
 $(eval $(call broken,wrong-forward,pipeline,FORWARD,2,row taken in cycle 1 differs from the reference))
-$(eval $(call broken,no-bubble,pipeline,BUBBLE,0,re-rank ID read starved))
+$(eval $(call broken,no-bubble,pipeline,BUBBLE,0,re-rank ID read starved,COPY_READ 0))
+$(eval $(call broken,copy-write,pipeline,COPY_WRITE,0,ID word differs from the reference))
+$(eval $(call broken,copy-match,pipeline,COPY_MATCH,0,ID word differs from the reference))
+$(eval $(call broken,copy-evict,pipeline,COPY_EVICT,0,ID word differs from the reference))
 
 clean:
 	rm -rf $(BUILD)

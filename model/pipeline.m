@@ -7,12 +7,22 @@ const
   IDS: 4;
   WAIT_LIMIT: 2;
   WAIT_BOUND: WAIT_LIMIT + 2;
+  COPIES: 2;
 
   -- design rules, changed one at a time by the broken targets: FORWARD 1
   -- takes the forward register when the operation in cycle 3 is on the same
   -- slot, 0 never and 2 whatever its slot, and BUBBLE 0 drops the bubble
   FORWARD: 1;
   BUBBLE: 1;
+
+  -- COPY_WRITE 0 leaves a word's own copy unchanged on a write, COPY_MATCH 0
+  -- matches a copy on its slot without the macro, and COPY_EVICT 0 retags an
+  -- evicted copy but keeps the data of the word it held. COPY_READ 0 never
+  -- takes a copy, as when a stream writes more words than there are copies.
+  COPY_WRITE: 1;
+  COPY_MATCH: 1;
+  COPY_EVICT: 1;
+  COPY_READ: 1;
 
 type
   slot_t: scalarset(SLOTS);
@@ -47,6 +57,16 @@ type
   word_t: array [position_t] of vid_t;
   words_t: array [macro_t] of word_t;
 
+  -- copies of the ID words written last, order[0] the newest
+  entry_t: scalarset(COPIES);
+  rank_t: 0..COPIES-1;
+  copy_t: record
+    valid: boolean;
+    macro: macro_t;
+    slot: slot_t;
+    word: word_t;
+  end;
+
   stage_t: record
     op: op_t;
     row: row_t;
@@ -76,6 +96,10 @@ var
   node_out: nodes_t;
   id_macro: array [macro_t] of array [slot_t] of word_t;
   id_out: array [macro_t] of word_t;
+  copy: array [entry_t] of copy_t;
+  order: array [rank_t] of entry_t;
+  copy_read_valid: boolean;
+  copy_read: entry_t;
 
   -- engine stages, forward register and bound path
   stage1_valid: boolean;
@@ -207,7 +231,46 @@ begin
   assert count <= 1 "macro port used twice in a cycle";
 end;
 
+-- engine write: the word's own copy, else the copy written longest ago
+procedure write_copy(m: macro_t; s: slot_t; word: word_t);
+var written: entry_t; rank: rank_t; own: boolean;
+begin
+  written := order[COPIES-1];
+  rank := COPIES-1;
+  own := false;
+  for r: rank_t do
+    if copy[order[r]].valid & copy[order[r]].macro = m & copy[order[r]].slot = s then
+      written := order[r];
+      rank := r;
+      own := true;
+    endif;
+  endfor;
+
+  cover "write to the copy next to be replaced" own & rank = COPIES-1;
+  cover "copy replaced" !own & copy[written].valid;
+  if own then
+    if COPY_WRITE = 1 then
+      copy[written].word := word;
+    endif;
+  elsif copy[written].valid & COPY_EVICT = 0 then
+    copy[written].macro := m;
+    copy[written].slot := s;
+  else
+    copy[written].valid := true;
+    copy[written].macro := m;
+    copy[written].slot := s;
+    copy[written].word := word;
+  endif;
+
+  while rank > 0 do
+    order[rank] := order[rank-1];
+    rank := rank - 1;
+  endwhile;
+  order[0] := written;
+end;
+
 startstate "reset"
+var rank: 0..COPIES;
 begin
   even := true;
 
@@ -238,6 +301,20 @@ begin
   undefine leaf_out;
   undefine node_out;
   undefine id_out;
+
+  for e: entry_t do
+    copy[e].valid := false;
+    undefine copy[e].macro;
+    undefine copy[e].slot;
+    undefine copy[e].word;
+  endfor;
+  rank := 0;
+  for e: entry_t do
+    order[rank] := e;
+    rank := rank + 1;
+  endfor;
+  copy_read_valid := false;
+  undefine copy_read;
 
   stage1_valid := false;
   undefine stage1;
@@ -276,6 +353,9 @@ var
   next_leaf_out: leaves_t;
   next_node_out: nodes_t;
   next_id_out: array [macro_t] of word_t;
+  hit: boolean;
+  hit_macro: macro_t;
+  next_copy_read: entry_t;
   row: row_t;
   next: row_t;
   word: word_t;
@@ -286,6 +366,9 @@ begin
   tree_leaf_uses := 0;
   tree_node_uses := 0;
   read_leaf := false;
+  hit := false;
+  undefine hit_macro;
+  undefine next_copy_read;
   undefine next_leaf_out;
   undefine next_node_out;
   undefine next_id_out;
@@ -313,11 +396,16 @@ begin
         if stage2.accept then
           next := replay(stage2.row, stage2.worst, stage2.op.dist);
           m := stage2.worst / 2;
-          word := id_out[m];
+          if copy_read_valid then
+            word := copy[copy_read].word;
+          else
+            word := id_out[m];
+          endif;
           word[stage2.worst % 2] := stage2.op.vid;
           assert word = stage2.words[m] "ID word differs from the reference";
           id_macro[m][stage2.op.slot] := word;
           use_port(id_uses[m]);
+          write_copy(m, stage2.op.slot, word);
         endif;
         if (stage2.op.kind = OP_DONE | stage2.op.kind = OP_BOTH) & !stage2.row.node.done then
           next.node.done := true;
@@ -386,9 +474,19 @@ begin
                        & stage1.op.dist < row.leaf[stage1.worst];
         if stage1.op.kind = OP_CAND | stage1.op.kind = OP_BOTH then
           m := stage1.worst / 2;
-          next_id_out[m] := id_macro[m][stage1.op.slot];
-          use_port(id_uses[m]);
-          read_id[m] := true;
+          for r: rank_t do
+            if COPY_READ = 1 & !hit & copy[order[r]].valid & copy[order[r]].slot = stage1.op.slot
+               & (COPY_MATCH = 0 | copy[order[r]].macro = m) then
+              hit := true;
+              hit_macro := m;
+              next_copy_read := order[r];
+            endif;
+          endfor;
+          if !hit then
+            next_id_out[m] := id_macro[m][stage1.op.slot];
+            use_port(id_uses[m]);
+            read_id[m] := true;
+          endif;
         endif;
       endif;
       stage2 := stage1;
@@ -451,7 +549,8 @@ begin
       check_macro := m;
       cover "re-rank read after a wait" wait > 0;
       cover "re-rank read after a bubble" wait >= WAIT_LIMIT;
-      cover "re-rank read after the longest wait" wait = WAIT_BOUND;
+      cover "re-rank read after a wait past the threshold" wait > WAIT_LIMIT;
+      cover "re-rank read beside an engine read from a copy" hit & hit_macro = m;
       wait := 0;
       jobs[0].next := jobs[0].next + 1;
       if jobs[0].next = jobs[0].need then
@@ -482,6 +581,12 @@ begin
       undefine id_out[i];
     endif;
   endfor;
+  copy_read_valid := hit;
+  if hit then
+    copy_read := next_copy_read;
+  else
+    undefine copy_read;
+  endif;
 
   even := !even;
 end;

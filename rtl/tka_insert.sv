@@ -315,7 +315,7 @@ module tka_insert
   // vector ID word of the worst leaf
   assign id_rd = stage1_valid && stage1_op.cand;
   assign id_rd_addr = {stage1_op.slot, worst_leaf[4:3]};
-  assign id_rd_half = worst_leaf[2];
+  assign id_rd_half = id_macro(stage1_op.slot, worst_leaf[2]);
 
   // cycle 2: replay levels 3 to 5 from six side-by-side compares
   logic              path3;
@@ -379,7 +379,7 @@ module tka_insert
 
   assign id_wr = stage2_valid && stage2_accept;
   assign id_wr_addr = {stage2_slot, stage2_leaf[4:3]};
-  assign id_wr_half = stage2_leaf[2];
+  assign id_wr_half = id_macro(stage2_slot, stage2_leaf[2]);
   assign id_wr_data = id_word;
 
   // cycle 3: bound and completion

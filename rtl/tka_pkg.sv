@@ -35,6 +35,13 @@ package tka_pkg;
     logic [VID_W-1:0] vid;
   } op_t;
 
+  // ID macro of a word of four leaves
+  // leaf bit 2, exchanged on slots of odd parity, so that queries with
+  // neighbouring slot numbers that fill in step write different macros
+  function automatic logic id_macro(input logic [SLOT_W-1:0] slot, input logic leaf_bit2);
+    return leaf_bit2 ^ (^slot);
+  endfunction
+
   // tree-node row of the index macro
   localparam int NODE_BITS = 31 * LEAF_W;
   localparam int ROW_FILL_LSB = NODE_BITS;

@@ -117,7 +117,7 @@ module tka_rerank
 
   assign id_rd = job_valid && !job_empty && !id_pending && word_room;
   assign id_rd_addr = {job_slot, job_word[2:1]};
-  assign id_rd_half = job_word[0];
+  assign id_rd_half = id_macro(job_slot, job_word[0]);
   assign id_taken = id_rd && id_rd_grant;
   assign token_write = job_valid && job_empty && !id_pending && word_room;
 

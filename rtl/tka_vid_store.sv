@@ -19,8 +19,74 @@ module tka_vid_store (
 );
 
   localparam int WAIT_LIMIT = 8;
+  localparam int COPIES = 4;
 
-  // engine first, re-rank reads take a half the engine leaves free
+  // copies of the last four words written
+  // every engine write also goes to a copy, so the macros stay current and a
+  // copy is never written back. an engine read that finds its word in a copy
+  // leaves the macro to the re-rank, which keeps survivor reads off the
+  // insertions while they stay in one macro within four words.
+  logic [COPIES-1:0] copy_valid;
+  logic              copy_half [COPIES];
+  logic [7:0]        copy_addr [COPIES];
+  logic [127:0]      copy_data [COPIES];
+  logic [COPIES-1:0] rd_match;
+  logic [COPIES-1:0] wr_match;
+  logic              rd_hit;
+
+  for (genvar entry = 0; entry < COPIES; entry++) begin : g_match
+    assign rd_match[entry] = copy_valid[entry] && (copy_half[entry] == eng_rd_half) && (copy_addr[entry] == eng_rd_addr);
+    assign wr_match[entry] = copy_valid[entry] && (copy_half[entry] == eng_wr_half) && (copy_addr[entry] == eng_wr_addr);
+  end
+
+  assign rd_hit = eng_rd && (rd_match != '0);
+
+  // least recently written copy first out
+  // order[0] is the copy written last and order[COPIES-1] the next to be
+  // replaced
+  logic [1:0] order [COPIES];
+  logic [1:0] written;
+  logic [1:0] written_rank;
+
+  always_comb begin
+    written = order[COPIES-1];
+    written_rank = 2'(COPIES - 1);
+    for (int rank = 0; rank < COPIES; rank++) begin
+      if (wr_match[order[rank]]) begin
+        written = order[rank];
+        written_rank = 2'(rank);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= '0;
+      for (int rank = 0; rank < COPIES; rank++) begin
+        order[rank] <= 2'(rank);
+      end
+    end else if (eng_wr) begin
+      copy_valid[written] <= 1'b1;
+      order[0] <= written;
+      for (int rank = 1; rank < COPIES; rank++) begin
+        if (rank <= written_rank) begin
+          order[rank] <= order[rank - 1];
+        end
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < COPIES; entry++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (eng_wr && (written == entry)) begin
+        copy_half[entry] <= eng_wr_half;
+        copy_addr[entry] <= eng_wr_addr;
+        copy_data[entry] <= eng_wr_data;
+      end
+    end
+  end
+
+  // engine first, re-rank reads take a macro the engine leaves free
   logic [1:0]   engine_uses;
   logic [1:0]   ce;
   logic [1:0]   we;
@@ -28,7 +94,7 @@ module tka_vid_store (
   logic [127:0] rdata [2];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
-    assign engine_uses[half] = (eng_rd && (eng_rd_half == half)) || (eng_wr && (eng_wr_half == half));
+    assign engine_uses[half] = (eng_rd && !rd_hit && (eng_rd_half == half)) || (eng_wr && (eng_wr_half == half));
     assign ce[half] = engine_uses[half] || (rr_rd_grant && (rr_rd_half == half));
     assign we[half] = eng_wr && (eng_wr_half == half);
     assign addr[half] = !engine_uses[half] ? rr_rd_addr : eng_wr ? eng_wr_addr : eng_rd_addr;
@@ -55,12 +121,15 @@ module tka_vid_store (
   );
 
   // read data, one cycle after the read
-  logic eng_half_read;
-  logic rr_half_read;
+  logic              eng_half_read;
+  logic              rr_half_read;
+  logic [COPIES-1:0] copy_read;
+  logic [127:0]      copy_word;
 
   always_ff @(posedge clk) begin
     eng_half_read <= eng_rd_half;
     rr_half_read <= rr_rd_half;
+    copy_read <= rd_hit ? rd_match : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -71,7 +140,14 @@ module tka_vid_store (
     end
   end
 
-  assign eng_rd_data = rdata[eng_half_read];
+  always_comb begin
+    copy_word = '0;
+    for (int entry = 0; entry < COPIES; entry++) begin
+      copy_word = copy_word | ({128{copy_read[entry]}} & copy_data[entry]);
+    end
+  end
+
+  assign eng_rd_data = (copy_read != '0) ? copy_word : rdata[eng_half_read];
   assign rr_rd_data = rdata[rr_half_read];
 
   // a read refused for eight cycles stops the engine until it is granted
