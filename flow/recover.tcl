@@ -30,7 +30,8 @@ proc worst_hold_ps {} {
   expr {1e12 * [sta::worst_slack_cmd min]}
 }
 # The memories' paths keep the setup margin that their derated typical
-# views need (memory_setup_margin), or what they had if less: the first
+# views need (memory_setup_margin) and a guard for the routes laid again,
+# or what they had if less: the first
 # recovery without it took the node memory's paths in and out from 158.1
 # and 67.0 ps to 66.6 and 18.8 ps at SS (run r16k), and no clock lead
 # kept both at the margin.
@@ -61,7 +62,7 @@ proc memory_setup_ps {} {
 set start_setup [worst_setup_ps]
 set start_hold [worst_hold_ps]
 set start_memory [memory_setup_ps]
-set memory_floor [expr {min($start_memory, $memory_setup_margin)}]
+set memory_floor [expr {min($start_memory, $memory_setup_margin + $recover_memory_guard)}]
 puts [format "recover: routed layout setup %.1f ps, hold %.1f ps, memory paths %.1f ps" $start_setup $start_hold $start_memory]
 
 # SLVT cells to LVT where setup allows, in batches by the slack through

@@ -101,6 +101,12 @@ set recover_setup_floor 10.0
 set recover_hold_margin 10.5
 set recover_hold_guard 1.5
 
+# The memories' paths keep their margin in recovery with this guard for the
+# routes that recovery lays again. The new routes of the first pass took
+# them 2.9 ps below its floor on run r18a (no guard) and 5.5 ps below on
+# r18b (a guard of 5 ps).
+set recover_memory_guard 10.0
+
 # The tree builder sizes the clock gates, all ICGx4 after synthesis. On
 # two placements of one netlist it took 60 and 217 gates to the double
 # cells ICGx8DC (0.70 um2 against 0.31 for an ICGx4), 62 um2 apart (runs
