@@ -12,6 +12,7 @@ module tka_tb;
   localparam int CORE_RESET_CYCLES = 20;
   localparam int AHB_RESET_CYCLES = 4;
   localparam int FAILURE_LIMIT = 20;
+  localparam string RERANK_INSERT_CASES [3] = '{"one_leaf", "two_leaves", "fill_in_step"};
 
   // clk cycles from the hclk edge that writes CTRL to the change of the
   // synchronized enable, with a cycle to spare
@@ -1522,7 +1523,192 @@ module tka_tb;
       $display("FIGURE rerank_cycles_per_survivor_l%0d %0.4f", latencies[l], rerank[l]);
     end
     $display("FIGURE lanes %0d", LANES);
+
+    // insertion beside survivor ID reads
+    disable_core();
+    program_settings(make_settings(1, 0, settings.vec_base));
+    enable_core();
+    fabric_latency = 64;
+    void'($value$plusargs("rerank_latency=%d", fabric_latency));
+    foreach (RERANK_INSERT_CASES[i]) begin
+      rerank_insert_case(RERANK_INSERT_CASES[i]);
+    end
+    wait_quiet();
+    check_stats("workload, insertion beside the re-rank");
+    check_flags("workload, insertion beside the re-rank");
+
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // a case that cannot measure has failed already and reports 0
+  task automatic rerank_insert_case(string name);
+    real rate;
+
+    rate = 0;
+    case (name)
+      "one_leaf", "two_leaves": insert_beside_rerank((name == "one_leaf") ? 1 : 2, rate);
+      "fill_in_step": fill_beside_rerank(rate);
+      default: fail($sformatf("bench: no case named %s", name));
+    endcase
+    $display("FIGURE cycles_per_insert_%s %0.4f", name, rate);
+    if (rate > 2.02) begin
+      fail($sformatf("%s: %0.4f cycles per insertion while the re-rank reads survivor IDs, above 2.02", name, rate));
+    end
+  endtask
+
+  // Slot 0 keeps its worst leaf at 5, or at 5 and 13 in turn, so every
+  // insertion uses the second ID macro. The rate is taken over the span of
+  // the 512 survivor reads of slots 1 to 16, half of whose ID words sit in
+  // that macro.
+  task automatic insert_beside_rerank(int leaves, output real rate);
+    tka_query query;
+    bit [63:0] records [$];
+    bit [15:0] next_distance;
+    longint unsigned inserted_before;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    int accepted;
+
+    rate = 0;
+    query = start_query(0);
+    load_query(query);
+    wait_loaded(0);
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      bit [15:0] distance;
+      distance = 1000;
+      if (leaf == 5) begin
+        distance = 60000;
+      end
+      if (leaf == 13 && leaves == 2) begin
+        distance = 59999;
+      end
+      records.push_back(candidate(0, distance, next_random()));
+    end
+    send_records(records);
+    fill_slots(1, 16);
+
+    // sixteen completions with the stream right behind them
+    inserted_before = model.inserted;
+    read_log.delete();
+    cand_log.delete();
+    log_reads = 1;
+    log_cand = 1;
+    complete_slots(1, 16);
+    next_distance = (leaves == 1) ? 16'd59999 : 16'd59998;
+    for (int b = 0; b < 1200; b++) begin
+      bit [63:0] lanes [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        lanes[lane] = candidate(0, next_distance, next_random());
+        next_distance--;
+      end
+      send_beat(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    wait_sent();
+    log_cand = 0;
+    wait_results();
+    log_reads = 0;
+    wait_inserted();
+
+    if (model.inserted - inserted_before != 4 * 1200) begin
+      fail($sformatf("bench: %0d of %0d stream candidates inserted", model.inserted - inserted_before, 4 * 1200));
+    end
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      if (leaf != 5 && !(leaf == 13 && leaves == 2) && query.tree.distance[leaf] != 1000) begin
+        fail($sformatf("bench: leaf %0d of slot 0 was replaced", leaf));
+      end
+    end
+
+    // Beats 0 to 3 carry the shard-done records. The stream waits at the
+    // port behind them, so its first beat can be taken after the first read
+    // while the engine still works through the shard-done records.
+    if (read_log.size() != 16 * LEAVES) begin
+      fail($sformatf("%0d reads for slots 1 to 16, %0d expected", read_log.size(), 16 * LEAVES));
+    end else if (cand_log.size() != 4 + 1200) begin
+      fail($sformatf("bench: %0d candidate beats logged, %0d expected", cand_log.size(), 4 + 1200));
+    end else if (cand_log[3] > read_log[0] || cand_log[$] < read_log[$]) begin
+      fail("the insertion stream did not cover the survivor reads of slots 1 to 16");
+    end else begin
+      window_start = read_log[0];
+      window_end = read_log[$];
+      accepted = 0;
+      for (int b = 4; b < cand_log.size(); b++) begin
+        if (cand_log[b] >= window_start && cand_log[b] < window_end) begin
+          accepted += 4;
+        end
+      end
+      rate = real'(window_end - window_start) / real'(accepted);
+      $display("- rerank_insert leaves %0d latency %0d lanes %0d: %0.4f cycles per insertion, %0d in cycles %0d to %0d",
+               leaves, fabric_latency, LANES, rate, accepted, window_start, window_end);
+    end
+
+    send_records('{done(0, 0)});
+    wait_sent();
+    wait_results();
+  endtask
+
+  // Slots 17 to 32 fill in step, one candidate per slot in turn, while slots
+  // 1 to 16 re-rank. Within a round every slot writes the same leaf, so only
+  // the slot parity spreads their sixteen words over both ID macros, and four
+  // copies cannot hold them.
+  task automatic fill_beside_rerank(output real rate);
+    tka_query query;
+    longint unsigned inserted_before;
+    int last;
+
+    rate = 0;
+    fill_slots(1, 16);
+    for (int s = 17; s <= 32; s++) begin
+      query = start_query(s);
+      load_query(query);
+    end
+    for (int s = 17; s <= 32; s++) begin
+      wait_loaded(s);
+    end
+
+    // sixteen completions with the fill right behind them
+    inserted_before = model.inserted;
+    read_log.delete();
+    cand_log.delete();
+    log_reads = 1;
+    log_cand = 1;
+    complete_slots(1, 16);
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      for (int s = 17; s <= 32; s += 4) begin
+        bit [63:0] lanes [4];
+        for (int lane = 0; lane < 4; lane++) begin
+          lanes[lane] = candidate(s + lane, 16'(random_range(100, 60000)), next_random());
+        end
+        send_beat(lanes[0], lanes[1], lanes[2], lanes[3]);
+      end
+    end
+    wait_sent();
+    log_cand = 0;
+    wait_results();
+    log_reads = 0;
+    wait_inserted();
+
+    if (model.inserted - inserted_before != 16 * LEAVES) begin
+      fail($sformatf("bench: %0d of %0d fill candidates inserted", model.inserted - inserted_before, 16 * LEAVES));
+    end
+
+    // beats 0 to 3 carry the shard-done records
+    last = cand_log.size() - 1;
+    if (read_log.size() != 16 * LEAVES) begin
+      fail($sformatf("%0d reads for slots 1 to 16, %0d expected", read_log.size(), 16 * LEAVES));
+    end else if (cand_log.size() != 4 + 4 * LEAVES) begin
+      fail($sformatf("bench: %0d candidate beats logged, %0d expected", cand_log.size(), 4 + 4 * LEAVES));
+    end else if (cand_log[4] < read_log[0] || cand_log[last] > read_log[$]) begin
+      fail($sformatf("the fill of slots 17 to 32 in cycles %0d to %0d lies outside the survivor reads of slots 1 to 16 in cycles %0d to %0d",
+                     cand_log[4], cand_log[last], read_log[0], read_log[$]));
+    end else begin
+      rate = real'(cand_log[last] - cand_log[4]) / real'(4 * (last - 4));
+      $display("- rerank_insert fill in step latency %0d lanes %0d: %0.4f cycles per insertion, beats in cycles %0d to %0d, reads in %0d to %0d",
+               fabric_latency, LANES, rate, cand_log[4], cand_log[last], read_log[0], read_log[$]);
+    end
+
+    complete_slots(17, 16);
+    wait_sent();
+    wait_results();
   endtask
 
   // random traffic with backpressure on every port
