@@ -18,7 +18,7 @@ CI_DIR := build/ci
 all: layout
 
 # what CI runs on every landing
-test ci: tools-check ci-function ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
+test ci: tools-check ci-function bench-lanes16 ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function

@@ -95,6 +95,20 @@ reason = "the status word is held from before the acknowledge rises, and is take
 [power]
 workload = "test=workload"
 
+# the insertion rate of the specification while the re-rank reads survivor
+# IDs, from the cases at the end of the workload run
+[[goal]]
+figure = "bench_cycles_per_insert_one_leaf"
+max = 2.02
+
+[[goal]]
+figure = "bench_cycles_per_insert_two_leaves"
+max = 2.02
+
+[[goal]]
+figure = "bench_cycles_per_insert_fill_in_step"
+max = 2.02
+
 # ports that the interface fixes
 [[allow]]
 what = "constant_output"
