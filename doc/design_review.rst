@@ -5,12 +5,13 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S4, and the mutant tests added S5. Each
 case below failed on the plan as first written. The plan was changed as stated, and every case is covered by
-a test or a run. Case S6 was found later by a testbench run on the RTL,
-which failed before the RTL was changed. The 1.0 GHz grade was reviewed
+a test or a run. Cases S6 and S7 were found later by testbench runs on
+the RTL, which failed before the RTL was changed. The 1.0 GHz grade was reviewed
 in the same way and added cases G1 to G5, and its sign-off run added G6.
 The plan of functional ECO A was reviewed in the same way and added cases
 E1 to E3, the plan of Release 1.5 cases P1 to P5, and the plan to complete
-that release cases C1 to C5.
+that release cases C1 to C5. The copies of case S7 were reviewed in the
+same way and added cases V1 to V8.
 Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -95,7 +96,7 @@ Test names are the testbench's runs (``+test=NAME``).
    * - S4
      - medium
      - Re-rank ID reads took whole insertion slots: at 32 lanes, four reads every 128 cycles left 60 of 64 slots, 2.13 cycles per insertion against a limit of 2.02.
-     - The two ID macros are addressed separately. An insertion uses only the macro of its leaf, and re-rank reads use the other, with a bubble only after eight cycles of waiting.
+     - The two ID macros are addressed separately. An insertion uses only the macro of its leaf, and re-rank reads use the other, with a bubble only after eight cycles of waiting. Case S7 added copies of the last ID words written.
      - Test ``workload`` and the re-rank-alongside-insertion measurement of cycles per insertion. Insertion-pipeline model.
    * - S5
      - medium
@@ -107,6 +108,11 @@ Test names are the testbench's runs (``+test=NAME``).
      - ``hresetn`` fell while the synchronized enable was high and the core waited for its last busy slot to go idle before taking its configuration copy. The registers return to their reset values in the ``hclk`` edge that clears ``ENABLE``, two ``clk`` cycles before the synchronized enable falls (up to four in silicon). A slot that went idle in that window made the core copy the reset values, or a mix of old and reset bits, and a first beat was accepted on the copy, so the query ran on ``SHARDS`` 1 and vector base 0. A pulse of ``ENABLE`` shorter than the synchronizer, followed at once by new settings, did the same with the new values.
      - A copy is put in force only once the synchronized enable has stayed high for four ``clk`` cycles after it. A copy of values changed by the reset, or by a write that follows the clear of ``ENABLE``, is then dropped and taken again at the next rise.
      - Test ``enable``: an AHB reset at 14 offsets from the release of the busy slot, and 36 ``ENABLE`` pulses of one to three ``hclk`` cycles, 12 of them with ``hclk`` at 1.0 ns. On the RTL before the change it failed at offset 4 and at pulse 25.
+   * - S7
+     - high
+     - Found later by a testbench measurement on the RTL. Accepted candidates whose worst leaf stays in one ID macro (leaf 5 replaced again and again, or leaves 5 and 13 in turn) keep that macro busy in both cycles of every insertion, so each survivor ID word on it waited eight cycles and then cost a bubble: 2.140 cycles per insertion at 32 lanes and 2.068 at 16 lanes against 2.02.
+     - The ID store keeps copies of the four different ID words written last. An insertion whose word has a copy reads the copy and leaves the macro to the re-rank, so insertions that keep to at most four words lose no slot after each word's first read.
+     - ``workload``: figures ``cycles_per_insert_one_leaf`` and ``cycles_per_insert_two_leaves`` at 32 lanes and in ``make bench-lanes16``, each failing the run above 2.02.
    * - G1
      - high
      - With ``hclk`` at exactly four ``clk`` periods, the repeated shard-done records of the ``errors`` run land in only 4 of its 16 ``hclk`` phase bins, and the run gives up after 200 tries.
@@ -202,3 +208,43 @@ Test names are the testbench's runs (``+test=NAME``).
      - The led registers move the mean arrival that every port budget counts from, and on ``hclk`` most sinks capture inputs.
      - Every port is timed again in both modes by the sign-off run; ``hclk`` is left out.
      - Port timing in both modes in the release run.
+   * - V1
+     - high
+     - Queries that fill their trees in step, one record per slot in turn, write the same leaf of every slot in one round and leaf bit 2 keeps four rounds on one macro. Five or more such queries move among more words of that macro than there are copies, so the copies miss and each survivor read on it costs a bubble (about 2.11 cycles per insertion at 32 lanes on a cycle model of the plan's rules).
+     - The macro of a word is leaf bit 2 exchanged on slots of odd parity, so queries on neighbouring slots write different macros in each round. Queries whose slot numbers share a parity still can, and the specification says so.
+     - ``workload``: figure ``cycles_per_insert_fill_in_step`` (sixteen neighbouring slots) at 32 lanes and in ``make bench-lanes16``, failing the run above 2.02.
+   * - V2
+     - medium
+     - The pipeline model had no copies, so the new bypass was not model-checked.
+     - The model has two copies with the same replacement order, covers for an engine read from a copy beside a re-rank read and for a replaced copy, and broken targets for a write that misses its copy, a copy matched without its macro and an evicted copy that keeps its data.
+     - ``make model`` and its broken targets (document *Protocol models*).
+   * - V3
+     - low
+     - The interface's rule for a stop named the operations around the stop too loosely, and could be read as the last four writes rather than the last four different words.
+     - The rule gives a necessary condition: at least three candidates taken back to back and accepted into one ID memory, each in a word not among the four different words written last.
+     - Reading of the interface against the specification.
+   * - V4
+     - low
+     - The claim that only a copy of every reachable word removes the bubbles held only for a stream chosen against the copies.
+     - The specification says that for any number of copies a stream over more words of one macro than there are copies can miss them on every insertion.
+     - Reading of the specification.
+   * - V5
+     - low
+     - From a random start state two copies could hold one word with different data.
+     - A core reset clears every copy, as the specification states.
+     - Unknowns after reset on the netlists and the random-start gate-level runs of sign-off.
+   * - V6
+     - low
+     - The lookup of the copies lies on the cycle-1 path from the node macro to the ID macros' address and enable, which had no budget.
+     - The path is named in the specification's timing section and timed by sign-off; the ID macros keep their 50 ps memory margin.
+     - Memory leads at SS and setup at SS in the sign-off run.
+   * - V7
+     - low
+     - Four copies add about 560 flip-flops and their multiplexer, which the area target does not allow for.
+     - The area is measured on the layout and the target kept; the run record gives the figure and the miss.
+     - ``make cell-area`` on the release layout.
+   * - V8
+     - low
+     - At a fabric latency of 120 cycles the re-rank has 8 cycles of slack, so a late ID word would idle the lanes.
+     - The re-rank holds two ID words and reads the next as soon as the current one is taken, 16 cycles ahead at 32 lanes, as the specification now states.
+     - ``workload``: ``rerank_cycles_per_survivor_l120``, and the insertion figures at ``+rerank_latency=120``.

@@ -110,3 +110,6 @@ r17e,2026-12-24,6711ec8+wt,eco,0.005,0.000,0.011,0,0,8831.2,53609,"guard-band ba
 release_1_5,2026-12-25,ec2cb0d,signoff,0.003,,0.0105,0,0,9018.1,54106,"make -j3 signoff on a clean checkout: SIGNOFF PASS for tka, 29 checks passed, record 26 of 26; DEF identical to r17b; every project check passed (per-layer check 3.4%, global-route slack worst -22.8 ps, memory leads, hand-off models within 5 ps in both modes, 850 MHz +179.0 ps, 1,559 hold buffers, 8,866.0 um2 of standard cells, spares 1.82% and 1.72%, power split 12.41 mW); spare-cell ECO trial SIGNOFF PASS, 30 checks, frozen 12 of 12; 1 h 25 min"
 rebuild_1_4,2026-12-25,9e74508,signoff,0.012,,0.0115,0,0,9327.6,57310,"Releases 1.3 and 1.4 rebuilt on a clean checkout: make layout gave r13h's final DEF byte for byte; sign-off of tka 28 passed, record 26 of 26, failed only the testbench lock check (tb/tka_tb.sv and tb/tka_axi_memory.sv, locked with ECO A's changes); make eco-a-signoff: tka_eco_a 29 passed, frozen 11 of 11, record 26 of 26, failed only the same check"
 rebuild_1_1,2026-12-25,9251e76,signoff,0.033,,0.013,0,0,9214.8,56031,"Release 1.1 rebuilt on a clean checkout: make layout ended with r11f's ECO-stage figures; sign-off 28 passed, record 26 of 26, failed only the testbench lock check (locked with ECO A's changes)"
+r18a,2026-12-25,d5b4a33+wt,eco,0.009,0.000,0.011,0,0,9102.9,54934,"vector-ID store with four copies of the last words written (write-through, least recently written replaced), macro by leaf bit 2 alone: routed setup +27.1 ps at SS on sign-off's extraction, +9.2 ps after the ECO stage; 2,071 hold buffers (ports 1,824); area over the target by the copies' 571 scan flip-flops and read multiplexer; memory leads fail at SS on the node memory (in 47.1 ps): recovery's first pass held the memory paths at 50 ps and its new routes took them 2.9 ps lower; not kept"
+r18b,2026-12-25,d5b4a33+wt,eco,0.001,0.000,0.011,0,0,9111.8,55157,"r18a with the ID macro chosen by leaf bit 2 exchanged on slots of odd parity, and recovery holding the memory paths 5 ps above their margin: memory leads fail at SS on the node memory (out 49.7 ps, lead 72.3 ps against a window of 72.7 to 85.8 ps), since the first pass's new routes took the memory paths 5.5 ps below its floor of 55 ps; not kept"
+r18c,2026-12-25,8026a92,signoff,0.003,0.000,0.011,0,0,9112.5,55160,"r18b with recovery holding the memory paths 10 ps above their margin: node memory out 50.9 ps at SS, every memory lead inside its windows; a whole sign-off run with --record gave SIGNOFF PASS (28 passed; setup +2.5 ps SS, hold +10.8 ps FF, 9,268.7 um2 of sign-off's cell area); 1,914 hold buffers; SLVT 1.81%; hand-off models within 5 ps in both modes; standard-cell area over the target of 8,876 um2 by the ID-word copies; release candidate"
