@@ -1,28 +1,31 @@
 name,figure,value
-tka,bench_cycles,19234
+tka,bench_cycles,47674
 tka,bench_cycles_per_insert,2
 tka,bench_cycles_per_insert_alone,2
+tka,bench_cycles_per_insert_fill_in_step,2
+tka,bench_cycles_per_insert_one_leaf,2.002
 tka,bench_cycles_per_insert_rerank,2
+tka,bench_cycles_per_insert_two_leaves,2.002
 tka,bench_ingress_cycles_per_beat,1
 tka,bench_lanes,32
 tka,bench_rerank_cycles_per_survivor,4
 tka,bench_rerank_cycles_per_survivor_l100,4
 tka,bench_rerank_cycles_per_survivor_l120,4
 tka,bench_rerank_cycles_per_survivor_l64,4
-tka,cell_area_um2,9018.09
+tka,cell_area_um2,9268.7
 tka,core_area_um2,42919.9
 tka,die_area_um2,43861.5
 tka,excepted_endpoints,538
 tka,exceptions,37
-tka,hold_slack_ns,0.010477
+tka,hold_slack_ns,0.010759
 tka,max_delays_ns,1
 tka,period_ns,1
-tka,power_mw,50.4158
+tka,power_mw,50.3511
 tka,rerank_cycles_times_lanes,128
-tka,setup_slack_ns,0.002961
-tka,synth_cells,45573
-tka,timed_endpoints,53794
-tka,wire_length_um,552005
+tka,setup_slack_ns,0.002513
+tka,synth_cells,46496
+tka,timed_endpoints,56090
+tka,wire_length_um,531131
 tka_eco_a,bench_cycles,19234
 tka_eco_a,bench_cycles_per_insert,2
 tka_eco_a,bench_cycles_per_insert_alone,2
@@ -47,27 +50,30 @@ tka_eco_a,setup_slack_ns,0.012193
 tka_eco_a,synth_cells,45978
 tka_eco_a,timed_endpoints,53574
 tka_eco_a,wire_length_um,528851
-tka_spare_trial,bench_cycles,19234
+tka_spare_trial,bench_cycles,47674
 tka_spare_trial,bench_cycles_per_insert,2
 tka_spare_trial,bench_cycles_per_insert_alone,2
+tka_spare_trial,bench_cycles_per_insert_fill_in_step,2
+tka_spare_trial,bench_cycles_per_insert_one_leaf,2.002
 tka_spare_trial,bench_cycles_per_insert_rerank,2
+tka_spare_trial,bench_cycles_per_insert_two_leaves,2.002
 tka_spare_trial,bench_ingress_cycles_per_beat,1
 tka_spare_trial,bench_lanes,32
 tka_spare_trial,bench_rerank_cycles_per_survivor,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l100,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l120,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l64,4
-tka_spare_trial,cell_area_um2,9018.09
+tka_spare_trial,cell_area_um2,9268.7
 tka_spare_trial,core_area_um2,42919.9
 tka_spare_trial,die_area_um2,43861.5
 tka_spare_trial,excepted_endpoints,538
 tka_spare_trial,exceptions,37
-tka_spare_trial,hold_slack_ns,0.010477
+tka_spare_trial,hold_slack_ns,0.010759
 tka_spare_trial,max_delays_ns,1
 tka_spare_trial,period_ns,1
-tka_spare_trial,power_mw,50.4167
+tka_spare_trial,power_mw,50.3514
 tka_spare_trial,rerank_cycles_times_lanes,128
-tka_spare_trial,setup_slack_ns,0.00296
-tka_spare_trial,synth_cells,45573
-tka_spare_trial,timed_endpoints,53794
-tka_spare_trial,wire_length_um,552059
+tka_spare_trial,setup_slack_ns,0.002513
+tka_spare_trial,synth_cells,46496
+tka_spare_trial,timed_endpoints,56090
+tka_spare_trial,wire_length_um,531154
