@@ -210,9 +210,9 @@ Test names are the testbench's runs (``+test=NAME``).
      - Port timing in both modes in the release run.
    * - V1
      - high
-     - Queries that fill their trees in step, one record per slot in turn, write the same leaf of every slot in one round and leaf bit 2 keeps four rounds on one macro. Five or more such queries move among more words of that macro than there are copies, so the copies miss and each survivor read on it costs a bubble (about 2.11 cycles per insertion at 32 lanes on a cycle model of the plan's rules).
+     - Queries that fill their trees in step, one record per slot in turn, write the same leaf of every slot in one round and leaf bit 2 keeps four rounds on one macro. Five or more such queries move among more words of that macro than there are copies, so the copies miss and each survivor read on it costs a bubble: sixteen neighbouring slots filling in step gave 2.122 cycles per insertion at 32 lanes on the RTL with the copies and without the exchange below.
      - The macro of a word is leaf bit 2 exchanged on slots of odd parity, so queries on neighbouring slots write different macros in each round. Queries whose slot numbers share a parity still can, and the specification says so.
-     - ``workload``: figure ``cycles_per_insert_fill_in_step`` (sixteen neighbouring slots) at 32 lanes and in ``make bench-lanes16``, failing the run above 2.02.
+     - ``workload``: figure ``cycles_per_insert_fill_in_step`` (sixteen neighbouring slots) at 32 lanes and in ``make bench-lanes16``, failing the run above 2.02. With the copies turned off for reads, the one-leaf and two-leaf figures read 2.131 and fail.
    * - V2
      - medium
      - The pipeline model had no copies, so the new bypass was not model-checked.

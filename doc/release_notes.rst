@@ -6,6 +6,38 @@ builds it, how it was signed off and what stayed open. Each release's run
 record in ``runs/`` holds the sign-off lines, the causes and fixes and a
 before-and-after table.
 
+Release 1.6
+-----------
+
+Release 1.6 is Release 1.5 with the vector-ID store changed and laid out
+again, at commit 2e01c74. ``make signoff`` on a clean checkout of that
+commit rebuilt the layout of run ``r18c`` byte for byte and gave
+``SIGNOFF PASS`` for ``tka`` (29 checks passed, record 29 of 29). The
+project's checks passed, the spare-cell ECO trial among them
+(``SIGNOFF PASS`` for ``tka_spare_trial``, 30 checks), except the
+standard-cell area, which is over its target by the copies. One repair
+buffer lies 28.6 um from its nearest spare cluster, against 20 um. Both
+misses stand in ``tb/pending``.
+
+- RTL: the ID store keeps copies of the four ID words written last, so an
+  insertion whose word has a copy leaves its macro to the re-rank's
+  survivor reads, and the macro of a word is leaf bit 2 exchanged on
+  slots of odd parity. The specification's Vector ID store section and
+  the interface's engine timing say when a survivor read can still stop
+  the engine.
+- Testbench: the workload run ends with three cases of insertion beside
+  the survivor reads, each held to 2.02 cycles per insertion at 32 lanes
+  and, in CI, at 16 lanes. ``tb/tka_tb.sv``, ``tb/tka_ref_pkg.sv`` and
+  ``tb/README.rst`` were out of the testbench lock for this change.
+- Layout: recovery holds the memories' paths 10 ps above their margin.
+- Sign-off: the limits file gives the planned size of 50,000 cells, and
+  the spare-cell trial states the true reason for its configuration
+  crossing.
+- Figures: insertion beside the survivor reads 2.002, 2.002 and 2.000
+  cycles (2.140 before on the one-leaf case), setup +2.5 ps at SS, hold
+  +10.8 ps at FF, 1,914 hold buffers, 9,112.5 um2 of standard cells
+  against the target of 8,876 (listed in ``tb/pending``), SLVT 1.81%.
+
 Release 1.5
 -----------
 
@@ -54,7 +86,11 @@ with its locked copy, which holds ECO A's testbench from Release 1.4 on
 testbench is a patch applied to a copy), so sign-off on their checkouts
 now fails that check, and ``make signoff`` there stops after it. Their
 layouts and every other sign-off check still rebuild, as these runs on
-clean checkouts on 2026-12-25 show (Release 1.2 was not rebuilt):
+clean checkouts on 2026-12-25 show (Release 1.2 was not rebuilt). The
+lock check also compares the limits file, which from Release 1.6 on gives
+the planned size as 50,000 cells where the commits of Releases 1.1 to 1.5
+hold 100,000, so their sign-off now fails on that file as well (not run
+since the change):
 
 - Release 1.3 and 1.4 (commit 9e74508): ``make layout`` rebuilt the
   Release 1.3 layout, run ``r13h``, byte for byte (final DEF). Sign-off

@@ -7,6 +7,74 @@ insertions stay in one ID macro, laid out again with the same outline,
 pins, port budgets, cycle timing and limits, ``clk`` at 1.000 ns at SS.
 Its layout is run ``r18c``.
 
+Release run of 2e01c74
+----------------------
+
+Commit 2e01c74 was cloned into an empty folder beside the project, with
+an empty build folder, and built with ``make -j3 signoff`` (each tool at
+eight threads) and an empty ``HOME``. Its routed and final DEFs are those
+of run ``r18c`` byte for byte, and the sign-off run compared the record
+and passed::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  lvs          7 of 7 items passed, 241 s
+   PASS  slack        42 of 42 items passed, 408 s
+   PASS  routing      6 of 6 items passed, 1150 s
+   PASS  coverage     3 of 3 items passed, 1152 s
+   PASS  bench        16 of 16 items passed, 1216 s
+   PASS  gatesim      24 of 24 items passed, 1627 s
+   PASS  power        4 of 4 items passed, 1896 s
+   PASS  drc          3 of 3 items passed, 1926 s
+   PASS  ir           2 of 2 items passed, 2033 s
+   PASS  mutants      2 of 2 items passed, 2050 s
+   PASS  clocks       16 of 16 items passed, 2264 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS tka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +2.5 ps at SS in ``func`` and +242.9 ps in shift, hold +10.8 ps
+at FF in both modes, power 50.35 mW of which 38.02 mW in the memories,
+static drop 1.17% (8.20 mV), coverage 99.88% of lines and 99.51% of
+branches, mutants 90% and 100% of control. The project's checks followed
+in the same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result on r18c
+   * - per-layer R and C, global-route slack
+     - PASS: worst layer 3.4%; 0 of 200 endpoints outside 45 ps, worst
+       -29.1 ps
+   * - clock trees, SLVT, memory leads, path classes
+     - PASS at SS, TT and FF; SLVT 5.23% synthesized and 1.81% routed;
+       every memory inside its windows; 0 failing ``clk`` endpoints
+   * - guard bands
+     - 90% points of stage slack less routed slack: placement +31.4 ps
+       (band 40), clock tree +12.8 ps (band 15)
+   * - own drop run, default activity, x 1 / x 1.176
+     - 2.66% / 2.67% (VSS)
+   * - equivalence, scan shift, unknowns after reset
+     - PASS on the placed and final netlists; 16 chains, 12,891
+       flip-flops
+   * - hand-off views, models against flat timing
+     - PASS: every port within 5 ps in both modes at SS, TT and FF;
+       nearest ``res_valid`` early clock-to-output in shift at SS, 3.4 ps
+   * - 850 MHz run
+     - setup +178.5 ps at SS, hold +10.8 ps at FF
+   * - hold buffers
+     - PASS: 1,914 (limit 2,400)
+   * - standard-cell area (``cell-area``)
+     - FAIL: 9,112.5 um2 against 8,876 um2; spares 1.83% by count and
+       1.71% by area
+   * - spare-cell ECO trial
+     - ``SIGNOFF PASS`` for ``tka_spare_trial``, 30 checks, frozen and
+       record among them
+
 Cause
 -----
 
@@ -76,7 +144,11 @@ CI runs the workload at 16 lanes as well:
      - 2.0000
 
 The figures above 2.000 come from the window's edges, one beat of four
-candidates in about 2,000 cycles.
+candidates in about 2,000 cycles. Each case was seen to fail on a copy of
+the RTL with one fault, at 32 lanes: with engine reads kept off the copies
+the one-leaf and two-leaf figures read 2.1309, and without the exchange on
+odd slots the fill in step read 2.1220, while the other figures stayed
+within 2.02.
 
 Layouts
 -------
@@ -147,10 +219,15 @@ Open items
 
 - The standard-cell area is 9,112.5 um2 against the target of 8,876 um2
   set for Release 1.5, 236.5 um2 over, of which the copies take about
-  230 um2. It stands in ``signoff/pending``. No attempt to recover it was
+  230 um2. It stands in ``tb/pending``. No attempt to recover it was
   made in this release.
 - Insertions that keep to one ID macro over more than four of its words
   can still cost a slot per survivor read (2.13 cycles per insertion at
   32 lanes by the specification's count), since each copy holds one word.
+- One repair buffer, ``rebuffer2705`` at (126.3, 168.2) by the notch
+  corner in the top of the west leg, lies 28.6 um from its nearest spare
+  cluster, against 20 um; the other 53,943 cells lie within 20 um (99%
+  within 13.7 um). The spare plan was not set again for this layout. It
+  stands in ``tb/pending``.
 - The memories' paths keep their margin through recovery by a guard fixed
   from two runs; no stage before recovery holds them.

@@ -113,3 +113,4 @@ rebuild_1_1,2026-12-25,9251e76,signoff,0.033,,0.013,0,0,9214.8,56031,"Release 1.
 r18a,2026-12-25,d5b4a33+wt,eco,0.009,0.000,0.011,0,0,9102.9,54934,"vector-ID store with four copies of the last words written (write-through, least recently written replaced), macro by leaf bit 2 alone: routed setup +27.1 ps at SS on sign-off's extraction, +9.2 ps after the ECO stage; 2,071 hold buffers (ports 1,824); area over the target by the copies' 571 scan flip-flops and read multiplexer; memory leads fail at SS on the node memory (in 47.1 ps): recovery's first pass held the memory paths at 50 ps and its new routes took them 2.9 ps lower; not kept"
 r18b,2026-12-25,d5b4a33+wt,eco,0.001,0.000,0.011,0,0,9111.8,55157,"r18a with the ID macro chosen by leaf bit 2 exchanged on slots of odd parity, and recovery holding the memory paths 5 ps above their margin: memory leads fail at SS on the node memory (out 49.7 ps, lead 72.3 ps against a window of 72.7 to 85.8 ps), since the first pass's new routes took the memory paths 5.5 ps below its floor of 55 ps; not kept"
 r18c,2026-12-25,8026a92,signoff,0.003,0.000,0.011,0,0,9112.5,55160,"r18b with recovery holding the memory paths 10 ps above their margin: node memory out 50.9 ps at SS, every memory lead inside its windows; a whole sign-off run with --record gave SIGNOFF PASS (28 passed; setup +2.5 ps SS, hold +10.8 ps FF, 9,268.7 um2 of sign-off's cell area); 1,914 hold buffers; SLVT 1.81%; hand-off models within 5 ps in both modes; standard-cell area over the target of 8,876 um2 by the ID-word copies; release candidate"
+release_1_6,2026-12-25,2e01c74,signoff,0.003,,0.011,0,0,9268.7,55160,"make -j3 signoff on a clean checkout: routed and final DEFs identical to r18c; SIGNOFF PASS for tka, 29 checks passed, record 29 of 29; insertion beside survivor reads 2.002, 2.002 and 2.000 cycles; project checks passed but cell-area (9,112.5 um2 against 8,876); one cell 28.6 um from its nearest spare cluster; hand-off models within 5 ps in both modes (nearest 3.4 ps); spare-cell ECO trial SIGNOFF PASS, 30 checks"
