@@ -36,7 +36,8 @@ misses stand in ``tb/pending``.
 - Figures: insertion beside the survivor reads 2.002, 2.002 and 2.000
   cycles (2.140 before on the one-leaf case), setup +2.5 ps at SS, hold
   +10.8 ps at FF, 1,914 hold buffers, 9,112.5 um2 of standard cells
-  against the target of 8,876 (listed in ``tb/pending``), SLVT 1.81%.
+  against the target of 8,876 (listed in ``tb/pending``), 12.28 mW of
+  standard-cell power at TT on the workload (limit 12.7), SLVT 1.81%.
 
 Release 1.5
 -----------

@@ -58,6 +58,13 @@ in the same run:
        (band 40), clock tree +12.8 ps (band 15)
    * - own drop run, default activity, x 1 / x 1.176
      - 2.66% / 2.67% (VSS)
+   * - own drop run, workload activity
+     - 0.83% to 0.87% (the workload simulated on the final netlist in
+       1,500 s)
+   * - power split (``power-split``)
+     - PASS: 12.28 mW of standard cells at TT against sign-off's 12.33
+       mW, limit 12.7 mW; the empty file and the wrong scope each failed
+       as they must
    * - equivalence, scan shift, unknowns after reset
      - PASS on the placed and final netlists; 16 chains, 12,891
        flip-flops
