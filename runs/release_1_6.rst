@@ -12,7 +12,9 @@ Release run of 2e01c74
 
 Commit 2e01c74 was cloned into an empty folder beside the project, with
 an empty build folder, and built with ``make -j3 signoff`` (each tool at
-eight threads) and an empty ``HOME``. Its routed and final DEFs are those
+eight threads) and an empty ``HOME``. The run took 2 h 1 min and ended
+with exit status 2, from the standard-cell area check alone, every other
+target of the project's checks having passed. Its routed and final DEFs are those
 of run ``r18c`` byte for byte, and the sign-off run compared the record
 and passed::
 
