@@ -116,9 +116,12 @@ set recover_memory_guard 10.0
 set block_dont_use {ICGx4DC_* ICGx8DC_*}
 
 # Spare cells for metal-only fixes: a cluster among the cells of every 22 um
-# square that holds 12 or more of them, so that every cell has one within
-# 20 um (17.4 um at worst on run r16a), and a second cluster where a square
-# holds 200 or more cells of the control logic. The library has no
+# square that holds any of them at global placement, and a second cluster
+# where a square holds 200 or more cells of the control logic. A square
+# with few cells at that point can still take repair buffers later, so it
+# gets a cluster too: run r18c, which skipped squares of fewer than 12
+# cells, left a repair buffer 28.6 um from its nearest cluster in a square
+# that had held one cell. The library has no
 # multiplexer cell, so AO22 with a spare inverter stands in, and a second
 # inverter stays for plain inversion. A cluster of 13 cells, two of them
 # flip-flops, is a little smaller than 13 average cells of the block, so
@@ -134,7 +137,7 @@ set spare_cluster {
 }
 set spare_cluster_width 6.0
 set spare_control_units {u_regs u_bcast u_ingress u_rerank}
-set spare_square_cells 12
+set spare_square_cells 1
 set spare_control_cells 200
 set spare_clock_port clk
 set spare_clock_pin CLK
