@@ -13,15 +13,26 @@ BENCH_PERIOD := 1.0
 SIGNOFF_CONFIG := signoff/tka.toml
 CI_DIR := build/ci
 
-.PHONY: all test ci ci-function ci-early model signoff release-checks spare-eco-trial timing-850
+.PHONY: all test ci ci-function ci-early lanes16-figures model signoff release-checks spare-eco-trial timing-850
 
 all: layout
 
 # what CI runs on every landing
-test ci: tools-check ci-function bench-lanes16 ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
+test ci: tools-check ci-function bench-lanes16 lanes16-figures ci-flow equiv scan-shift x-check scan-shift-case x-check-case ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+# The 16-lane workload's insertion figures against the bench's limit of
+# 2.02 cycles, each miss listed in tb/pending, and an unlisted miss that
+# must fail. The 32-lane figures have sign-off goals.
+INSERT_LIMIT := 2.02
+lanes16-figures:
+	python3 scripts/insert_figures.py $(LANES16_DIR)/workload.log tb/pending lanes16 $(INSERT_LIMIT)
+	@mkdir -p $(LANES16_DIR)/cases
+	@if python3 scripts/insert_figures.py tests/cases/insert_figures_unlisted.log /dev/null lanes16 $(INSERT_LIMIT) \
+	  > $(LANES16_DIR)/cases/unlisted.log 2>&1; then echo "lanes16-figures: an unlisted miss passed"; exit 1; fi
+	grep "FAIL five_slots_one_leaf 2.0650 above 2.02 and not listed" $(LANES16_DIR)/cases/unlisted.log
 
 ci-early: $(DESIGN_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/placed.def --out $(CI_DIR)/early

@@ -341,7 +341,10 @@ in which they entered:
   and in the other for odd parity, and the remaining words the other way
   round. Candidates that replace leaves in at most four words therefore
   stop the engine at most once, and never once each of these words has
-  been written.
+  been written. Candidates accepted into one ID memory over more than four
+  of its words, such as those of five or more slots of one parity taken
+  in turn, can stop the engine once for each survivor word read from that
+  memory, so the engine then falls below one operation in two cycles.
 
 With nothing queued or in the engine ahead of the record, *T* is 2 and the
 completion takes effect in cycle 7. Each operation ahead of it delays the

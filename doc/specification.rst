@@ -234,13 +234,25 @@ that keep to at most four words read each of them from its macro at most
 once, and after that lose no operation slot to the re-rank. This covers
 one leaf replaced again and again, leaves of one macro in turn as long as
 they lie in at most four words, and one leaf in each of up to four
-queries. Insertions that keep to one macro and move among more than four
-of its words, for instance five or more queries whose slot numbers have
-the same parity filling in step, can keep that macro busy in every cycle.
-Each survivor read on it then costs a bubble, which at 32 lanes gives
-128/60 = 2.13 cycles per insertion and at 16 lanes 256/124 = 2.06. For
-any number of copies, a stream over more words of one macro than there
-are copies can miss them on every insertion.
+queries.
+
+Insertions that keep to one macro and move among more than four of its
+words miss the copies on every insertion and keep that macro busy in
+every cycle. Five or more queries whose slot numbers have the same parity
+give such a stream when they take candidates in turn, each replacing one
+leaf, and when they step through their leaves in step. Each survivor read
+on that macro then costs a bubble, which at 32 lanes gives 128/60 = 2.13
+cycles per insertion and at 16 lanes 256/124 = 2.06. This cannot be
+mended within the two ID macros. An insertion into a word without a copy
+must read the word and write it back, because a macro has neither a
+second port nor a write mask, so such a stream fills both cycles of every
+operation slot on its macro and leaves none for the survivor reads there.
+A copy spares the read only for a word written since the copy was made,
+and a stream can move over more words of one macro than any number of
+copies holds, up to the macro's 256. The requirement of one insertion per
+two cycles is therefore not met while the re-rank reads survivors beside
+such a stream. By the bubble rule the engine loses at most two cycles in
+eleven.
 
 Throughput
 ~~~~~~~~~~

@@ -109,6 +109,14 @@ max = 2.02
 figure = "bench_cycles_per_insert_fill_in_step"
 max = 2.02
 
+[[goal]]
+figure = "bench_cycles_per_insert_five_slots_one_leaf"
+max = 2.02
+
+[[goal]]
+figure = "bench_cycles_per_insert_five_slots_in_step"
+max = 2.02
+
 # ports that the interface fixes
 [[allow]]
 what = "constant_output"
