@@ -359,7 +359,9 @@ after the 8 ps hold uncertainty, with RVT hold buffers. Flat timing of a
 block inside a chip has been seen to read hold inside the block 4 to 6 ps
 worse than the block alone, so the margin leaves at least 4 ps after that.
 The clock-tree and global-route stages repair to 15 ps on their estimates
-and the ECO stage to 10.5 ps on the extracted layout. On the Release 1.3
+and the ECO stage to 11.5 ps on the extracted layout, since its session
+holds both corners and reads port-input hold at FF up to 0.8 ps better
+than sign-off does (run ``r19a``). On the Release 1.3
 layout the worst hold is +11.5 ps at FF and +30.6 ps at SS, with 4,733
 hold buffers. On the Release 1.1 layout the same flow
 with both margins at 0 read +6.7 ps at FF on the ECO stage's extraction,

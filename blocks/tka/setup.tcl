@@ -82,7 +82,7 @@ set short_net_span 30.0
 set short_net_layers {M2 M5}
 
 # Hold is repaired 15 ps above zero at the clock tree and at global route,
-# and the ECO stage repairs the routed layout to 10.5 ps, so that the block
+# and the ECO stage repairs the routed layout to 11.5 ps, so that the block
 # keeps at least 10 ps at FF for the hold that flat timing of a chip reads
 # worse than the block alone.
 set hold_margin 15
