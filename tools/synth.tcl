@@ -49,7 +49,7 @@ if {[llength $kept] > 0} {
 set_clock_gating -cells ICGx4_ASAP7_75t_L -min_bits 8
 
 # the equivalence proof follows the stages that this run writes
-synthesize -effort max -stages $out/hints
+synthesize -effort medium -stages $out/hints
 write_hints $out/hints
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
