@@ -147,10 +147,11 @@ Spare cells
 The place stage puts clusters of spare cells into the rows for
 metal-only fixes (``flow/spare_cells.tcl``), after global placement and
 ahead of legalization. The core is divided into squares of 22 um. Each
-square that holds 12 or more cells of the global placement gets a
-cluster at the cell nearest their centre, so the cluster lands in a row
-among them and never in a keep-out, and every cell has a cluster within
-20 um. A square that holds 200 or more cells of the registers, the bound
+square that holds a cell of the global placement gets a cluster at the
+cell nearest the centre of its cells, so the cluster lands in a row among
+them and never in a keep-out, and every cell has a cluster within 20 um.
+A square with only a few cells still gets one, because repair can add
+buffers there later. A square that holds 200 or more cells of the registers, the bound
 broadcaster, the ingress filter or the re-rank control gets a second
 cluster at the centre of those cells. The threshold and the cluster's
 contents are set from the cell count of the layout being released, so

@@ -6,6 +6,27 @@ builds it, how it was signed off and what stayed open. Each release's run
 record in ``runs/`` holds the sign-off lines, the causes and fixes and a
 before-and-after table.
 
+Release 1.7
+-----------
+
+Release 1.7 is Release 1.6's RTL with two more insertion-rate cases in
+the testbench and a new layout, run ``r19e``. Its commit and the
+outcome of its release run are recorded here when that run ends.
+
+- Testbench: the workload run measures the insertion rate beside the
+  re-rank's survivor reads for five slots of one parity taking
+  candidates in turn, each replacing one leaf, and for the same slots
+  stepping through their leaves in step. Sign-off goals of 2.02 bound
+  both, and at 16 lanes ``make lanes16-figures`` does, in CI.
+- The rate is not met for such streams (2.1309 and 2.1038 cycles per
+  insertion at 32 lanes), and the specification's section Vector ID
+  store says why the two ID macros cannot hold it. ``tb/pending`` lists
+  both figures, so sign-off ends ``SIGNOFF OPEN`` on the goals.
+- Layout: a spare cluster in every square that holds a cell, so every
+  cell lies within 17.0 um of one, and hold repaired to 11.5 ps in the
+  ECO stage. Three attempts at the area target missed it (run record
+  *Release 1.7*).
+
 Release 1.6
 -----------
 

@@ -114,3 +114,8 @@ r18a,2026-12-25,d5b4a33+wt,eco,0.009,0.000,0.011,0,0,9102.9,54934,"vector-ID sto
 r18b,2026-12-25,d5b4a33+wt,eco,0.001,0.000,0.011,0,0,9111.8,55157,"r18a with the ID macro chosen by leaf bit 2 exchanged on slots of odd parity, and recovery holding the memory paths 5 ps above their margin: memory leads fail at SS on the node memory (out 49.7 ps, lead 72.3 ps against a window of 72.7 to 85.8 ps), since the first pass's new routes took the memory paths 5.5 ps below its floor of 55 ps; not kept"
 r18c,2026-12-25,8026a92,signoff,0.003,0.000,0.011,0,0,9112.5,55160,"r18b with recovery holding the memory paths 10 ps above their margin: node memory out 50.9 ps at SS, every memory lead inside its windows; a whole sign-off run with --record gave SIGNOFF PASS (28 passed; setup +2.5 ps SS, hold +10.8 ps FF, 9,268.7 um2 of sign-off's cell area); 1,914 hold buffers; SLVT 1.81%; hand-off models within 5 ps in both modes; standard-cell area over the target of 8,876 um2 by the ID-word copies; release candidate"
 release_1_6,2026-12-25,2e01c74,signoff,0.003,,0.011,0,0,9268.7,55160,"make -j3 signoff on a clean checkout: routed and final DEFs identical to r18c; SIGNOFF PASS for tka, 29 checks passed, record 29 of 29; insertion beside survivor reads 2.002, 2.002 and 2.000 cycles; project checks passed but cell-area (9,112.5 um2 against 8,876); one cell 28.6 um from its nearest spare cluster; hand-off models within 5 ps in both modes (nearest 3.4 ps); spare-cell ECO trial SIGNOFF PASS, 30 checks"
+r19a,2026-12-25,e75373d,eco,0.004,0.000,0.011,0,0,9048.6,54332,"Release 1.6's RTL with synthesis at the highest effort (45,906 cells, 17,565.3 um2 with macros by the estimate against 17,614.8) and a spare cluster in every square that held a cell at global placement: 9,048.6 um2 of standard cells against r18c's 9,112.5, first area attempt, kept; 77 clusters, 1.89% and 1.75%, every cell within 16.0 um of one; routed setup +4.2 ps before recovery; sign-off read hold +9.7 ps at FF on axi_rdata[26] (SIGNOFF OPEN on the rate goals alone, 27 passed); not kept"
+r19b,2026-12-25,e75373d+wt,eco,0.006,0.000,0.011,0,0,9079.6,54463,"r19a with guard bands of 5 ps at placement and after the clock tree, the 90% points of the bands' basis layout r17e (second area attempt): placement 23 um2 smaller, but the routed layout read -3.8 ps before recovery and global-route repair took the area back (9,349.6 um2 with spares against r19a's 9,272.8); 9,079.6 um2; not kept"
+r19c,2026-12-25,e75373d+wt,eco,0.005,0.000,0.011,0,0,9048.7,54337,"r19a's routed layout recovered again with cells sized down from 15 ps of setup in place of 40 (third area attempt): 1,850 of 1,995 offers taken against 1,813 of 1,933; 9,048.7 um2, no gain; not kept"
+r19d,2026-12-25,5f6df48,eco,0.004,0.000,0.012,0,0,9048.7,54333,"r19a's recovered layout through the ECO stage again with hold repaired to 11.5 ps: 18 cells added or resized, hold +11.0 ps at FF in a one-corner session; make check-rc failed, median extracted capacitance 7.6% off the wire table on M6 and 5.4% on M7 (limit 5%), since synthesis at the highest effort moved nets between the top layers; not kept"
+r19e,2026-12-25,a4545c5,eco,0.002,0.000,0.012,0,0,9106.5,55232,"r19d with synthesis at medium effort again (46,496 cells): check-rc passes at 2.4%; 9,106.5 um2 of standard cells; 82 spare clusters, 1.98% and 1.85%, every cell within 17.0 um of one; ECO stage 51 cells added or resized, setup +2.0 ps and hold +11.7 ps on its extraction; release candidate"

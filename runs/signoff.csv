@@ -1,8 +1,10 @@
 name,figure,value
-tka,bench_cycles,47674
+tka,bench_cycles,71638
 tka,bench_cycles_per_insert,2
 tka,bench_cycles_per_insert_alone,2
 tka,bench_cycles_per_insert_fill_in_step,2
+tka,bench_cycles_per_insert_five_slots_in_step,2.1038
+tka,bench_cycles_per_insert_five_slots_one_leaf,2.1309
 tka,bench_cycles_per_insert_one_leaf,2.002
 tka,bench_cycles_per_insert_rerank,2
 tka,bench_cycles_per_insert_two_leaves,2.002
@@ -12,20 +14,20 @@ tka,bench_rerank_cycles_per_survivor,4
 tka,bench_rerank_cycles_per_survivor_l100,4
 tka,bench_rerank_cycles_per_survivor_l120,4
 tka,bench_rerank_cycles_per_survivor_l64,4
-tka,cell_area_um2,9268.7
+tka,cell_area_um2,9275.04
 tka,core_area_um2,42919.9
 tka,die_area_um2,43861.5
 tka,excepted_endpoints,538
 tka,exceptions,37
-tka,hold_slack_ns,0.010759
+tka,hold_slack_ns,0.011618
 tka,max_delays_ns,1
 tka,period_ns,1
-tka,power_mw,50.3511
+tka,power_mw,50.4778
 tka,rerank_cycles_times_lanes,128
-tka,setup_slack_ns,0.002513
+tka,setup_slack_ns,0.003265
 tka,synth_cells,46496
 tka,timed_endpoints,56090
-tka,wire_length_um,531131
+tka,wire_length_um,530410
 tka_eco_a,bench_cycles,19234
 tka_eco_a,bench_cycles_per_insert,2
 tka_eco_a,bench_cycles_per_insert_alone,2
