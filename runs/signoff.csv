@@ -52,10 +52,12 @@ tka_eco_a,setup_slack_ns,0.012193
 tka_eco_a,synth_cells,45978
 tka_eco_a,timed_endpoints,53574
 tka_eco_a,wire_length_um,528851
-tka_spare_trial,bench_cycles,47674
+tka_spare_trial,bench_cycles,71638
 tka_spare_trial,bench_cycles_per_insert,2
 tka_spare_trial,bench_cycles_per_insert_alone,2
 tka_spare_trial,bench_cycles_per_insert_fill_in_step,2
+tka_spare_trial,bench_cycles_per_insert_five_slots_in_step,2.1038
+tka_spare_trial,bench_cycles_per_insert_five_slots_one_leaf,2.1309
 tka_spare_trial,bench_cycles_per_insert_one_leaf,2.002
 tka_spare_trial,bench_cycles_per_insert_rerank,2
 tka_spare_trial,bench_cycles_per_insert_two_leaves,2.002
