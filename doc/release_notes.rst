@@ -10,8 +10,14 @@ Release 1.7
 -----------
 
 Release 1.7 is Release 1.6's RTL with two more insertion-rate cases in
-the testbench and a new layout, run ``r19e``. Its commit and the
-outcome of its release run are recorded here when that run ends.
+the testbench and a new layout, at commit 438442c. ``make signoff`` on a
+clean checkout of that commit rebuilt the layout of run ``r19e`` byte for
+byte and gave ``SIGNOFF OPEN`` for ``tka`` (28 checks passed, record 31
+of 31, goals open on the two listed insertion-rate figures alone). The
+project's checks passed but the standard-cell area and the global-route
+slack check, both listed in ``tb/pending``, and the spare-cell trial
+failed its record on the bench figures alone, which commit 079c175
+renews.
 
 - Testbench: the workload run measures the insertion rate beside the
   re-rank's survivor reads for five slots of one parity taking

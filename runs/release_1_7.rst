@@ -8,6 +8,74 @@ streams over more than four words of one ID macro, and a new layout (run
 an ECO stage that repairs hold to 11.5 ps. The RTL, synthesis,
 constraints, outline, pins and port budgets are those of Release 1.6.
 
+Release run of 438442c
+----------------------
+
+Commit 438442c was cloned into an empty folder beside the project, with
+an empty build folder, and built with ``make -j3 signoff`` (each tool at
+eight threads) and an empty ``HOME``. The run took 1 h 57 min and ended
+with exit status 2. Its routed and final DEFs are those of run ``r19e``
+byte for byte. Sign-off of ``tka`` compared the record and passed it::
+
+   PASS  slack        42 of 42 items passed, 498 s
+   PASS  bench        16 of 16 items passed, 648 s
+   PASS  gatesim      24 of 24 items passed, 1282 s
+   PASS  mutants      2 of 2 items passed, 1459 s
+   PASS  clocks       16 of 16 items passed, 1677 s
+   OPEN  goals        10 of 12 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF OPEN tka (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals are open on the two five-slot figures alone (2.1309 and 2.1038
+against 2.02), which ``tb/pending`` lists. The project's checks followed
+in the same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result on r19e
+   * - per-layer R and C, global-route slack
+     - per-layer PASS, worst layer 2.4%; global-route slack FAIL, 1 of
+       200 endpoints outside 45 ps (-48.1 ps, listed)
+   * - clock trees, SLVT, memory leads, path classes
+     - PASS at SS, TT and FF; SLVT 5.23% synthesized and 1.49% routed;
+       every memory inside its windows; 0 failing ``clk`` endpoints
+   * - guard bands
+     - 90% points of stage slack less routed slack: placement +32.5 ps
+       (band 40), clock tree +11.8 ps (band 15)
+   * - own drop run, default activity / workload activity
+     - 2.64% and 2.80% / 0.90% to 0.92% (the workload simulated on the
+       final netlist in 1,820 s)
+   * - power split (``power-split``)
+     - PASS: 12.43 mW of standard cells at TT against sign-off's 12.46
+       mW, limit 12.7 mW; the empty file, the wrong scope and a limit of
+       1 mW each failed as they must
+   * - equivalence, scan shift, unknowns after reset
+     - PASS on the placed and final netlists; 16 chains, 12,891
+       flip-flops
+   * - hand-off views, models against flat timing
+     - PASS: every port within 5 ps in both modes at SS, TT and FF
+   * - 850 MHz run
+     - setup +179.3 ps at SS, hold +11.6 ps at FF
+   * - hold buffers
+     - PASS: 1,991 (limit 2,400)
+   * - standard-cell area (``cell-area``)
+     - FAIL: 9,106.5 um2 against 8,876 um2 (listed); spares 1.98% by
+       count and 1.85% by area
+   * - spare-cell ECO trial
+     - ``SIGNOFF FAIL`` for ``tka_spare_trial``: 28 passed, frozen 12 of
+       12 among them, goals open as for ``tka``, and the record failed on
+       the bench figures alone
+
+The trial's record still held Release 1.6's bench figures, so it failed
+on ``bench_cycles`` (71,638 against 47,674 recorded) and on the two
+five-slot figures, which had no row. A bench run of the trial with
+``--record`` on the release run's trial layout wrote them (commit
+079c175), and bench with the record check then passed 16 of 16 items.
+The whole trial was not run again after that.
+
 Insertion beside survivor reads over five words
 -----------------------------------------------
 

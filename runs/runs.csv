@@ -119,3 +119,4 @@ r19b,2026-12-25,e75373d+wt,eco,0.006,0.000,0.011,0,0,9079.6,54463,"r19a with gua
 r19c,2026-12-25,e75373d+wt,eco,0.005,0.000,0.011,0,0,9048.7,54337,"r19a's routed layout recovered again with cells sized down from 15 ps of setup in place of 40 (third area attempt): 1,850 of 1,995 offers taken against 1,813 of 1,933; 9,048.7 um2, no gain; not kept"
 r19d,2026-12-25,5f6df48,eco,0.004,0.000,0.012,0,0,9048.7,54333,"r19a's recovered layout through the ECO stage again with hold repaired to 11.5 ps: 18 cells added or resized, hold +11.0 ps at FF in a one-corner session; make check-rc failed, median extracted capacitance 7.6% off the wire table on M6 and 5.4% on M7 (limit 5%), since synthesis at the highest effort moved nets between the top layers; not kept"
 r19e,2026-12-25,a4545c5,eco,0.002,0.000,0.012,0,0,9106.5,55232,"r19d with synthesis at medium effort again (46,496 cells): check-rc passes at 2.4%; 9,106.5 um2 of standard cells; 82 spare clusters, 1.98% and 1.85%, every cell within 17.0 um of one; ECO stage 51 cells added or resized, setup +2.0 ps and hold +11.7 ps on its extraction; release candidate"
+release_1_7,2026-12-26,438442c,signoff,0.003,,0.012,0,0,9275.0,55232,"make -j3 signoff on a clean checkout: routed and final DEFs identical to r19e; SIGNOFF OPEN for tka, 28 checks passed, record 31 of 31, goals open on the two five-slot insertion figures alone (2.1309 and 2.1038, listed); project checks passed but cell-area (9,106.5 um2 against 8,876, listed) and check-slack (one endpoint -48.1 ps, listed); power split 12.43 mW; 850 MHz +179.3 ps; hand-off models within 5 ps; spare-cell trial failed its record on bench figures alone, renewed in 079c175; 1 h 57 min"
