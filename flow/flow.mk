@@ -64,13 +64,14 @@ $(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/placed.def flow/cts.tcl $(BLOCK_DIR)/clock.
 	cat $(DESIGN_DIR)/reports/cts_summary.txt
 
 groute: $(DESIGN_DIR)/groute.odb
-$(DESIGN_DIR)/groute.odb: $(DESIGN_DIR)/cts.odb flow/groute.tcl tools/net_layers.tcl $(STAGE_SCRIPTS) $(FLOW_SETTINGS)
+$(DESIGN_DIR)/groute.odb: $(DESIGN_DIR)/cts.odb flow/groute.tcl tools/net_layers.tcl tools/rule_estimates.tcl $(STAGE_SCRIPTS) \
+  $(FLOW_SETTINGS)
 	$(call logged,groute,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/groute.tcl)
 	grep "^Total  \|GRT-9011" $(LOG_DIR)/groute.log | head -n 2
 	cat $(DESIGN_DIR)/reports/groute_summary.txt
 
 route: $(DESIGN_DIR)/route.odb
-$(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/groute.odb flow/route.tcl tools/router.tcl $(FLOW_SETTINGS)
+$(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/groute.odb flow/route.tcl tools/router.tcl tools/rule_estimates.tcl $(FLOW_SETTINGS)
 	$(call logged,route,$(FLOW_ENV) $(TWO_CORNERS) $(LAYOUT) flow/route.tcl)
 	grep "^route:" $(LOG_DIR)/route.log
 

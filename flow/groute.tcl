@@ -51,6 +51,13 @@ puts "groute: [llength $short_nets] signal nets under $short_net_span um kept to
 
 global_route -verbose -guide_file $design_dir/groute.guide -congestion_report_file $report_dir/groute_congestion.rpt
 
+# Global routes are timed on the kit's extraction rules. The per-layer
+# values priced the clock nets, which the router spaces wider than signal
+# nets, like signal nets, and so put deep clock paths late against the
+# short clock branches of the memories.
+source [file join $flow_dir .. tools rule_estimates.tcl]
+estimate_from_rules $kit(rcx_rules)
+
 # repair on the routes, then route what the repair changed
 estimate_parasitics -global_routing
 write_timing_reports groute_before_repair

@@ -2,6 +2,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 read_db $design_dir/groute.odb
 source [file join $flow_dir wire_rc.tcl]
+source [file join $flow_dir .. tools rule_estimates.tcl]
+estimate_from_rules $kit(rcx_rules)
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $sdc_file

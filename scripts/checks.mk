@@ -61,7 +61,8 @@ $(call checked,$(1)_endpoints,$(FLOW_ENV) CORR_DEF=$(abspath $(CORR_DIR)/$(1)_es
   CORR_SPEF=$(abspath $(CORR_DIR)/$(1)_estimate.spef) CORR_CLOCKS=$(3) STAGE_NAME=$(1).odb STAGE_COUNT=200 \
   STAGE_OUT=$(abspath $(CORR_DIR)/$(1)_endpoints.tsv) $(OPENROAD) scripts/stage_slack.tcl,stage_slack)
 endef
-STAGE_SCRIPTS_CHECK := scripts/stage_parasitics.tcl scripts/stage_slack.tcl scripts/read_routed.tcl $(FLOW_SETTINGS)
+STAGE_SCRIPTS_CHECK := scripts/stage_parasitics.tcl scripts/stage_slack.tcl scripts/read_routed.tcl \
+  tools/rule_estimates.tcl $(FLOW_SETTINGS)
 
 # global-route slack without guard bands against extracted slack
 $(CORR_DIR)/groute_endpoints.tsv $(CORR_DIR)/groute_estimate.spef &: $(DESIGN_DIR)/groute.odb $(STAGE_SCRIPTS_CHECK)
