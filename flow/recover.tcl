@@ -63,11 +63,13 @@ set start_setup [worst_setup_ps]
 set start_hold [worst_hold_ps]
 set start_memory [memory_setup_ps]
 set memory_floor [expr {min($start_memory, $memory_setup_margin + $recover_memory_guard)}]
+set setup_floor [expr {min($start_setup, $recover_setup_floor)}]
 puts [format "recover: routed layout setup %.1f ps, hold %.1f ps, memory paths %.1f ps" $start_setup $start_hold $start_memory]
 
 # SLVT cells to LVT where setup allows, in batches by the slack through
 # them. The twins share footprint and pins, so no wire changes. A batch
-# that takes setup below the floor is put back and halved.
+# that takes setup below the floor, or below what the layout had if less,
+# is put back and halved.
 # the net of a cell's output, or NULL
 proc output_net {inst} {
   set output "NULL"
@@ -141,7 +143,7 @@ foreach inst [$block getInsts] {
   }
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
-set swapped [llength [swap_in_batches $candidates {[worst_setup_ps] >= $recover_setup_floor && [memory_setup_ps] >= $memory_floor}]]
+set swapped [llength [swap_in_batches $candidates {[worst_setup_ps] >= $setup_floor && [memory_setup_ps] >= $memory_floor}]]
 puts [format "recover: %d of %d SLVT cells with %.0f ps of setup taken to LVT, setup %.1f ps, hold %.1f ps" \
   $swapped [llength $candidates] $recover_lvt_slack [worst_setup_ps] [worst_hold_ps]]
 
@@ -189,6 +191,13 @@ foreach inst [$block getInsts] {
   if {$smaller eq "" || [llength [$output getITerms]] - 1 > $recover_size_fanout || [llength [$output getBTerms]] > 0} {
     continue
   }
+  # A driver of a memory input keeps its size. These nets run far to the
+  # macros' pin edges, and a BUFx3 on a memory address net taken to BUFx2
+  # left the node memory's input 41.6 ps of its 50 ps margin once the net
+  # was routed again, though the session had kept the memory floor (run r20b).
+  if {[lsearch -exact [lmap iterm [$output getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+    continue
+  }
   set slack [get_property [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0] slack_max]
   if {$slack ne "INF" && $slack >= $recover_size_slack} {
     lappend resize_offers [list $slack $inst [$master getName] $smaller]
@@ -198,7 +207,7 @@ set resize_offers [lsort -real -decreasing -index 0 $resize_offers]
 set hold_floor [expr {min([worst_hold_ps], $recover_hold_margin + $recover_hold_guard)}]
 set violations [limit_violations]
 set resized [swap_in_batches $resize_offers \
-  {[worst_setup_ps] >= $recover_setup_floor && [memory_setup_ps] >= $memory_floor && [worst_hold_ps] >= $hold_floor &&
+  {[worst_setup_ps] >= $setup_floor && [memory_setup_ps] >= $memory_floor && [worst_hold_ps] >= $hold_floor &&
    [limit_violations] <= $violations}]
 puts [format "recover: %d of %d cells with %.0f ps of setup taken to their smallest size, setup %.1f ps, hold %.1f ps" \
   [llength $resized] [llength $resize_offers] $recover_size_slack [worst_setup_ps] [worst_hold_ps]]
