@@ -59,8 +59,9 @@ values.
    * - ``groute``
      - ``flow/groute.tcl``
      - signal nets with a pin span under the block's limit kept on M2 to
-       M5, global routes, repair on their estimates with the global-route
-       guard band and the hold margin
+       M5, global routes, repair on their estimates from the kit's
+       extraction rules with the global-route guard band and the hold
+       margin
    * - ``route``
      - ``flow/route.tcl``
      - decap cells, detailed routing on the guides' layers, a check that no
@@ -69,9 +70,9 @@ values.
      - ``flow/recover.tcl``
      - two passes on the routed layout, each timed on its sign-off
        extraction: SLVT cells with setup to spare taken to LVT, cells with
-       setup to spare and few loads, hold buffers among them, taken to
-       their smallest size, and hold buffers removed where the path keeps
-       the recovery hold margin
+       setup to spare and few loads, hold buffers among them and drivers
+       of memory inputs left out, taken to their smallest size, and hold
+       buffers removed where the path keeps the recovery hold margin
    * - ``eco``
      - ``flow/eco.tcl``
      - timing at SS and FF on the routed layout's extraction, repair of

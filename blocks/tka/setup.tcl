@@ -89,11 +89,12 @@ set hold_margin 15
 
 # Recovery on the routed layout, timed on sign-off's extraction. An SLVT
 # cell with this much setup slack through it is tried in LVT, and a batch
-# of such swaps stands only while setup keeps the floor. A cell with as
-# much slack and no more than four loads is tried at the smallest size of
-# its kind in the same way. A hold buffer goes where its path keeps the ECO
-# stage's hold margin without it, plus a guard for the wire that routing
-# its net again changes.
+# of such swaps stands only while setup keeps the floor, or the routed
+# layout's own setup where that is lower. A cell with as much slack and no
+# more than four loads is tried at the smallest size of its kind in the
+# same way. A hold buffer goes where its path keeps the ECO stage's hold
+# margin without it, plus a guard for the wire that routing its net again
+# changes.
 set recover_lvt_slack 40.0
 set recover_size_slack 40.0
 set recover_size_fanout 4
