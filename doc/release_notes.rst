@@ -6,6 +6,25 @@ builds it, how it was signed off and what stayed open. Each release's run
 record in ``runs/`` holds the sign-off lines, the causes and fixes and a
 before-and-after table.
 
+Release 1.8
+-----------
+
+Release 1.8 is Release 1.7's RTL, testbench and placement with global
+routes timed on the kit's extraction rules, laid out again as run
+``r20c``. Its commit and the outcome of its release run are recorded
+here when that run ends.
+
+- Flow: the global-route and route stages estimate global routes from
+  the kit's extraction rules, and the global-route slack check times the
+  same estimate. The per-layer table had priced the clock nets like
+  signal nets, and on Release 1.7's layout one of the 200 worst
+  endpoints lay 48.1 ps from its routed slack. On ``r20c`` all lie within
+  28.2 ps.
+- Recovery keeps the routed layout's own setup as its floor where that
+  is below 10 ps, and leaves the drivers of memory inputs at their size.
+- The standard-cell area (9,097.9 um2) and the two five-slot insertion
+  figures stay listed in ``tb/pending``.
+
 Release 1.7
 -----------
 

@@ -120,3 +120,7 @@ r19c,2026-12-25,e75373d+wt,eco,0.005,0.000,0.011,0,0,9048.7,54337,"r19a's routed
 r19d,2026-12-25,5f6df48,eco,0.004,0.000,0.012,0,0,9048.7,54333,"r19a's recovered layout through the ECO stage again with hold repaired to 11.5 ps: 18 cells added or resized, hold +11.0 ps at FF in a one-corner session; make check-rc failed, median extracted capacitance 7.6% off the wire table on M6 and 5.4% on M7 (limit 5%), since synthesis at the highest effort moved nets between the top layers; not kept"
 r19e,2026-12-25,a4545c5,eco,0.002,0.000,0.012,0,0,9106.5,55232,"r19d with synthesis at medium effort again (46,496 cells): check-rc passes at 2.4%; 9,106.5 um2 of standard cells; 82 spare clusters, 1.98% and 1.85%, every cell within 17.0 um of one; ECO stage 51 cells added or resized, setup +2.0 ps and hold +11.7 ps on its extraction; release candidate"
 release_1_7,2026-12-26,438442c,signoff,0.003,,0.012,0,0,9275.0,55232,"make -j3 signoff on a clean checkout: routed and final DEFs identical to r19e; SIGNOFF OPEN for tka, 28 checks passed, record 31 of 31, goals open on the two five-slot insertion figures alone (2.1309 and 2.1038, listed); project checks passed but cell-area (9,106.5 um2 against 8,876, listed) and check-slack (one endpoint -48.1 ps, listed); power split 12.43 mW; 850 MHz +179.3 ps; hand-off models within 5 ps; spare-cell trial failed its record on bench figures alone, renewed in 079c175; 1 h 57 min"
+r19e_rules,2026-12-26,555936c,groute,,,,,,,,"r19e's global-routed database estimated from the kit's extraction rules and timed against r19e's routed layout: clock nets 1.112 and signal nets 1.116 times extracted capacitance (1.277 and 1.154 with the per-layer table); check-slack PASS, median -1.5 ps, worst -12.1 ps (FAIL, -48.1 ps with the table); gcell centers with the clock pair read worst -75.6 ps, 42 outside; estimates only"
+r20a,2026-12-26,555936c,eco,0.004,0.000,0.012,0,0,9125.9,55037,"r19e's clock-tree database, global routes timed on the kit's rules: check-slack PASS, median -0.8 ps, worst -28.2 ps; routed setup +3.6 ps, below recovery's 10 ps floor, so no LVT swap or downsizing stood and 2,460 SLVT cells stayed; over the listed 9,106.5 um2; not kept"
+r20b,2026-12-26,555936c+wt,eco,0.001,0.000,0.012,0,0,9096.2,55192,"r20a with recovery's setup floor at the routed layout's own setup where lower: 2,258 SLVT cells to LVT, 1,823 cells smaller, 1,924 hold buffers; a BUFx3 on a tree-memory address net went to BUFx2 and the node memory's input read 41.6 ps against its 50 ps margin (memory-leads FAIL); not kept"
+r20c,2026-12-26,9959f23,eco,0.002,0.000,0.012,0,0,9097.9,55200,"r20b with the drivers of memory inputs kept at their size: check-slack PASS (worst -28.2 ps), per-layer RC 2.1%, memory leads inside their windows, SLVT 1.88%, 1,931 hold buffers, 9,097.9 um2; sign-off with --record SIGNOFF OPEN on the two listed rate goals alone, setup +2.9 ps, hold +11.7 ps; release candidate"

@@ -14,20 +14,20 @@ tka,bench_rerank_cycles_per_survivor,4
 tka,bench_rerank_cycles_per_survivor_l100,4
 tka,bench_rerank_cycles_per_survivor_l120,4
 tka,bench_rerank_cycles_per_survivor_l64,4
-tka,cell_area_um2,9275.04
+tka,cell_area_um2,9266.45
 tka,core_area_um2,42919.9
 tka,die_area_um2,43861.5
 tka,excepted_endpoints,538
 tka,exceptions,37
-tka,hold_slack_ns,0.011618
+tka,hold_slack_ns,0.011681
 tka,max_delays_ns,1
 tka,period_ns,1
-tka,power_mw,50.4778
+tka,power_mw,50.4724
 tka,rerank_cycles_times_lanes,128
-tka,setup_slack_ns,0.003265
+tka,setup_slack_ns,0.002948
 tka,synth_cells,46496
 tka,timed_endpoints,56090
-tka,wire_length_um,530410
+tka,wire_length_um,530804
 tka_eco_a,bench_cycles,19234
 tka_eco_a,bench_cycles_per_insert,2
 tka_eco_a,bench_cycles_per_insert_alone,2
@@ -67,17 +67,17 @@ tka_spare_trial,bench_rerank_cycles_per_survivor,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l100,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l120,4
 tka_spare_trial,bench_rerank_cycles_per_survivor_l64,4
-tka_spare_trial,cell_area_um2,9268.7
+tka_spare_trial,cell_area_um2,9266.45
 tka_spare_trial,core_area_um2,42919.9
 tka_spare_trial,die_area_um2,43861.5
 tka_spare_trial,excepted_endpoints,538
 tka_spare_trial,exceptions,37
-tka_spare_trial,hold_slack_ns,0.010759
+tka_spare_trial,hold_slack_ns,0.011681
 tka_spare_trial,max_delays_ns,1
 tka_spare_trial,period_ns,1
-tka_spare_trial,power_mw,50.3514
+tka_spare_trial,power_mw,50.4726
 tka_spare_trial,rerank_cycles_times_lanes,128
-tka_spare_trial,setup_slack_ns,0.002513
+tka_spare_trial,setup_slack_ns,0.002948
 tka_spare_trial,synth_cells,46496
 tka_spare_trial,timed_endpoints,56090
-tka_spare_trial,wire_length_um,531154
+tka_spare_trial,wire_length_um,530829

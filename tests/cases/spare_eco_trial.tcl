@@ -3,8 +3,8 @@ source [file join $block_dir eco.tcl]
 # The spare buffer of cluster spare_b000 goes into the data input of lane
 # 7's query operand bit 1, whose register stands 8.0 um from it. The
 # register takes its bit straight from the read data of the query-vector
-# store, so the path had 708 ps of setup slack at SS and 149 ps of hold
-# slack at FF on the final layout (run r19e), far more than a buffer and
+# store, so the path had 710 ps of setup slack at SS and 148 ps of hold
+# slack at FF on the final layout (run r20c), far more than a buffer and
 # its short wires can take.
 # The register's data net is looked up, since synthesis numbers its nets
 # afresh when the RTL changes (_014101_ on the layout of the trial).
