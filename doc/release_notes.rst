@@ -10,9 +10,15 @@ Release 1.8
 -----------
 
 Release 1.8 is Release 1.7's RTL, testbench and placement with global
-routes timed on the kit's extraction rules, laid out again as run
-``r20c``. Its commit and the outcome of its release run are recorded
-here when that run ends.
+routes timed on the kit's extraction rules, laid out again, at commit
+c124400. ``make signoff`` on a clean checkout of that commit rebuilt the
+layout of run ``r20c`` byte for byte and gave ``SIGNOFF OPEN`` for
+``tka`` (28 checks passed, record 31 of 31, goals open on the two listed
+insertion-rate figures alone). The project's checks passed, the
+global-route slack check among them, except the standard-cell area,
+which ``tb/pending`` lists. The spare-cell trial gave ``SIGNOFF OPEN``
+(29 checks passed, frozen and record among them, goals open as for
+``tka``).
 
 - Flow: the global-route and route stages estimate global routes from
   the kit's extraction rules, and the global-route slack check times the

@@ -6,6 +6,74 @@ with global routes timed on the kit's extraction rules and a recovery
 stage that keeps the routed layout's own setup as its floor and leaves
 the drivers of memory inputs at their size. Its layout is run ``r20c``.
 
+Release run of c124400
+----------------------
+
+Commit c124400 was cloned into an empty folder beside the project, with
+an empty build folder, and built with ``make -j3 signoff`` (each tool at
+eight threads) and an empty ``HOME``. The run took 2 h 32 min, beside a
+CI run for its first 37 minutes, and ended with exit status 2. Its routed
+and final DEFs are those of run ``r20c`` byte for byte. Sign-off of
+``tka`` compared the record and passed it::
+
+   PASS  slack        42 of 42 items passed, 410 s
+   PASS  bench        16 of 16 items passed, 918 s
+   PASS  ir           2 of 2 items passed, 1428 s
+   PASS  gatesim      24 of 24 items passed, 1480 s
+   PASS  mutants      2 of 2 items passed, 1857 s
+   OPEN  goals        10 of 12 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF OPEN tka (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals are open on the two five-slot figures alone (2.1309 and 2.1038
+against 2.02), which ``tb/pending`` lists. Setup is +2.9 ps at SS in
+``func`` and +268.9 ps in shift, hold +11.7 ps at FF in both modes, static
+drop 1.21% (8.49 mV), coverage 99.88% of lines and 99.51% of branches,
+mutants 93% and 100% of control. The project's checks followed in the
+same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result on r20c
+   * - global-route slack
+     - PASS, 200 endpoints, median -0.8 ps, worst -28.2 ps, none outside
+       45 ps
+   * - per-layer R and C
+     - PASS, worst layer 2.1%
+   * - clock trees, SLVT, memory leads, path classes
+     - PASS at SS, TT and FF; SLVT 5.23% synthesized and 1.88% routed;
+       every memory inside its windows; 0 failing ``clk`` endpoints
+   * - guard bands
+     - 90% points of stage slack less routed slack: placement +45.7 ps
+       (band 40), clock tree +30.6 ps (band 15)
+   * - own drop run, default activity / workload activity
+     - 2.59% and 2.70% / 0.89% to 0.92%
+   * - power split
+     - PASS: 12.42 mW of standard cells at TT against sign-off's 12.45
+       mW, limit 12.7 mW; its bad-input cases failed as they must
+   * - equivalence, scan shift, unknowns after reset
+     - PASS on the placed and final netlists; 16 chains, 12,891
+       flip-flops
+   * - hand-off views, models against flat timing
+     - PASS: every port within 5 ps in both modes at SS, TT and FF
+   * - 850 MHz run
+     - setup +178.9 ps at SS, hold +11.7 ps at FF
+   * - hold buffers
+     - PASS: 1,931 (limit 2,400)
+   * - standard-cell area
+     - FAIL: 9,097.9 um2 against 8,876 um2 (listed); spares 1.98% by
+       count and 1.85% by area, every cell within 17.0 um of a cluster
+   * - spare-cell ECO trial
+     - ``SIGNOFF OPEN`` for ``tka_spare_trial``: 29 passed, frozen 12 of
+       12 and record 31 of 31 among them, goals open as for ``tka``
+
+The layout picture that the run drew is the README's byte for byte.
+``.ci/run`` on a clean clone of c124400 with an empty ``HOME`` passed 11
+stages with none failed, in 37 min 23 s beside the release run.
+
 Global-route slack of Release 1.7
 ---------------------------------
 

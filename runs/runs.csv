@@ -124,3 +124,4 @@ r19e_rules,2026-12-26,555936c,groute,,,,,,,,"r19e's global-routed database estim
 r20a,2026-12-26,555936c,eco,0.004,0.000,0.012,0,0,9125.9,55037,"r19e's clock-tree database, global routes timed on the kit's rules: check-slack PASS, median -0.8 ps, worst -28.2 ps; routed setup +3.6 ps, below recovery's 10 ps floor, so no LVT swap or downsizing stood and 2,460 SLVT cells stayed; over the listed 9,106.5 um2; not kept"
 r20b,2026-12-26,555936c+wt,eco,0.001,0.000,0.012,0,0,9096.2,55192,"r20a with recovery's setup floor at the routed layout's own setup where lower: 2,258 SLVT cells to LVT, 1,823 cells smaller, 1,924 hold buffers; a BUFx3 on a tree-memory address net went to BUFx2 and the node memory's input read 41.6 ps against its 50 ps margin (memory-leads FAIL); not kept"
 r20c,2026-12-26,9959f23,eco,0.002,0.000,0.012,0,0,9097.9,55200,"r20b with the drivers of memory inputs kept at their size: check-slack PASS (worst -28.2 ps), per-layer RC 2.1%, memory leads inside their windows, SLVT 1.88%, 1,931 hold buffers, 9,097.9 um2; sign-off with --record SIGNOFF OPEN on the two listed rate goals alone, setup +2.9 ps, hold +11.7 ps; release candidate"
+release_1_8,2026-12-26,c124400,signoff,0.003,,0.012,0,0,9266.5,55200,"make -j3 signoff on a clean checkout: routed and final DEFs identical to r20c; SIGNOFF OPEN for tka, 28 checks passed, record 31 of 31, goals open on the two five-slot insertion figures alone (listed); project checks passed but cell-area (9,097.9 um2 against 8,876, listed); check-slack PASS, worst -28.2 ps; power split 12.42 mW; 850 MHz +178.9 ps; hand-off models within 5 ps; spare-cell trial SIGNOFF OPEN, 29 passed, frozen 12 of 12 and record 31 of 31, goals as for tka; 2 h 32 min"
