@@ -37,9 +37,15 @@ proc worst_hold_ps {} {
 # kept both at the margin.
 set memory_inputs {}
 set memory_clocks {}
+set memory_nets [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set memory_nets [[$iterm getNet] getName] 1
+    }
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
     if {[get_property $pin is_register_clock]} {
@@ -195,7 +201,7 @@ foreach inst [$block getInsts] {
   # macros' pin edges, and a BUFx3 on a memory address net taken to BUFx2
   # left the node memory's input 41.6 ps of its 50 ps margin once the net
   # was routed again, though the session had kept the memory floor (run r20b).
-  if {[lsearch -exact [lmap iterm [$output getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+  if {[dict exists $memory_nets [$output getName]]} {
     continue
   }
   set slack [get_property [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0] slack_max]
